@@ -1,0 +1,429 @@
+Ruddock-DUC interface
+=====================
+
+The block ``duc`` takes baseband samples and configuration packets from four
+SerDes lanes on its west edge and sends one complex sample per core cycle to
+the JESD204C transmit transport layer on its east edge. This note gives what is
+seen at the ports and registers, fully enough to build a checker from.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 1.0625 GHz (941.176 ps)
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``laneN_clk`` (N = 0..3)
+     - in
+     -
+     - lane N recovered clock, 195.3125 MHz (5120 ps)
+   * - ``laneN_rst_n``
+     - in
+     - async
+     - lane N reset, active low
+   * - ``laneN_data[31:0]``
+     - in
+     - ``laneN_clk``
+     - lane word
+   * - ``laneN_valid``
+     - in
+     - ``laneN_clk``
+     - lane word present in this lane cycle
+   * - ``rb_data[31:0]``
+     - out
+     - ``core_clk``
+     - read-back beat
+   * - ``rb_valid``
+     - out
+     - ``core_clk``
+     - read-back beat present
+   * - ``rb_ready``
+     - in
+     - ``core_clk``
+     - host takes the beat
+   * - ``dac_i[15:0]``, ``dac_q[15:0]``
+     - out
+     - ``core_clk``
+     - output sample, two's complement
+   * - ``dac_channel[1:0]``
+     - out
+     - ``core_clk``
+     - channel of the output slot
+   * - ``dac_valid``
+     - out
+     - ``core_clk``
+     - the slot carries a live sample of its channel
+   * - ``dac_frame``
+     - in
+     - ``core_clk``
+     - frame strobe from the transport layer
+   * - ``scan_en``
+     - in
+     - ``core_clk``
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - each chain's clock
+     - scan chains, stitched in layout; ``scan_out`` is 0 in the RTL
+
+Samples
+-------
+
+A sample is 32 bits: I in bits 31:16 and Q in bits 15:0, each a 16-bit
+two's complement number. Where two samples share a 64-bit word, the earlier
+one is in bits 31:0. Where four share a 128-bit word, sample k is in bits
+32k+31:32k.
+
+Link framing
+------------
+
+Each lane delivers one 32-bit word in every lane cycle in which
+``laneN_valid`` is high. The four lanes together form link words of 128 bits,
+lane 0 in bits 31:0 and lane 3 in bits 127:96. A link word therefore carries
+lane k's word in bits 32k+31:32k.
+
+Frames
+~~~~~~
+
+The link is divided into frames of 64 link words. Link word 0 of every frame
+is the alignment marker ``32'hA5C3_3C5A`` on all four lanes. Link words 1 to
+63 carry packets. A packet never spans a marker, so link word 1 of every frame
+holds a header.
+
+Alignment
+~~~~~~~~~
+
+The block starts unaligned and acquires in three steps:
+
+1. Hunt. Each lane independently discards words until the marker value is at
+   its head. When all four lanes hold a marker at their head, the four markers
+   are taken together.
+2. Verify. The next 63 link words are taken in lockstep and discarded. The
+   64th must be the marker on all four lanes. If it is, the block is aligned.
+   Otherwise it returns to hunt.
+3. Aligned. Link words are taken in lockstep. Every 64th link word must be the
+   marker on all four lanes; the other 63 are passed to the packet parser,
+   whatever their value. A value equal to the marker in a packet is data.
+
+The block drops alignment, discards the contents of all four elastic buffers
+and returns to hunt when any of these happens:
+
+- a lane is in reset (``laneN_rst_n`` low), or its reset has not yet been seen
+  to end in the core domain,
+- a lane clock has not toggled for 16 core cycles,
+- a lane's elastic buffer holds 14 or more words as seen from the core,
+- an expected marker is missing on any lane while aligned,
+- the core is reset.
+
+Each loss of alignment increments ``ALIGN_LOSS_COUNT``. Link words that
+arrive while the block is not aligned are dropped. Words dropped during a
+flush and words discarded in hunt are counted in ``DROPPED_WORDS``. A lane
+word that arrives while that lane's elastic buffer is full (16 words) is
+lost; this appears as a missing marker at the next frame.
+
+A lane tolerates up to 8 words of skew against the other lanes.
+
+Packets
+~~~~~~~
+
+The first link word of a packet is its header. The header's type is in bits
+31:28 of the lane 0 word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - packet
+     - header fields
+     - length in link words
+   * - 0
+     - idle
+     - none
+     - 1
+   * - 1
+     - samples
+     - lane 0 bits 25:24 channel, bits 5:0 payload length L (1 to 62)
+     - 1 + L
+   * - 2
+     - register write
+     - lane 1 bits 15:0 address, lane 2 write data
+     - 1
+   * - 3
+     - register read
+     - lane 0 bits 7:0 tag, lane 1 bits 15:0 address
+     - 1
+   * - 4 to 15
+     - reserved
+     - none
+     - 1, counted in ``HEADER_ERR_COUNT`` and ignored
+
+Each payload link word of a sample packet carries four consecutive samples of
+its channel, the earliest on lane 0. A sample packet whose length is 0 or
+would cross the next marker is a header error: it is counted, and the parser
+treats the rest of the frame as idle. Reserved header bits are ignored.
+
+A channel's payload words are written to its buffer only while the channel
+is running (see Channel state). A payload word for a channel that is not
+running is dropped without a count.
+
+Register read-back
+------------------
+
+A register read produces a response of two beats on ``rb_data``: first
+``{tag[7:0], 8'h00, address[15:0]}``, then the register's value. A beat
+moves when ``rb_valid`` and ``rb_ready`` are both high at a rising edge of
+``core_clk``. ``rb_valid`` stays high and ``rb_data`` stays unchanged until
+the beat moves. Responses leave in the order in which the reads were parsed.
+
+The response FIFO holds 8 responses. A read that finds it full is dropped:
+``RB_DROP_COUNT`` increments and ``STICKY.RB_DROP`` is set. Writes never wait
+for reads. The host keeps at most eight reads outstanding, and detects a lost
+read by a missing tag: responses carry tags in the order of the reads, so a
+response whose tag is later than the one expected retires every tag between.
+
+The value of a read is sampled in the cycle in which the read is executed.
+A write and a later read of the same register in the next link word return
+the written value. Reads have no side effects.
+
+The port accepts no beat while ``core_rst_n`` holds the core in reset:
+``rb_valid`` is 0 from the assertion of reset until the first response after
+reset.
+
+Registers
+---------
+
+Addresses are 16-bit word addresses. Unlisted addresses read 0 and ignore
+writes. Fields not listed read 0. RO registers ignore writes. Counters are
+32-bit, saturate at ``32'hFFFF_FFFF`` and clear on any write. A counter that
+counts and is cleared in the same cycle counts from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``32'h4455_4301``
+   * - ``0x0001``
+     - ``STATUS``
+     - RO
+     - bit 0 aligned, bits 7:4 lane N up (out of reset and clock running), bits 11:8 channel N running, bits 15:12 channel N producing
+   * - ``0x0002``
+     - ``STICKY``
+     - W1C
+     - bit 0 ``ALIGN_LOSS``, bit 1 ``RB_DROP``, bit 2 ``HEADER_ERR``, bit 3 ``FRAME_PHASE``, bits 7:4 channel N buffer overflow, bits 11:8 channel N underrun
+   * - ``0x0008``
+     - ``ALIGN_LOSS_COUNT``
+     - counter
+     - losses of alignment
+   * - ``0x0009``
+     - ``DROPPED_WORDS``
+     - counter
+     - lane words dropped in hunt and flush (all lanes)
+   * - ``0x000A``
+     - ``RB_DROP_COUNT``
+     - counter
+     - reads dropped with the response FIFO full
+   * - ``0x000B``
+     - ``HEADER_ERR_COUNT``
+     - counter
+     - reserved types and bad sample lengths
+   * - ``0x0100 + 0x10*c + 0``
+     - ``CH_CTRL``
+     - RW
+     - bit 0 enable, bits 2:1 rate (0: 30.72, 1: 61.44, 2: 122.88 Msps; 3 reads back as written and acts as 2)
+   * - ``+1``
+     - ``CH_START``
+     - RW
+     - bits 9:0 start level in samples; bits 1:0 are ignored (a multiple of 4)
+   * - ``+2``
+     - ``CH_STEP``
+     - RW
+     - N, 32 bits (reset 49152)
+   * - ``+3``
+     - ``CH_MODULUS``
+     - RW
+     - M, 32 bits (reset 53125)
+   * - ``+4``
+     - ``CH_MU_RECIP``
+     - RW
+     - bits 16:0, R (reset 80846)
+   * - ``+5``
+     - ``CH_MU_SHIFT``
+     - RW
+     - bits 4:0, s (reset 0)
+   * - ``+6``
+     - ``CH_GAIN``
+     - RW
+     - bits 15:0 unsigned, gain G/16384 (reset 16384)
+   * - ``+7``
+     - ``CH_LEVEL``
+     - RO
+     - bits 10:0, samples in the channel buffer
+   * - ``+8``
+     - ``CH_UNDERRUN_COUNT``
+     - counter
+     - restarts caused by underrun
+   * - ``+9``
+     - ``CH_OVERFLOW_COUNT``
+     - counter
+     - payload words dropped with the buffer full
+
+At reset ``CH_CTRL`` and ``CH_START`` are 0. A write to ``CH_STEP``,
+``CH_MODULUS``, ``CH_MU_RECIP``, ``CH_MU_SHIFT`` or ``CH_GAIN`` of a running
+channel takes effect from some output of that channel within 8 cycles; the
+exact output is free. Software changes them only on a stopped channel when it
+needs a defined switch point.
+
+Channel state
+-------------
+
+A channel is running when ``CH_CTRL.enable`` is 1, the link is aligned, and
+no restart is in progress. Each of these events restarts the channel:
+
+- enable falls or rises, or the rate field of an enabled channel changes,
+- alignment is lost (all channels),
+- the channel's resampler input runs empty while it is producing (underrun,
+  counted in ``CH_UNDERRUN_COUNT`` and ``STICKY``).
+
+A restart holds the channel out of running for 16 core cycles. While a
+channel is not running its buffer, filter histories, resampler input and
+phase are cleared, payload words for it are dropped, and its output slots
+carry ``dac_valid`` = 0 with zero data.
+
+Once running, a channel stores payload words and starts processing when its
+buffer holds at least ``CH_START`` samples. The resampler starts producing
+once it has buffered enough filtered samples; from then on every output slot
+of the channel carries ``dac_valid`` = 1 until the next restart. The channel
+then produces exactly the output sequence that the processing below gives for
+the samples stored since the restart, from cleared state. A channel is
+producing from its first live output slot to its next restart.
+
+A payload word that finds the channel buffer full (1024 samples) is dropped,
+counted in ``CH_OVERFLOW_COUNT`` and sets ``STICKY``. A dropped word is
+missing from the processed sequence; the channel is not restarted.
+
+Processing
+----------
+
+The processing of one channel is bit-exact. All arithmetic is two's
+complement on integers. ``a >>> k`` is an arithmetic shift right (floor), and
+``sat16(v)`` clamps v to [-32768, 32767]. I and Q are processed alike and
+separately.
+
+Guard bit
+~~~~~~~~~
+
+Each stored sample x enters the first filter pass as ``x >>> 1``.
+
+Half-band passes
+~~~~~~~~~~~~~~~~
+
+A channel at 30.72 Msps passes through three half-band interpolators, one at
+61.44 Msps two and one at 122.88 Msps one. Each pass doubles the rate with the
+same 47-tap filter. For input samples x[n] of a pass, with x[n] = 0 before
+the first sample after a restart, the window is w[j] = x[n - 23 + j] for
+j = 0..23 and the pass emits two samples for each input n:
+
+- first ``w[11]``,
+- then ``sat16((acc + 65536) >>> 17)`` with
+  ``acc = sum over k = 0..11 of HB_COEF[k] * (w[11 - k] + w[12 + k])``.
+
+``HB_COEF`` (18-bit signed, 17 fraction bits) is listed in the plan and in
+the generated package ``duc_coeffs_pkg``.
+
+Resampler
+~~~~~~~~~
+
+The last pass delivers samples at 245.76 Msps to the resampler of the
+channel. The resampler keeps a history h[0..TAPS-1] of the last TAPS samples
+(h[0] the newest, all 0 after a restart) and a phase P (0 after a restart).
+For each output of the channel, in order:
+
+1. ``S = P + N``. If ``S >= M``, then ``P = S - M`` and the next filtered
+   sample is shifted into the history; else ``P = S``.
+2. ``mu = min(65535, ((P >> s) * R) >> 16)``, where ``P >> s`` is taken to
+   16 bits.
+3. ``c_k = (sum over t = 0..TAPS-1 of FARROW_COEF[k][t] * h[t]) >>> 14`` for
+   k = 0..3.
+4. ``a = c_3``, then for k = 2, 1, 0: ``a = ((a * mu) >>> 16) + c_k``.
+5. ``y = sat16((a + 2) >>> 2)``.
+
+``FARROW_COEF`` (18-bit signed, 16 fraction bits) depends on TAPS and comes
+from the generated package. The software sets ``s`` and ``R`` from M so that
+``M >> s`` lies in [32768, 65535] and ``R = floor(2^32 / (M >> s))``. With
+N < M the resampler takes at most one sample per output. N = 49152 and
+M = 53125 convert 245.76 to 265.625 Msps exactly.
+
+Output stage
+~~~~~~~~~~~~
+
+``dac_i = sat16((y_i * G + 4096) >>> 13)``, and likewise ``dac_q``, where G is
+the channel's ``CH_GAIN``. G = 16384 therefore restores the guard bit.
+
+Converter bus
+-------------
+
+The bus carries one slot per core cycle, and the slots rotate through
+channels 0, 1, 2 and 3. ``dac_frame`` is a periodic strobe whose period is a
+multiple of 4 cycles. If ``dac_frame`` is high in cycle t, channel 0's slot is
+on the bus in cycle t + 4, so channel c is on the bus in cycles t + 4 + c +
+4k.
+
+- After core reset, ``dac_valid`` is 0 and the data are 0 until the first
+  strobe has set the slot phase. That strobe sets no status bit.
+- A later strobe that finds channel 0's slot in another phase moves the
+  rotation to the new phase and sets ``STICKY.FRAME_PHASE``. The slots around
+  the move may repeat or skip one output of a channel.
+- In a slot of a channel that is not producing, ``dac_valid``, ``dac_i`` and
+  ``dac_q`` are 0. ``dac_channel`` always names the slot's channel once the
+  phase is set.
+
+Each producing channel emits one output every 4 cycles, so four producing
+channels fill every slot.
+
+Resets
+------
+
+Each clock domain has its own reset. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - Registers return to their reset values, all channels stop, alignment is
+       lost, the response FIFO empties, and the converter bus shows
+       ``dac_valid`` = 0 until the next strobe. Lane words arriving during a
+       core reset are dropped at the lanes.
+   * - ``laneN_rst_n``
+     - Lane N's elastic buffer empties and takes no words. The core drops
+       alignment, flushes all four lanes, restarts every channel and
+       re-acquires once the lane's reset has ended and markers arrive. The
+       core's registers keep their values.
+
+A reset ends inside the block a fixed number of clock edges after its port
+rises: on the third rising edge of ``core_clk`` after ``core_rst_n`` rises, and
+on the second rising edge of ``laneN_clk`` after ``laneN_rst_n`` rises. A lane
+word presented before that is dropped. The first lane word after that edge
+is taken. A ``dac_frame`` strobe in the first cycle after the core reset ends
+sets the slot phase. Alignment needs the hunt marker and one verify frame, so
+the first packet after a reset is taken from the frame after the second
+marker, and a register read or write may be sent in that packet.

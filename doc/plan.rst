@@ -1,0 +1,396 @@
+Ruddock-DUC plan
+================
+
+``duc`` is a four-channel fractional-rate digital upconverter in ASAP7. It
+takes four SerDes lanes of baseband samples at 30.72, 61.44 or 122.88 Msps,
+interpolates each channel to 245.76 Msps with half-band filters, resamples it
+to 265.625 Msps with a cubic Farrow resampler, and sends one complex sample
+per core cycle to the JESD204C transmit transport layer. It is one flat level
+of about 48,000 placed cells and 12 SRAM macros, timed at 1.0625 GHz at SS
+(0.63 V, 100 C), with hold also met at FF. What is seen at the ports and
+registers is in the interface note.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - source
+   * - ``core_clk``
+     - 1.0625 GHz
+     - 941.176 ps
+     - device clock divided by 8 in the transport layer, east edge
+   * - ``lane0_clk`` .. ``lane3_clk``
+     - 195.3125 MHz
+     - 5120 ps
+     - each lane's CDR, west edge
+
+The five clocks are mutually asynchronous. In the ``shift`` mode all five run
+at 250 MHz with ``scan_en`` at 1.
+
+Each domain has a ``reset_sync`` whose flops assert asynchronously and release
+on the clock: three stages in the core domain, two in each lane domain. Its
+output is the domain's active-high reset. All other registers have a
+synchronous reset or none. Datapath registers have no reset. Control
+registers in the core take the reset through a registered fan-out tree
+(``rst_tree``), one stage per unit, so no reset net crosses the die in one
+cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - instance
+     - clock
+     - role
+   * - ``duc``
+     - top
+     -
+     - wiring, reset synchronizers, reset tree
+   * - ``lane_rx``
+     - ``u_lane0`` .. ``u_lane3``
+     - laneN and core
+     - elastic buffer, Gray pointers, reset and clock watch
+   * - ``lane_align``
+     - ``u_align``
+     - core
+     - hunt, verify, lockstep pops, marker check, flush
+   * - ``frame_parser``
+     - ``u_parser``
+     - core
+     - headers, sample payload routing, register commands
+   * - ``config_regs``
+     - ``u_regs``
+     - core
+     - register map, counters, channel state, read-back FIFO
+   * - ``chan_buffer``
+     - ``u_buf0`` .. ``u_buf3``
+     - core
+     - channel buffer on two 256x64 macros, prefetch
+   * - ``hb_engine``
+     - ``u_hb``
+     - core
+     - time-shared half-band interpolator on four 64x64 two-port macros
+   * - ``farrow``
+     - ``u_farrow``
+     - core
+     - input FIFOs, channel ring, phase, branches, Horner
+   * - ``out_stage``
+     - ``u_out``
+     - core
+     - gain, rounding, saturation, slot phase, east-edge registers
+   * - ``sram_256x64_sp``
+     - ``u_bank0``, ``u_bank1`` in each ``chan_buffer``
+     - core
+     - wrapper of ``fakeram_256x64``
+   * - ``sram_64x64_2p``
+     - ``u_line0`` .. ``u_line3`` in ``hb_engine``
+     - core
+     - wrapper of ``fakeregfile_64x64``
+   * - ``clock_gate``
+     -
+     -
+     - wrapper of ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``
+   * - ``sync_cell``
+     -
+     -
+     - synchronizer, a chain of ``STAGES`` flops per bit
+   * - ``reset_sync``
+     -
+     -
+     - reset synchronizer, asynchronous assert
+
+Coefficients and TAPS come from the generated package ``duc_coeffs_pkg``
+(``rtl/duc_coeffs_pkg.sv``, written by ``model/gen_coeffs.py``).
+
+Unit interfaces
+---------------
+
+All buses are packed vectors. A per-channel bus packs channel c at bits
+``W*c + W-1 : W*c``. Every signal below is on ``core_clk`` unless named
+otherwise, and every unit output listed is driven from a register unless the
+table says "comb".
+
+Wrappers
+~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module sync_cell #(parameter int STAGES = 3, parameter int WIDTH = 1)
+     (input logic clk, input logic rst, input logic [WIDTH-1:0] d, output logic [WIDTH-1:0] q);
+   // flops stage_q[0..STAGES-1]; stage_q[0] is the first stage; synchronous reset to 0
+
+   module reset_sync #(parameter int STAGES = 3)
+     (input logic clk, input logic rst_n, output logic rst);
+   // flops stage_q; asynchronous assert on rst_n low, release after STAGES edges
+
+   module clock_gate (input logic clk, input logic enable, input logic test_enable, output logic gclk);
+
+   module sram_256x64_sp (input logic clk, input logic ce, input logic we,
+     input logic [7:0] addr, input logic [63:0] wdata, output logic [63:0] rdata);
+   // read data valid in the cycle after ce with we = 0; write-only cycle leaves rdata undefined
+
+   module sram_64x64_2p (input logic clk, input logic ren, input logic [5:0] raddr,
+     output logic [63:0] rdata, input logic wen, input logic [5:0] waddr, input logic [63:0] wdata);
+   // read data in the cycle after ren; a read of the address written in the same cycle returns the old word
+
+lane_rx
+~~~~~~~
+
+.. code-block:: systemverilog
+
+   module lane_rx (
+     input  logic        lane_clk,
+     input  logic        lane_rst,        // from the lane reset_sync
+     input  logic [31:0] lane_data,
+     input  logic        lane_valid,
+     input  logic        core_clk,
+     input  logic        core_rst,        // from the core reset_sync
+     input  logic        scan_en,
+     input  logic        pop,             // take the head word
+     output logic        head_valid,      // a word is at the head and the lane is up
+     output logic [31:0] head_data,
+     output logic        head_marker,     // head_data equals the marker
+     output logic [4:0]  level,           // words held, as the core sees them
+     output logic        lane_up          // lane out of reset and its clock running
+   );
+
+The lane side writes each valid word with its marker flag into one of 16
+words (33 flops each, clock-gated per word), unless the buffer is full or the
+core-reset flag, synchronized into the lane domain, is set. The write pointer
+``wr_ptr`` (5 bits binary) and its Gray copy ``wr_gray`` are lane-domain
+registers; ``u_wr_sync`` (``sync_cell``, 3 stages, 5 bits) brings ``wr_gray``
+into the core. The read pointer ``rd_ptr`` and ``rd_gray`` are core registers,
+and ``u_rd_sync`` (2 stages) brings ``rd_gray`` into the lane domain.
+``u_rst_flag_sync`` (3 stages) carries the lane reset into the core, and
+``u_core_rst_sync`` (2 stages) carries the core reset into the lane domain.
+``toggle_q`` toggles in every lane cycle, and ``u_toggle_sync`` (3 stages)
+carries it into the core, where 16 cycles without a change mean a stopped
+clock.
+
+A pointer is reset only after the other side has seen the reset flag. The
+lane side holds its pointer for two lane cycles after its reset asserts, and
+the core treats the lane as empty from the synchronized flag until the flag
+has cleared. The core returns its read pointer to 0 while the lane flag is
+set. ``pop`` moves ``rd_ptr`` by one, so each Gray bus changes at most one bit
+per clock of its source. The head word is read through a multiplexer that
+the synchronized write pointer qualifies, and is registered in the core
+(``head_q``).
+
+lane_align
+~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module lane_align (
+     input  logic         clk,
+     input  logic         rst,
+     input  logic [3:0]   head_valid,
+     input  logic [127:0] head_data,      // lane k at 32k+31:32k
+     input  logic [3:0]   head_marker,
+     input  logic [19:0]  level,          // lane k at 5k+4:5k
+     input  logic [3:0]   lane_up,
+     output logic [3:0]   pop,            // comb
+     output logic         link_valid,     // a link word for the parser
+     output logic [127:0] link_data,
+     output logic         link_first,     // first link word after a marker
+     output logic         aligned,
+     output logic         align_lost,     // one-cycle pulse
+     output logic [2:0]   dropped_words   // lane words dropped this cycle, 0..4
+   );
+
+Hunt, verify and aligned follow the interface note. Flush pops every lane
+that holds a word, one word per cycle, until all four are empty, then returns
+to hunt. A lane that is not up is neither popped nor hunted.
+
+frame_parser
+~~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module frame_parser (
+     input  logic         clk,
+     input  logic         rst,
+     input  logic         link_valid,
+     input  logic [127:0] link_data,
+     input  logic         link_first,
+     input  logic         aligned,
+     output logic [3:0]   buf_wr_valid,   // one-hot channel
+     output logic [127:0] buf_wr_data,
+     output logic         cmd_valid,
+     output logic         cmd_write,
+     output logic [15:0]  cmd_addr,
+     output logic [31:0]  cmd_wdata,
+     output logic [7:0]   cmd_tag,
+     output logic         header_err      // one-cycle pulse
+   );
+
+config_regs
+~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module config_regs (
+     input  logic         clk,
+     input  logic         rst,
+     input  logic         scan_en,
+     input  logic         cmd_valid,
+     input  logic         cmd_write,
+     input  logic [15:0]  cmd_addr,
+     input  logic [31:0]  cmd_wdata,
+     input  logic [7:0]   cmd_tag,
+     output logic [31:0]  rb_data,
+     output logic         rb_valid,
+     input  logic         rb_ready,
+     input  logic         aligned,
+     input  logic         align_lost,
+     input  logic [2:0]   dropped_words,
+     input  logic [3:0]   lane_up,
+     input  logic         header_err,
+     input  logic         frame_phase_err,
+     input  logic [3:0]   buf_overflow,    // pulses
+     input  logic [43:0]  buf_level,       // 11 bits per channel, in samples
+     input  logic [3:0]   underrun,        // pulses
+     input  logic [3:0]   producing,
+     output logic [3:0]   chan_run,
+     output logic [7:0]   chan_rate,       // 2 bits per channel, 3 mapped to 2
+     output logic [39:0]  chan_start,      // 10 bits per channel, samples
+     output logic [127:0] chan_step,
+     output logic [127:0] chan_modulus,
+     output logic [67:0]  chan_mu_recip,   // 17 bits per channel
+     output logic [19:0]  chan_mu_shift,   // 5 bits per channel
+     output logic [63:0]  chan_gain
+   );
+
+``chan_run[c]`` is the running state of the interface note, with the 16-cycle
+restart hold. Every unit clears its state of channel c while ``chan_run[c]``
+is 0 and drops any result of channel c that is in flight when it falls.
+
+chan_buffer
+~~~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module chan_buffer (
+     input  logic         clk,
+     input  logic         rst,
+     input  logic         run,
+     input  logic [9:0]   start_level,
+     input  logic         wr_valid,
+     input  logic [127:0] wr_data,
+     output logic         overflow,       // one-cycle pulse, word dropped
+     output logic [10:0]  level,          // samples stored, prefetch included
+     output logic         started,        // level reached start_level since run rose
+     output logic [2:0]   rd_avail,       // rows ready in the prefetch, 0 until started
+     output logic [127:0] rd_data,        // oldest prefetched row
+     input  logic         rd_pop          // take the oldest row
+   );
+
+A row is 128 bits, four samples, bank 0 (``u_bank0``) holding samples 0 and 1
+and bank 1 samples 2 and 3. The write register (``wr_addr_q``, ``wr_data_q``,
+``wr_en_q``) drives both macros in the cycle after ``wr_valid``. A write takes
+the macros and a prefetch read waits. The prefetch keeps up to four rows in
+flops and reads the macros whenever it has room and the port is free.
+
+hb_engine
+~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module hb_engine (
+     input  logic         clk,
+     input  logic         rst,
+     input  logic         scan_en,
+     input  logic [3:0]   chan_run,
+     input  logic [7:0]   chan_rate,
+     input  logic [3:0]   started,
+     input  logic [11:0]  rd_avail,       // 3 bits per channel
+     input  logic [511:0] rd_data,        // 128 bits per channel
+     output logic [3:0]   rd_pop,
+     output logic         fifo_wr_valid,
+     output logic [1:0]   fifo_wr_chan,
+     output logic [63:0]  fifo_wr_data,   // two samples, earlier in 31:0
+     input  logic [23:0]  fifo_free       // 6 bits per channel, free samples
+   );
+
+A context is a channel and a pass. Pass 0 reads stored samples from the
+channel buffer's prefetch, the other passes read the delay line that the pass
+before wrote. Each context's history and delay line lie in the four
+``sram_64x64_2p`` macros, striped across them, two samples a word. The
+engine runs a context for a block of B = 8 evaluations, preloads the next
+context's window while the current block runs, and sustains one evaluation
+per cycle. A context is eligible when its input holds B samples whose writes
+have completed and its output has room for 2B. Contexts are ranked by the
+passes that remain, and channels of equal rank take turns round-robin. The
+final pass writes the Farrow input FIFO.
+
+farrow
+~~~~~~
+
+.. code-block:: systemverilog
+
+   module farrow (
+     input  logic         clk,
+     input  logic         rst,
+     input  logic         scan_en,
+     input  logic [3:0]   chan_run,
+     input  logic [127:0] chan_step,
+     input  logic [127:0] chan_modulus,
+     input  logic [67:0]  chan_mu_recip,
+     input  logic [19:0]  chan_mu_shift,
+     input  logic         fifo_wr_valid,
+     input  logic [1:0]   fifo_wr_chan,
+     input  logic [63:0]  fifo_wr_data,
+     output logic [23:0]  fifo_free,
+     output logic [3:0]   underrun,       // one-cycle pulses
+     output logic         y_valid,
+     output logic [1:0]   y_chan,
+     output logic [31:0]  y_data          // I in 31:16
+   );
+
+The FIFO of each channel holds ``FIFO_DEPTH`` samples (32, or 40 where the
+engine's latency needs it), written two at a time. The channel state (phase,
+history) circulates in a four-stage ring, so ``y_chan`` follows a free-running
+count of 0, 1, 2, 3 and each channel's phase update closes in four cycles.
+A channel starts producing once its FIFO holds 16 samples after run rose.
+``y_valid`` is 1 for the outputs of a producing channel.
+
+out_stage
+~~~~~~~~~
+
+.. code-block:: systemverilog
+
+   module out_stage (
+     input  logic         clk,
+     input  logic         rst,
+     input  logic [63:0]  chan_gain,
+     input  logic         y_valid,
+     input  logic [1:0]   y_chan,
+     input  logic [31:0]  y_data,
+     input  logic         dac_frame,      // port, captured in dac_frame_q
+     output logic [15:0]  dac_i,          // port registers
+     output logic [15:0]  dac_q,
+     output logic [1:0]   dac_channel,
+     output logic         dac_valid,
+     output logic         frame_phase_err // one-cycle pulse
+   );
+
+The gain multiply and rounding are pipelined. A delay of 0 to 3 cycles at the
+end of the pipeline sets the slot phase so that channel 0 is on the bus four
+cycles after the strobe.
+
+Fixed latencies
+---------------
+
+- Farrow state loop: four cycles per channel.
+- Lane to buffer: a lane word reaches its channel buffer's write register at
+  most 10 core cycles after it leaves its elastic buffer (``head_q`` to
+  ``wr_data_q``). Buffer writes take priority over prefetch reads, so nothing
+  on this path stalls.
