@@ -1,0 +1,507 @@
+Ruddock-DUC signal processing
+=============================
+
+Each channel passes one, two or three times through the same 47-tap
+half-band interpolator until it reaches 245.76 Msps, and is then resampled
+to 265.625 Msps by a cubic Farrow resampler. A gain stage scales the result
+for the converter bus. The bit-exact rules are those of the interface note
+(*Ruddock-DUC interface*, section Processing). These notes give the reasons
+for the lengths, word widths and depths behind those rules.
+
+The coefficients come from ``model/gen_coeffs.py``, which writes the package
+``rtl/duc_coeffs_pkg.sv``. ``model/duc_model.py`` is the bit-accurate model of
+one channel and ``model/hb_sched.py`` the cycle model of the half-band
+scheduler. ``python3 tests/model_selftest.py`` checks the package against the
+generator, evaluates it in Icarus, Verilator and yosys, and runs the models
+against the hand-computed cases in ``tests/cases``.
+
+Half-band filter
+----------------
+
+The hardest case is a 100 MHz NR carrier sent at 122.88 Msps. Its 273
+resource blocks occupy 98.28 MHz, so the signal reaches 0.40 of the input
+rate and its first image after interpolation starts at 0.60. We therefore
+design for a passband edge at 0.4 and a stopband edge at 0.6 of the input
+rate, which is 0.2 and 0.3 of the output rate. A 30.72 or 61.44 Msps channel
+carries a narrower carrier relative to its rate and meets the same filter
+with room to spare.
+
+We set the stopband target at 70 dB. That is 25 dB under the 45 dB
+adjacent channel leakage ratio of an NR base station, so the digital images
+use a small part of the budget that the DAC and the analogue chain share.
+A half-band filter has 4m - 1 taps, and each step of four taps gains about
+6 dB at this transition width. The table gives the attenuation after
+quantization to 18 bits, printed by ``python3 model/gen_coeffs.py --report``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - length
+     - attenuation
+   * - 39
+     - 63.3 dB
+   * - 43
+     - 69.1 dB
+   * - 47
+     - 74.8 dB
+   * - 51
+     - 80.4 dB
+
+43 taps miss the target by 0.9 dB, so we use 47. The filter has 12 distinct
+odd-phase coefficients, so an evaluation takes 12 multiplies for I and 12
+for Q after the symmetric pre-add.
+
+The design is an equiripple fit of the odd phase by least squares with
+Lawson reweighting. Only the passband is fitted, because the half-band
+symmetry makes the stopband error a mirror of it. Rounding moves the sum of
+the coefficients to exactly 65536, so the odd phase has a DC gain of exactly
+1 and a constant input passes unchanged. After quantization the response is:
+
+- passband ripple 0.00166 dB peak to peak from 0 to 0.4 of the input rate,
+- stopband attenuation 74.75 dB from 0.6 of the input rate.
+
+.. _half-band-table:
+
+The coefficients (18-bit signed, 17 fraction bits) are listed below. ``g[0]``
+is the one nearest the centre and multiplies ``w[11] + w[12]``. The table is
+printed by ``python3 model/gen_coeffs.py --report``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - g[k]
+     - value
+   * - 0
+     - 82972
+     - 0.63302612
+   * - 1
+     - -26391
+     - -0.20134735
+   * - 2
+     - 14406
+     - 0.10990906
+   * - 3
+     - -8909
+     - -0.06797028
+   * - 4
+     - 5693
+     - 0.04343414
+   * - 5
+     - -3615
+     - -0.02758026
+   * - 6
+     - 2228
+     - 0.01699829
+   * - 7
+     - -1308
+     - -0.00997925
+   * - 8
+     - 716
+     - 0.00546265
+   * - 9
+     - -355
+     - -0.00270844
+   * - 10
+     - 151
+     - 0.00115204
+   * - 11
+     - -52
+     - -0.00039673
+
+Farrow resampler
+----------------
+
+The resampler input is 245.76 Msps and carries signal up to 49.14 MHz, which
+is 0.2 of its rate. Its output is ``x(n - TAPS/2 + mu)``, where ``h[0] =
+x(n)`` is the newest sample in the history. For even TAPS the interval lies
+between the two middle taps. For odd TAPS the output is half a sample off the
+taps at ``mu = 0``, which gives the same symmetric span and only a fixed
+delay.
+
+With four taps the branches are those of cubic Lagrange interpolation. For
+more taps, a cubic fit of each tap to a Kaiser-windowed sinc needs ``mu**2``
+coefficients beyond -2 at even TAPS, outside the 18-bit format with 16
+fraction bits. We therefore fit the branches directly to the ideal delay over
+the signal band. The complex error over mu in [0, 1) and 0 to 0.2 of the
+input rate is minimized by least squares with Lawson reweighting. Every branch is held to an exact DC sum
+(65536 for branch 0, 0 for the others), so a constant passes unchanged at
+every mu.
+
+The worst-case interpolation error over the band, after quantization, is
+printed by ``python3 model/gen_coeffs.py --report``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - design
+     - error
+     - largest coefficient
+   * - 4
+     - cubic Lagrange
+     - -25.8 dB
+     - 65536
+   * - 5
+     - least squares over the band
+     - -51.3 dB
+     - 79388
+   * - 6
+     - least squares over the band
+     - -58.7 dB
+     - 100291
+   * - 7
+     - least squares over the band
+     - -60.0 dB
+     - 83482
+   * - 8
+     - least squares over the band
+     - -59.7 dB
+     - 111732
+
+Above six taps the cubic in mu limits the error, so seven and eight taps gain
+little. TAPS = 6 is the planned value. The final value is set after the
+first synthesis with ``python3 model/gen_coeffs.py --taps N``, and the table
+below must then be replaced by the one that ``--report --taps N`` prints.
+The self-test fails until it is.
+
+.. _farrow-table:
+
+Branch coefficients for TAPS = 6 (18-bit signed, 16 fraction bits). Row k
+multiplies ``mu**k`` and column t the sample t steps older than the newest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - t = 0
+     - t = 1
+     - t = 2
+     - t = 3
+     - t = 4
+     - t = 5
+   * - 0
+     - 21
+     - -5
+     - -24
+     - 65541
+     - -25
+     - 28
+   * - 1
+     - 3849
+     - -20207
+     - 65843
+     - -15248
+     - -39959
+     - 5722
+   * - 2
+     - -1934
+     - 305
+     - 49835
+     - -100291
+     - 59682
+     - -7597
+   * - 3
+     - -1913
+     - 19910
+     - -50146
+     - 49979
+     - -19698
+     - 1868
+
+A complex tone at 0.39 of the channel rate comes out of the whole channel
+model with a signal-to-noise ratio of 70.4 dB at 30.72 Msps, 70.6 dB at
+61.44 Msps and 66.1 dB at 122.88 Msps, as printed by
+``python3 tests/model_selftest.py``. The self-test requires 60 dB, which
+keeps the channel far inside the EVM budget of 256-QAM. With TAPS = 4 the
+122.88 Msps tone gives only 35.9 dB, so four taps are not enough for a
+100 MHz carrier. That figure comes from
+``python3 model/gen_coeffs.py --taps 4 --out build/taps4.sv`` followed by
+``python3 tests/model_selftest.py --package build/taps4.sv``.
+
+The software sets ``R = floor(2^32 / (M >> s))``. When ``M >> s`` is exactly
+32768 this gives 131072, which does not fit the 17-bit ``CH_MU_RECIP``. The
+software must then write 131071, which makes mu at most one step low.
+
+Word lengths, rounding and saturation
+-------------------------------------
+
+Every sample that is written to 16-bit storage is rounded and saturated.
+Inside a computation the model keeps full precision and truncates only where
+the interface note says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - operation
+     - written as
+   * - guard bit
+     - ``x >>> 1``, floor
+     - 16-bit pass 0 input
+   * - half-band output
+     - ``sat16((acc + 65536) >>> 17)``, round half up
+     - 16-bit delay line or Farrow FIFO
+   * - Farrow branch sums
+     - ``>>> 14``, floor, two fraction bits kept
+     - internal
+   * - Horner products
+     - ``>>> 16``, floor
+     - internal
+   * - Farrow output
+     - ``sat16((a + 2) >>> 2)``, round half up
+     - 16-bit ``y_data``
+   * - output stage
+     - ``sat16((y * G + 4096) >>> 13)``, round half up
+     - 16-bit ``dac_i``, ``dac_q``
+
+The guard bit gives 6 dB of headroom inside the chain. The odd phase has a
+peak gain of 2.24 (the sum of ``2 |g[k]|`` over 2^17), and a band-limited
+full-scale signal rises between its samples, so the first pass would
+otherwise saturate on ordinary signals. ``G = 16384`` restores the level at
+the output. A sign-matched worst-case sequence can still saturate, and then
+the result is the clamped value that the model gives. Note that the floor in
+the guard bit leaves a mean offset of -0.25 of its LSB, which is -0.5 LSB at
+the output with ``G = 16384``.
+
+Half-band scheduling
+--------------------
+
+The engine runs one context (a channel and a pass) for a block of B = 8
+evaluations and loads the next context's window during the last four cycles
+of the running block. The final pass of each channel writes two samples per
+evaluation into that channel's Farrow FIFO of depth D. The Farrow takes one
+sample per wrap of the phase, which is ``N / M`` per output and one output
+every four cycles, so each FIFO drains at
+
+``r = 49152 / 53125 / 4 = 0.2313`` samples per cycle.
+
+A final pass is eligible once its FIFO has room for 2B, counting samples in
+flight. We show that its FIFO never runs empty if ``5B + 2L <= (D - 2B) / r``,
+where L is the engine latency from an evaluation to its completed write. Let
+the context become eligible at cycle t0 with its input ready. Then:
+
+- Its FIFO holds D - 2B samples, counting those in flight, because the level
+  falls by one sample at a time and the context turns eligible as soon as
+  the room reaches 2B.
+- A block is already running, with at most B cycles left, and the next block
+  may already be chosen for the shadow window, another B cycles.
+- The other three channels' final passes have the same rank. Round-robin
+  serves each of them at most once before this one, 3B cycles, and no
+  context of a lower rank can go ahead of an eligible final pass.
+- The block therefore starts by t0 + 5B, and its first samples reach the
+  FIFO L cycles later.
+- Samples of the context's previous block may still be in the pipeline at t0.
+  They are counted in the level but can arrive up to L cycles late, so we
+  allow a second L.
+
+The FIFO must therefore last 5B + 2L cycles on D - 2B samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - D
+     - (D - 2B) / r
+     - largest L
+   * - 32
+     - 69.2 cycles
+     - 14
+   * - 40
+     - 103.8 cycles
+     - 31
+
+The engine must have L <= 14 with a 32-sample FIFO. A deeper pipeline needs
+the 40-sample FIFO, which allows L up to 31. The bound assumes that the input
+of the final pass is ready. The earlier passes of a channel rank below every
+final pass, so this part is covered by the cycle model, not by the proof.
+
+``python3 model/hb_sched.py`` runs the scheduler rules of the plan at the
+worst-case load (four channels at 30.72 Msps, 0.81 evaluations per cycle)
+and at mixed rates (one channel at 122.88 Msps with three at 30.72 Msps).
+Lane words arrive in sample packets of up to eight payload words at the
+lane rate, each channel starts at a 64-sample start level, and four start
+patterns are run for 100,000 cycles each. It prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rates (Msps)
+     - L
+     - D
+     - load
+     - FIFO minimum, channels 0 to 3
+     - underruns
+     - longest final-pass wait
+   * - 4 x 30.72
+     - 14
+     - 32
+     - 0.810
+     - 9, 8, 10, 7
+     - 0
+     - 32
+   * - 4 x 30.72
+     - 14
+     - 40
+     - 0.810
+     - 13, 15, 15, 18
+     - 0
+     - 24
+   * - 4 x 30.72
+     - 18
+     - 32
+     - 0.810
+     - 9, 8, 9, 7
+     - 0
+     - 25
+   * - 4 x 30.72
+     - 18
+     - 40
+     - 0.810
+     - 15, 9, 14, 12
+     - 0
+     - 35
+   * - 122.88 + 3 x 30.72
+     - 14
+     - 32
+     - 0.723
+     - 9, 8, 9, 8
+     - 0
+     - 24
+   * - 122.88 + 3 x 30.72
+     - 14
+     - 40
+     - 0.723
+     - 18, 18, 15, 15
+     - 0
+     - 19
+   * - 122.88 + 3 x 30.72
+     - 18
+     - 32
+     - 0.723
+     - 9, 8, 8, 8
+     - 0
+     - 35
+   * - 122.88 + 3 x 30.72
+     - 18
+     - 40
+     - 0.723
+     - 14, 14, 13, 17
+     - 0
+     - 27
+
+No run underflows, and the longest wait from eligibility to block start
+stays under 5B = 40 cycles. The simulated traffic does not reach the worst
+case of the proof, which is why L = 18 also runs clean at D = 32. The proof,
+not the simulation, sets the limit. With a 16-sample FIFO the same model
+underruns thousands of times in 20,000 cycles, which the self-test checks.
+
+Elastic buffer depth
+--------------------
+
+Each lane's elastic buffer holds 16 words. The lane clocks are locked in
+frequency, so the level does not drift, and the depth only has to cover
+skew and the time that each pointer takes to cross. The early lane holds at
+most the words in the table, as seen from the lane side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - words
+     - arithmetic
+   * - skew against the latest lane
+     - 8
+     - limit of the interface note
+   * - latest lane's word not yet visible to the core
+     - 1
+     - three core stages and ``head_q``, 4 x 941 = 3765 ps, under one lane
+       cycle of 5120 ps
+   * - popped words still counted by the lane side
+     - 3
+     - two lane stages, 2 x 5120 ps after the pop, and the full check at the
+       next lane edge
+   * - total
+     - 12
+     - 8 + 1 + 3
+
+We round up to 16, the next power of two that Gray pointers allow, which
+leaves 4 words for the pops that wait on all four heads. The core drops alignment at 14 words, because
+a correctly skewed lane never shows more than 10 words as seen from the core
+(8 + 1 plus one word between pops).
+
+Synchronizer MTBF
+-----------------
+
+We use ``MTBF = exp(t_r / tau) / (T0 * f_clk * f_data)``. The values of tau
+and T0 are assumptions for an ASAP7 flop at SS (0.63 V), not figures of the
+PDK, since the kit has no metastability data: ``tau = 25 ps``,
+``T0 = 100 ps``, and 100 ps of clock-to-output plus setup per stage. Each bit
+is taken to change at the full lane rate, 195.3125 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - stages
+     - t_r
+     - MTBF per bit
+   * - lane to core, 1.0625 GHz
+     - 3
+     - 1682 ps
+     - 2.6e14 years
+   * - lane to core, 1.0625 GHz
+     - 2
+     - 841 ps
+     - 0.63 years
+   * - core to lane, 195.3125 MHz
+     - 2
+     - 5020 ps
+     - 1.3e73 years
+
+Each lane brings seven bits into the core (five Gray bits, the reset flag
+and the clock toggle), so a chip with four blocks has 112 such bits. Two
+stages at the core clock would give the chip an MTBF of about two days,
+so the core side keeps three stages. Two stages in the lane domain leave a
+margin that no plausible tau erodes.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at each interface's port
+registers, so clock insertion delay is not part of them. The time inside the
+block is the period less the external delay and the setup uncertainty. The
+port registers of an interface stay within 30 ps of their mean, and the last
+column takes that off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - period
+     - external delay
+     - uncertainty
+     - inside the block
+     - with 30 ps spread
+   * - converter bus, ``dac_*`` out and ``dac_frame`` in
+     - 941.2 ps
+     - 612 ps
+     - 28 ps
+     - 301.2 ps
+     - 271.2 ps
+   * - read-back, ``rb_*`` in and out
+     - 941.2 ps
+     - 424 ps
+     - 28 ps
+     - 489.2 ps
+     - 459.2 ps
+   * - lane inputs
+     - 5120 ps
+     - 2000 ps
+     - 150 ps
+     - 2970 ps
+     - 2940 ps
+
+The 329 ps of the converter bus in the requirements is the period less the
+output delay, before uncertainty. Either figure holds a flop, a port buffer
+and a short wire, so the ``dac_*`` registers and the ``dac_frame`` capture
+flop are placed at the east edge next to their pins.

@@ -1,0 +1,330 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import math
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import duc_model  # noqa: E402
+import gen_coeffs  # noqa: E402
+import hb_sched  # noqa: E402
+
+HB_MIN_ATTENUATION = 74.0   # dB
+HB_MAX_RIPPLE = 0.002       # dB peak to peak
+TONE_MIN_SNR = 60.0         # dB, tone at 0.39 of the channel rate
+
+
+class Results:
+    def __init__(self):
+        self.failures = 0
+
+    def record(self, name, passed, detail=""):
+        print("%s %s%s" % ("PASS" if passed else "FAIL", name, ": " + detail if detail else ""))
+        if not passed:
+            self.failures += 1
+
+
+def signed18(value):
+    value &= 0x3FFFF
+    return value - 0x40000 if value & 0x20000 else value
+
+
+# PACKAGE
+
+def package_values(text):
+    taps = int(re.search(r"localparam int TAPS = (\d+);", text).group(1))
+    vectors = {}
+    for name in ("HB_COEF_VEC", "FARROW_COEF_VEC"):
+        body = re.search(name + r" = \{(.*?)\};", text, re.S).group(1)
+        words = [signed18(int(h, 16)) for h in re.findall(r"18'h([0-9A-Fa-f]+)", body)]
+        vectors[name] = list(reversed(words))
+    farrow = [vectors["FARROW_COEF_VEC"][k * taps:(k + 1) * taps] for k in range(4)]
+    return taps, vectors["HB_COEF_VEC"], farrow
+
+
+def check_package(results, package):
+    text = package.read_text()
+    taps, hb, farrow = package_values(text)
+    expected_hb = gen_coeffs.hb_integer()
+    expected_farrow = gen_coeffs.farrow_integer(taps)
+    results.record("package text equals generator output (TAPS = %d)" % taps,
+                   text == gen_coeffs.package_text(taps, expected_hb, expected_farrow))
+    results.record("package HB_COEF values", hb == expected_hb)
+    results.record("package FARROW_COEF values", farrow == expected_farrow)
+    results.record("half-band odd phase sums to 65536", sum(hb) == 65536, str(sum(hb)))
+    sums = [sum(branch) for branch in farrow]
+    results.record("Farrow branch sums are 65536, 0, 0, 0", sums == [65536, 0, 0, 0], str(sums))
+    ripple, attenuation = gen_coeffs.hb_figures(hb)
+    results.record("half-band stopband attenuation", attenuation >= HB_MIN_ATTENUATION,
+                   "%.2f dB" % attenuation)
+    results.record("half-band passband ripple", ripple <= HB_MAX_RIPPLE, "%.5f dB" % ripple)
+    return taps, hb, farrow
+
+
+def parse_probe_print(lines):
+    hb = [0] * 12
+    farrow = {}
+    marker = None
+    for line in lines:
+        fields = line.split()
+        if fields[:1] == ["HB"]:
+            hb[int(fields[1])] = int(fields[2])
+        elif fields[:1] == ["F"]:
+            farrow[(int(fields[1]), int(fields[2]))] = int(fields[3])
+        elif fields[:1] == ["MARKER"]:
+            marker = int(fields[1], 16)
+    return hb, farrow, marker
+
+
+def expected_probe(taps, hb, farrow):
+    return hb, {(k, t): farrow[k][t] for k in range(4) for t in range(taps)}, gen_coeffs.MARKER
+
+
+def run_tool(results, name, command, workdir):
+    if shutil.which(command[0]) is None:
+        results.record(name, False, "%s not found" % command[0])
+        return None
+    done = subprocess.run(command, cwd=workdir, capture_output=True, text=True)
+    if done.returncode != 0:
+        lines = (done.stdout + done.stderr).strip().splitlines()
+        results.record(name, False, lines[-1] if lines else "exit status %d" % done.returncode)
+        return None
+    return done.stdout
+
+
+def check_tools(results, package, cases, workdir, taps, hb, farrow):
+    workdir.mkdir(parents=True, exist_ok=True)
+    probe = str(cases / "coeffs_probe.sv")
+    bench = str(cases / "coeffs_probe_tb.sv")
+    expected = expected_probe(taps, hb, farrow)
+
+    if run_tool(results, "icarus compile", ["iverilog", "-g2012", "-o", "probe.vvp", str(package), probe, bench],
+                workdir) is not None:
+        output = run_tool(results, "icarus run", ["vvp", "-n", "probe.vvp"], workdir)
+        if output is not None:
+            results.record("icarus evaluates the package", parse_probe_print(output.splitlines()) == expected)
+
+    if run_tool(results, "verilator build",
+                ["verilator", "--binary", "--timing", "-j", "2", "-Wall", "-Wno-DECLFILENAME",
+                 "--top-module", "coeffs_probe_tb", "-Mdir", "verilator", str(package), probe, bench],
+                workdir) is not None:
+        output = run_tool(results, "verilator run", [str(workdir / "verilator" / "Vcoeffs_probe_tb")], workdir)
+        if output is not None:
+            results.record("verilator evaluates the package", parse_probe_print(output.splitlines()) == expected)
+
+    script = "read_slang %s %s --top coeffs_probe; proc; opt; write_json probe.json" % (package, probe)
+    if run_tool(results, "yosys read_slang", ["yosys", "-q", "-p", script], workdir) is not None:
+        netnames = json.loads((workdir / "probe.json").read_text())["modules"]["coeffs_probe"]["netnames"]
+        values = {}
+        for name in ("hb", "farrow", "marker"):
+            bits = netnames[name]["bits"]
+            values[name] = sum(1 << i for i, bit in enumerate(bits) if bit == "1")
+            values[name + "_known"] = all(bit in ("0", "1") for bit in bits)
+        found_hb = [signed18(values["hb"] >> (18 * k)) for k in range(12)]
+        found_farrow = {(k, t): signed18(values["farrow"] >> (18 * (k * taps + t)))
+                        for k in range(4) for t in range(taps)}
+        constant = values["hb_known"] and values["farrow_known"] and values["marker_known"]
+        results.record("yosys evaluates the package",
+                       constant and (found_hb, found_farrow, values["marker"]) == expected)
+
+
+# MODEL CASES
+
+def case_lines(path):
+    for line in path.read_text().splitlines():
+        line = line.split("#")[0].strip()
+        if line:
+            yield line
+
+
+def check_hb_impulse(results, cases):
+    lines = list(case_lines(cases / "hb_impulse.txt"))
+    samples = [int(v) for v in lines[0].split()[1:]]
+    expected = []
+    for line in lines[1:]:
+        expected.extend(int(v) for v in line.split())
+    found = duc_model.hb_pass(samples, gen_coeffs.hb_integer())
+    results.record("half-band pass impulse response", found == expected)
+
+
+def check_resampler(results, cases):
+    blocks = []
+    for line in case_lines(cases / "resampler_phase.txt"):
+        fields = line.split()
+        if fields[0] == "case":
+            blocks.append(([int(v) for v in fields[1:]], []))
+        else:
+            blocks[-1][1].append((bool(int(fields[0])), int(fields[1])))
+    for (step, modulus, recip, shift), expected in blocks:
+        resampler = duc_model.Resampler([[0] * 4] * 4, step=step, modulus=modulus, recip=recip, shift=shift)
+        found = []
+        for _ in expected:
+            took = resampler.advance()
+            found.append((took, resampler.mu()))
+        results.record("resampler phase and mu, N = %d M = %d R = %d s = %d" % (step, modulus, recip, shift),
+                       found == expected)
+
+
+def check_horner(results, cases):
+    branches = None
+    groups = []
+    for line in case_lines(cases / "farrow_horner.txt"):
+        if line == "branches":
+            branches = []
+            groups.append((branches, []))
+        elif len(branches) < 4:
+            branches.append([int(v) for v in line.split()])
+        else:
+            groups[-1][1].append([int(v) for v in line.split()])
+    for number, (branches, rows) in enumerate(groups):
+        resampler = duc_model.Resampler(branches)
+        for row in rows:
+            found = resampler.evaluate(row[:4], row[4])
+            results.record("Horner case %d, h = %s mu = %d" % (number, row[:4], row[4]), found == row[5],
+                           "model %d, case %d" % (found, row[5]))
+
+
+def check_channel_dc(results, cases, taps):
+    for line in case_lines(cases / "channel_dc.txt"):
+        rate, value_i, value_q, gain, out_i, out_q = (int(v) for v in line.split())
+        outputs = duc_model.channel([(value_i, value_q)] * 64, rate, taps=taps, gain=gain)
+        settled = outputs[-16:]
+        results.record("channel DC, rate %d, x = (%d, %d), G = %d" % (rate, value_i, value_q, gain),
+                       len(outputs) > 16 and all(o == (out_i, out_q) for o in settled),
+                       "last output %s" % (settled[-1:],))
+
+
+def check_frames(results, cases):
+    packets = []
+    words = {}
+    length = None
+    count = None
+    for line in case_lines(cases / "link_frames.txt"):
+        fields = line.split()
+        if fields[0] == "packet":
+            if fields[1] == "write":
+                packets.append(("write", int(fields[2], 16), int(fields[3], 16)))
+            elif fields[1] == "read":
+                packets.append(("read", int(fields[2], 16), int(fields[3], 16)))
+            else:
+                first = int(fields[3], 16)
+                packets.append(("samples", int(fields[2]), [first + k for k in range(int(fields[4]))]))
+        elif fields[0] == "length":
+            length = int(fields[1])
+        elif fields[0] == "word":
+            words[int(fields[1])] = tuple(int(v, 16) for v in fields[2:])
+        elif fields[0] == "count":
+            count = (int(fields[1]), int(fields[2]), int(fields[3], 16))
+    start, end, first = count
+    for index in range(start, end + 1):
+        base = first + 4 * (index - start)
+        words.setdefault(index, tuple(base + k for k in range(4)))
+    link = duc_model.format_frames(packets)
+    expected = [words.get(index, (0, 0, 0, 0)) for index in range(length)]
+    results.record("link frames", link == expected, "%d link words" % len(link))
+
+
+# measured after the first third, once the filters have settled
+def tone_snr(rate, taps, frequency, amplitude=16000, count=600):
+    import numpy as np
+    fs = duc_model.RATE_MSPS[rate]
+    samples = [(round(amplitude * math.cos(2 * math.pi * frequency * n / fs)),
+                round(amplitude * math.sin(2 * math.pi * frequency * n / fs))) for n in range(count)]
+    outputs = np.array(duc_model.channel(samples, rate, taps=taps), dtype=float)
+    signal = (outputs[:, 0] + 1j * outputs[:, 1])[len(outputs) // 3:]
+    carrier = np.exp(2j * np.pi * frequency / 265.625 * np.arange(len(signal)))
+    scale = np.vdot(carrier, signal) / len(signal)
+    noise = signal - scale * carrier
+    return 20 * math.log10(abs(scale) / math.sqrt(np.mean(np.abs(noise) ** 2)))
+
+
+def check_tones(results, taps):
+    for rate in (0, 1, 2):
+        frequency = 0.39 * duc_model.RATE_MSPS[rate]
+        snr = tone_snr(rate, taps, frequency)
+        results.record("tone at %.2f MHz, rate %d" % (frequency, rate), snr >= TONE_MIN_SNR, "SNR %.1f dB" % snr)
+
+
+# SCHEDULER
+
+def check_scheduler(results):
+    drain = float(hb_sched.DRAIN)
+    largest = {depth: int(((depth - 16) / drain - 40) // 2) for depth in (32, 40)}
+    results.record("scheduler bound gives L <= 14 at D = 32", largest[32] == 14, str(largest[32]))
+    results.record("scheduler bound gives L <= 31 at D = 40", largest[40] == 31, str(largest[40]))
+    worst, underruns, longest, _ = hb_sched.simulate([30.72] * 4, 14, 32, 20000, 1, 64, 8)
+    results.record("4 x 30.72 Msps, L = 14, D = 32 runs without underrun",
+                   sum(underruns) == 0 and min(worst) > 0, "FIFO minimum %s" % worst)
+    results.record("final pass waits at most 5B", longest <= 40, "%d cycles" % longest)
+    _, underruns, _, _ = hb_sched.simulate([30.72] * 4, 14, 16, 20000, 0, 64, 8)
+    results.record("a 16-sample FIFO underruns", sum(underruns) > 0, "%d underruns" % sum(underruns))
+
+
+# DOCUMENT TABLES
+
+def list_table_rows(text, label):
+    if label not in text:
+        return []
+    lines = text[text.index(label):].splitlines()
+    rows = []
+    inside = False
+    for line in lines[1:]:
+        if line.startswith(".. list-table::"):
+            inside = True
+            continue
+        if not inside:
+            continue
+        if line.startswith("   * - "):
+            rows.append([line[7:].strip()])
+        elif line.startswith("     - "):
+            rows[-1].append(line[7:].strip())
+        elif line.strip() and not line.startswith("   :"):
+            break
+    return rows[1:]
+
+
+def check_document(results, document, taps, hb, farrow):
+    if not document.exists():
+        results.record("coefficient tables in %s" % document.name, False, "file missing")
+        return
+    text = document.read_text()
+    rows = list_table_rows(text, ".. _half-band-table:")
+    results.record("half-band table in %s" % document.name, [int(r[1]) for r in rows] == hb)
+    rows = list_table_rows(text, ".. _farrow-table:")
+    found = [[int(v) for v in r[1:]] for r in rows]
+    results.record("Farrow table in %s (TAPS = %d)" % (document.name, taps), found == farrow)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks of the coefficient package and the reference models.")
+    parser.add_argument("--package", type=pathlib.Path, default=gen_coeffs.PACKAGE_PATH)
+    parser.add_argument("--cases", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--document", type=pathlib.Path, default=ROOT / "doc" / "dsp.rst")
+    parser.add_argument("--workdir", type=pathlib.Path, default=ROOT / "build" / "model_selftest")
+    args = parser.parse_args()
+
+    results = Results()
+    taps, hb, farrow = check_package(results, args.package)
+    check_tools(results, args.package.resolve(), args.cases.resolve(), args.workdir.resolve(), taps, hb, farrow)
+    check_hb_impulse(results, args.cases)
+    check_resampler(results, args.cases)
+    check_horner(results, args.cases)
+    check_channel_dc(results, args.cases, taps)
+    check_frames(results, args.cases)
+    check_tones(results, taps)
+    check_scheduler(results)
+    check_document(results, args.document, taps, gen_coeffs.hb_integer(), gen_coeffs.farrow_integer(taps))
+
+    print("%d failed" % results.failures)
+    sys.exit(1 if results.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
