@@ -81,7 +81,9 @@ module rb_fifo (
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (rst) begin
+      rb_data_q <= 32'd0;
+    end else if (load) begin
       rb_data_q <= next_beat;
     end
   end

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Usage: scripts/check_xprop.sh
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=$root/build/check_xprop
+mkdir -p "$work"
+cd "$root"
+
+for tool in iverilog vvp python3; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "check_xprop: $tool not found"
+    exit 1
+  fi
+done
+
+# SOURCES
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+shopt -s nullglob
+models=(tb/models/*.sv tb/models/*.v)
+for file in "${rtl[@]}" "${models[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "check_xprop: missing $file"
+    exit 1
+  fi
+done
+
+# FOUR-STATE RUN
+iverilog -g2012 -s xprop_tb -o "$work/xprop_tb.vvp" \
+  "${rtl[@]}" "${models[@]}" tests/xprop/xprop_tb.sv > "$work/build.log" 2>&1 \
+  || { tail -n 30 "$work/build.log"; echo "check_xprop: build failed"; exit 1; }
+vvp -n "$work/xprop_tb.vvp" | tee "$work/run.log" || true
+
+verdict=$(grep -E '^(PASS|FAIL)$' "$work/run.log" | tail -n 1 || true)
+if [ "$verdict" != PASS ]; then
+  echo "check_xprop: FAIL"
+  exit 1
+fi
+echo "check_xprop: PASS"
