@@ -29,32 +29,98 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "lane0_clk", "period_ns": 5.12, "target_ns": 5.12},
-    {"port": "lane1_clk", "period_ns": 5.12, "target_ns": 5.12},
-    {"port": "lane2_clk", "period_ns": 5.12, "target_ns": 5.12},
-    {"port": "lane3_clk", "period_ns": 5.12, "target_ns": 5.12}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "lane0_clk",
+      "period_ns": 5.12,
+      "target_ns": 5.12
+    },
+    {
+      "port": "lane1_clk",
+      "period_ns": 5.12,
+      "target_ns": 5.12
+    },
+    {
+      "port": "lane2_clk",
+      "period_ns": 5.12,
+      "target_ns": 5.12
+    },
+    {
+      "port": "lane3_clk",
+      "period_ns": 5.12,
+      "target_ns": 5.12
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "lane0_rst_n", "active": "low", "sync": false},
-    {"port": "lane1_rst_n", "active": "low", "sync": false},
-    {"port": "lane2_rst_n", "active": "low", "sync": false},
-    {"port": "lane3_rst_n", "active": "low", "sync": false}
+    {
+      "port": "lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane3_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "duc_tb",
-    "files": ["tb/duc_tb.sv"],
+    "files": [
+      "tb/duc_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=rates +seed=2",
+      "+test=mixed +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=lane_reset +seed=5",
+      "+test=lane_faults +seed=6",
+      "+test=registers +seed=7",
+      "+test=buffer +seed=8",
+      "+test=skew +seed=9"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/duc_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/duc_func.sdc"]},
-  "goal": {"figure": "bench_samples_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/duc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

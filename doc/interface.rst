@@ -126,9 +126,11 @@ and returns to hunt when any of these happens:
 - an expected marker is missing on any lane while aligned,
 - the core is reset.
 
-Each loss of alignment increments ``ALIGN_LOSS_COUNT``. Link words that
-arrive while the block is not aligned are dropped. Words dropped during a
-flush and words discarded in hunt are counted in ``DROPPED_WORDS``. A lane
+Each loss of alignment from the aligned state increments
+``ALIGN_LOSS_COUNT``; a return from verify to hunt does not. Link words that
+arrive while the block is not aligned are dropped. Lane words popped during
+a flush and lane words discarded in hunt are counted in ``DROPPED_WORDS``;
+the 63 link words of the verify frame are not. A lane
 word that arrives while that lane's elastic buffer is full (16 words) is
 lost; this appears as a missing marker at the next frame.
 
@@ -196,9 +198,9 @@ The value of a read is sampled in the cycle in which the read is executed.
 A write and a later read of the same register in the next link word return
 the written value. Reads have no side effects.
 
-The port accepts no beat while ``core_rst_n`` holds the core in reset:
-``rb_valid`` is 0 from the assertion of reset until the first response after
-reset.
+The port accepts no beat while the core is in reset: ``rb_valid`` falls as
+soon as ``core_rst_n`` falls, without waiting for a clock edge, and stays 0
+until the first response after reset.
 
 Registers
 ---------
@@ -250,7 +252,7 @@ counts and is cleared in the same cycle counts from 0.
    * - ``+1``
      - ``CH_START``
      - RW
-     - bits 9:0 start level in samples; bits 1:0 are ignored (a multiple of 4)
+     - bits 9:0 start level in samples; bits 1:0 are ignored and read as 0
    * - ``+2``
      - ``CH_STEP``
      - RW
@@ -296,7 +298,8 @@ Channel state
 A channel is running when ``CH_CTRL.enable`` is 1, the link is aligned, and
 no restart is in progress. Each of these events restarts the channel:
 
-- enable falls or rises, or the rate field of an enabled channel changes,
+- enable falls or rises, or the rate field of an enabled channel is written
+  with another value (3 and 2 count as different),
 - alignment is lost (all channels),
 - the channel's resampler input runs empty while it is producing (underrun,
   counted in ``CH_UNDERRUN_COUNT`` and ``STICKY``).
@@ -420,10 +423,20 @@ logic behind it is in reset.
        core's registers keep their values.
 
 A reset ends inside the block a fixed number of clock edges after its port
-rises: on the third rising edge of ``core_clk`` after ``core_rst_n`` rises, and
-on the second rising edge of ``laneN_clk`` after ``laneN_rst_n`` rises. A lane
-word presented before that is dropped. The first lane word after that edge
-is taken. A ``dac_frame`` strobe in the first cycle after the core reset ends
-sets the slot phase. Alignment needs the hunt marker and one verify frame, so
-the first packet after a reset is taken from the frame after the second
-marker, and a register read or write may be sent in that packet.
+rises. Lane N's reset ends at the second rising edge of ``laneN_clk`` after
+``laneN_rst_n`` rises: a word sampled at that edge or earlier is dropped, and
+the word sampled at the third edge is the first one taken. The core's reset
+ends at the fourth rising edge of ``core_clk`` after ``core_rst_n`` rises
+(three synchronizer stages and one stage of the reset tree), and a
+``dac_frame`` strobe that is high in the cycle this edge starts sets the slot
+phase.
+
+After a core reset each lane drops words until it has seen the reset end.
+The core holds its reset flag to each lane until that lane's clock has run
+for 63 core cycles, so with the lane clocks running a lane takes words again
+at most 16 lane cycles after ``core_rst_n`` rises. Words dropped at a lane in
+this way are not counted.
+
+Alignment needs the hunt marker and one verify frame, so the first packet
+after a reset is taken from the frame after the second marker, and a register
+read or write may be sent in that packet.

@@ -1,0 +1,2061 @@
+`timescale 1ns/1ps
+
+module duc_tb;
+
+  // PORTS
+  logic        core_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        lane0_clk = 1'b0;
+  logic        lane1_clk = 1'b0;
+  logic        lane2_clk = 1'b0;
+  logic        lane3_clk = 1'b0;
+  logic        lane0_rst_n;
+  logic        lane1_rst_n;
+  logic        lane2_rst_n;
+  logic        lane3_rst_n;
+  logic [31:0] lane0_data;
+  logic [31:0] lane1_data;
+  logic [31:0] lane2_data;
+  logic [31:0] lane3_data;
+  logic        lane0_valid;
+  logic        lane1_valid;
+  logic        lane2_valid;
+  logic        lane3_valid;
+  logic [31:0] rb_data;
+  logic        rb_valid;
+  logic        rb_ready = 1'b1;
+  logic [15:0] dac_i;
+  logic [15:0] dac_q;
+  logic [1:0]  dac_channel;
+  logic        dac_valid;
+  logic        dac_frame = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = 16'h0000;
+  logic [15:0] scan_out;
+
+  duc dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .lane0_clk   (lane0_clk),
+    .lane1_clk   (lane1_clk),
+    .lane2_clk   (lane2_clk),
+    .lane3_clk   (lane3_clk),
+    .lane0_rst_n (lane0_rst_n),
+    .lane1_rst_n (lane1_rst_n),
+    .lane2_rst_n (lane2_rst_n),
+    .lane3_rst_n (lane3_rst_n),
+    .lane0_data  (lane0_data),
+    .lane1_data  (lane1_data),
+    .lane2_data  (lane2_data),
+    .lane3_data  (lane3_data),
+    .lane0_valid (lane0_valid),
+    .lane1_valid (lane1_valid),
+    .lane2_valid (lane2_valid),
+    .lane3_valid (lane3_valid),
+    .rb_data     (rb_data),
+    .rb_valid    (rb_valid),
+    .rb_ready    (rb_ready),
+    .dac_i       (dac_i),
+    .dac_q       (dac_q),
+    .dac_channel (dac_channel),
+    .dac_valid   (dac_valid),
+    .dac_frame   (dac_frame),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // CONSTANTS
+  localparam logic [31:0] MARKER = duc_coeffs_pkg::MARKER;
+  localparam int TAPS = duc_coeffs_pkg::TAPS;
+  localparam int NEVER = 32'h3FFF_FFFF;
+  localparam real LANE_PERIOD_NS = 5.12;
+  localparam int RING = 1024;
+  localparam int FILTERED_DEPTH = 16384;
+  localparam int VERIFY_WORDS = 252;             // lane words of one verify frame
+
+  localparam int REG_ID = 16'h0000;
+  localparam int REG_STATUS = 16'h0001;
+  localparam int REG_STICKY = 16'h0002;
+  localparam int REG_ALIGN_LOSS = 16'h0008;
+  localparam int REG_DROPPED = 16'h0009;
+  localparam int REG_RB_DROP = 16'h000A;
+  localparam int REG_HEADER_ERR = 16'h000B;
+  localparam int CH_CTRL = 0;
+  localparam int CH_START = 1;
+  localparam int CH_STEP = 2;
+  localparam int CH_MODULUS = 3;
+  localparam int CH_MU_RECIP = 4;
+  localparam int CH_MU_SHIFT = 5;
+  localparam int CH_GAIN = 6;
+  localparam int CH_LEVEL = 7;
+  localparam int CH_UNDERRUN = 8;
+  localparam int CH_OVERFLOW = 9;
+  localparam logic [31:0] ID_VALUE = 32'h4455_4301;
+
+  localparam logic [31:0] STICKY_ALIGN_LOSS = 32'h1;
+  localparam logic [31:0] STICKY_RB_DROP = 32'h2;
+  localparam logic [31:0] STICKY_HEADER_ERR = 32'h4;
+  localparam logic [31:0] STICKY_FRAME_PHASE = 32'h8;
+
+  localparam int CMD_WRITE = 0;
+  localparam int CMD_READ = 1;
+  localparam int CMD_RESERVED = 2;
+  localparam int CMD_BAD_LENGTH = 3;
+
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_EXACT = 1;
+  localparam int CHECK_RANGE = 2;
+  localparam int CHECK_STICKY = 3;
+  localparam int CHECK_MIRROR = 4;
+  localparam int CHECK_DROPPED = 5;
+
+  localparam int STATE_OFF = 0;
+  localparam int STATE_WAIT = 1;
+  localparam int STATE_PROD = 2;
+  localparam int STATE_DRAIN = 3;
+
+  localparam int START_LATENCY = 1500;           // core cycles from CH_START samples sent to the first live slot
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int    seed = 1;
+  real   core_period_ns = 0.941176;
+  real   watchdog_ns = 40000.0;
+  int    lane_delay [4];
+  real   lane_phase_ns [4];
+  bit    shared_gaps = 1'b0;
+  int    packet_max = 4;
+  bit    random_packet_length = 1'b0;
+  int    strobe_period = 64;
+  int    first_strobe_delay = 0;
+  int    ready_percent = 100;
+  bit    extreme_samples = 1'b0;
+  bit    config_ready = 1'b0;
+  int    error_count = 0;
+
+  // ERRORS
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 20)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (error_count == 50)
+      finish_run();
+  endfunction
+
+  function automatic void finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endfunction
+
+  initial begin : watchdog
+    wait (config_ready);
+    #(watchdog_ns);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // CORE CLOCK
+  longint cycle = 0;
+
+  initial begin : core_clock
+    longint half_count;
+    wait (config_ready);
+    half_count = 0;
+    forever begin
+      half_count++;
+      #(half_count * core_period_ns / 2.0 - $realtime);
+      core_clk = ~core_clk;
+      if (core_clk)
+        cycle++;
+    end
+  end
+
+  // LANE CLOCKS AND DRIVERS
+  logic        lane_tick [4];
+  logic        lane_clock_on [4];
+  logic        lane_reset_out [4];
+  logic [31:0] lane_data_out [4];
+  logic        lane_valid_out [4];
+  real         lane_next_edge [4];
+  int          lane_cycle [4];
+  int          lane_index [4];                   // last link word index presented
+  int          lane_reset_from [4];
+  int          lane_reset_to [4];
+  int          lane_stop_from [4];
+  int          lane_stop_to [4];
+  int          lane_block_from [4];
+  int          lane_block_to [4];
+  int          lane_lost_index [4];
+
+  assign lane0_rst_n = lane_reset_out[0];
+  assign lane1_rst_n = lane_reset_out[1];
+  assign lane2_rst_n = lane_reset_out[2];
+  assign lane3_rst_n = lane_reset_out[3];
+  assign lane0_data = lane_data_out[0];
+  assign lane1_data = lane_data_out[1];
+  assign lane2_data = lane_data_out[2];
+  assign lane3_data = lane_data_out[3];
+  assign lane0_valid = lane_valid_out[0];
+  assign lane1_valid = lane_valid_out[1];
+  assign lane2_valid = lane_valid_out[2];
+  assign lane3_valid = lane_valid_out[3];
+
+  initial begin
+    for (int k = 0; k < 4; k++) begin
+      lane_tick[k] = 1'b0;
+      lane_clock_on[k] = 1'b1;
+      lane_reset_out[k] = 1'b0;
+      lane_data_out[k] = 32'h0;
+      lane_valid_out[k] = 1'b0;
+      lane_cycle[k] = 0;
+      lane_index[k] = -1;
+      lane_reset_from[k] = NEVER;
+      lane_reset_to[k] = 4 + k;
+      lane_stop_from[k] = NEVER;
+      lane_stop_to[k] = NEVER;
+      lane_block_from[k] = NEVER;
+      lane_block_to[k] = NEVER;
+      lane_lost_index[k] = -1;
+    end
+  end
+
+  // The PCS gearbox leaves one empty lane cycle in every 33 (97% valid).
+  function automatic int gap_position(int lane, int window);
+    int unsigned hash;
+    hash = window * 32'h9E37_79B1 + seed * 32'hC2B2_AE3D;
+    if (!shared_gaps)
+      hash = hash + (lane + 1) * 32'h85EB_CA77;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h2C1B_3C6D;
+    hash = hash ^ (hash >> 12);
+    return int'(hash % 33);
+  endfunction
+
+  // lane cycle in which a lane presents a link word
+  function automatic int lane_cycle_of(int lane, int index);
+    int window;
+    int offset;
+    int gap;
+    window = index / 32;
+    offset = index % 32;
+    gap = gap_position(lane, window);
+    if (offset >= gap)
+      offset++;
+    return lane_delay[lane] + 33 * window + offset;
+  endfunction
+
+  function automatic void lane_falling(int lane);
+    int n;
+    int slot;
+    int window;
+    int gap;
+    int index;
+    logic valid;
+    logic [31:0] data;
+    n = lane_cycle[lane];
+
+    // reset and clock gate
+    if (n == lane_reset_from[lane])
+      lane_reset_out[lane] = 1'b0;
+    if (n == lane_reset_to[lane])
+      lane_reset_out[lane] = 1'b1;
+    lane_clock_on[lane] = !(n >= lane_stop_from[lane] && n < lane_stop_to[lane]);
+
+    // word
+    valid = 1'b0;
+    data = $urandom;
+    if (n >= lane_delay[lane]) begin
+      slot = (n - lane_delay[lane]) % 33;
+      window = (n - lane_delay[lane]) / 33;
+      gap = gap_position(lane, window);
+      if (slot != gap) begin
+        index = 32 * window + ((slot < gap) ? slot : slot - 1);
+        ensure_generated(index);
+        data = link_ring[index % RING][32*lane +: 32];
+        valid = !(n >= lane_block_from[lane] && n < lane_block_to[lane]) && index != lane_lost_index[lane];
+        lane_index[lane] = index;
+      end
+    end
+    lane_data_out[lane] = data;
+    lane_valid_out[lane] = valid;
+    lane_cycle[lane] = n + 1;
+  endfunction
+
+  initial begin : lane_clocks
+    real earliest;
+    wait (config_ready);
+    for (int k = 0; k < 4; k++)
+      lane_next_edge[k] = lane_phase_ns[k];
+    forever begin
+      earliest = lane_next_edge[0];
+      for (int k = 1; k < 4; k++)
+        if (lane_next_edge[k] < earliest)
+          earliest = lane_next_edge[k];
+      #(earliest - $realtime);
+      for (int k = 0; k < 4; k++) begin
+        if (lane_next_edge[k] <= earliest + 0.0001) begin
+          lane_tick[k] = ~lane_tick[k];
+          lane_next_edge[k] = lane_next_edge[k] + LANE_PERIOD_NS / 2.0;
+          if (!lane_tick[k])
+            lane_falling(k);
+        end
+      end
+      lane0_clk = lane_tick[0] & lane_clock_on[0];
+      lane1_clk = lane_tick[1] & lane_clock_on[1];
+      lane2_clk = lane_tick[2] & lane_clock_on[2];
+      lane3_clk = lane_tick[3] & lane_clock_on[3];
+    end
+  end
+
+  // REGISTER MIRROR AND EXPECTATIONS
+  logic [31:0] mirror_ctrl [4];
+  logic [31:0] mirror_start [4];
+  logic [31:0] mirror_step [4];
+  logic [31:0] mirror_modulus [4];
+  logic [31:0] mirror_recip [4];
+  logic [31:0] mirror_shift [4];
+  logic [31:0] mirror_gain [4];
+  logic [31:0] sticky_must = 32'h0;
+  logic [31:0] sticky_may = 32'h0;
+  longint      align_loss_low = 0;
+  longint      align_loss_high = 0;
+  longint      rb_drop_count = 0;
+  longint      header_err_count = 0;
+  longint      underrun_count [4];
+  longint      overflow_low [4];
+  longint      overflow_high [4];
+
+  function automatic void mirror_reset();
+    for (int c = 0; c < 4; c++) begin
+      mirror_ctrl[c] = 0;
+      mirror_start[c] = 0;
+      mirror_step[c] = 49152;
+      mirror_modulus[c] = 53125;
+      mirror_recip[c] = 80846;
+      mirror_shift[c] = 0;
+      mirror_gain[c] = 16384;
+      underrun_count[c] = 0;
+      overflow_low[c] = 0;
+      overflow_high[c] = 0;
+    end
+    sticky_must = 0;
+    sticky_may = 0;
+    align_loss_low = 0;
+    align_loss_high = 0;
+    rb_drop_count = 0;
+    header_err_count = 0;
+  endfunction
+
+  function automatic int channel_reg(int channel, int offset);
+    return 16'h0100 + 16 * channel + offset;
+  endfunction
+
+  // channel of a channel register, or -1
+  function automatic int reg_channel(int address);
+    if (address >= 16'h0100 && address < 16'h0140 && (address & 15) <= CH_OVERFLOW)
+      return (address - 16'h0100) >> 4;
+    return -1;
+  endfunction
+
+  function automatic int channel_passes(int channel);
+    case (mirror_ctrl[channel][2:1])
+      2'd0: return 3;
+      2'd1: return 2;
+      default: return 1;
+    endcase
+  endfunction
+
+  // Register writes take effect in link order, so the mirror is updated when
+  // the write is placed on the link.
+  function automatic void mirror_write(int address, logic [31:0] data);
+    int channel;
+    int offset;
+    logic [31:0] old_ctrl;
+    channel = reg_channel(address);
+    offset = address & 15;
+    if (address == REG_STICKY) begin
+      sticky_must = sticky_must & ~data;
+      sticky_may = sticky_may & ~data;
+    end
+    if (address == REG_ALIGN_LOSS) begin
+      align_loss_low = 0;
+      align_loss_high = 0;
+    end
+    if (address == REG_RB_DROP)
+      rb_drop_count = 0;
+    if (address == REG_HEADER_ERR)
+      header_err_count = 0;
+    if (channel < 0)
+      return;
+    case (offset)
+      CH_CTRL: begin
+        old_ctrl = mirror_ctrl[channel];
+        mirror_ctrl[channel] = data & 32'h7;
+        if (old_ctrl[0] != data[0] || (data[0] && old_ctrl[2:1] != data[2:1]))
+          expect_restart(channel, cycle + 600);
+      end
+      CH_START: mirror_start[channel] = data & 32'h3FF;
+      CH_STEP: mirror_step[channel] = data;
+      CH_MODULUS: mirror_modulus[channel] = data;
+      CH_MU_RECIP: mirror_recip[channel] = data & 32'h1_FFFF;
+      CH_MU_SHIFT: mirror_shift[channel] = data & 32'h1F;
+      CH_GAIN: mirror_gain[channel] = data & 32'hFFFF;
+      CH_UNDERRUN: underrun_count[channel] = 0;
+      CH_OVERFLOW: begin
+        overflow_low[channel] = 0;
+        overflow_high[channel] = 0;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // value and mask of a register that the mirror knows
+  function automatic bit mirror_value(int address, output logic [31:0] value, output logic [31:0] mask);
+    int channel;
+    channel = reg_channel(address);
+    mask = 32'hFFFF_FFFF;
+    value = 32'h0;
+    if (address == REG_ID) begin
+      value = ID_VALUE;
+      return 1'b1;
+    end
+    if (channel < 0) begin
+      return (address != REG_STATUS && address != REG_STICKY && !(address >= REG_ALIGN_LOSS && address <= REG_HEADER_ERR));
+    end
+    case (address & 15)
+      CH_CTRL: value = mirror_ctrl[channel];
+      CH_START: begin
+        value = mirror_start[channel];
+        mask = 32'hFFFF_FFFC;
+      end
+      CH_STEP: value = mirror_step[channel];
+      CH_MODULUS: value = mirror_modulus[channel];
+      CH_MU_RECIP: value = mirror_recip[channel];
+      CH_MU_SHIFT: value = mirror_shift[channel];
+      CH_GAIN: value = mirror_gain[channel];
+      default: return 1'b0;
+    endcase
+    return 1'b1;
+  endfunction
+
+  // COMMAND QUEUE
+  int          command_kind [256];
+  int          command_address [256];
+  logic [31:0] command_data [256];
+  int          command_check [256];
+  logic [31:0] command_arg_a [256];
+  logic [31:0] command_arg_b [256];
+  int          command_tag [256];
+  bit          command_drop [256];
+  int          command_head = 0;
+  int          command_tail = 0;
+  int          last_command_index = 0;
+  int          next_tag = 0;
+  bit          read_overcommit = 1'b0;
+
+  // expected read responses, in order
+  int          response_tag [256];
+  int          response_address [256];
+  int          response_check [256];
+  logic [31:0] response_arg_a [256];
+  logic [31:0] response_arg_b [256];
+  bit          response_drop [256];
+  int          response_head = 0;
+  int          response_tail = 0;
+  logic [31:0] read_value [256];
+  bit          read_done [256];
+
+  function automatic int commands_pending();
+    return (command_tail - command_head) & 255;
+  endfunction
+
+  function automatic int reads_outstanding();
+    return (response_tail - response_head) & 255;
+  endfunction
+
+  // reads that must be dropped are retired by the next response, or at the end
+  function automatic bit only_drops_left();
+    for (int k = response_head; k != response_tail; k = (k + 1) & 255)
+      if (!response_drop[k])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void queue_command(int kind, int address, logic [31:0] data, int check,
+                                        logic [31:0] arg_a, logic [31:0] arg_b, int tag, bit drop);
+    command_kind[command_tail] = kind;
+    command_address[command_tail] = address;
+    command_data[command_tail] = data;
+    command_check[command_tail] = check;
+    command_arg_a[command_tail] = arg_a;
+    command_arg_b[command_tail] = arg_b;
+    command_tag[command_tail] = tag;
+    command_drop[command_tail] = drop;
+    command_tail = (command_tail + 1) & 255;
+  endfunction
+
+  function automatic void queue_write(int address, logic [31:0] data);
+    queue_command(CMD_WRITE, address, data, CHECK_NONE, 0, 0, 0, 1'b0);
+  endfunction
+
+  // Tags 0 to 239 are live; junk reads use 240 to 255.
+  function automatic int queue_read(int address, int check, logic [31:0] arg_a, logic [31:0] arg_b);
+    int tag;
+    tag = next_tag;
+    next_tag = (next_tag + 1) % 240;
+    read_done[tag] = 1'b0;
+    queue_command(CMD_READ, address, 0, check, arg_a, arg_b, tag, 1'b0);
+    return tag;
+  endfunction
+
+  function automatic void queue_read_mirror(int address);
+    void'(queue_read(address, CHECK_MIRROR, 0, 0));
+  endfunction
+
+  // LINK GENERATOR
+  logic [127:0] link_ring [RING];
+  int           generated = -1;
+  int           quiet_until = NEVER;
+  int           packet_left = 0;
+  int           packet_channel = 0;
+  bit           packet_junk = 1'b0;
+  bit           frame_dead = 1'b0;
+
+  bit           source_on [4];
+  longint       accum [4];
+  longint       accum_step [4];
+  longint       accum_limit [4];
+  int           credit [4];
+  int           packet_target [4];
+  int           burst_left [4];
+  int           certain_left [4];
+  bit           junk_on [4];
+  logic [3:0]   marker_lanes [4];
+
+  function automatic logic [31:0] random_word();
+    logic [31:0] word;
+    word = $urandom;
+    if (word == MARKER)
+      word = ~word;
+    return word;
+  endfunction
+
+  function automatic logic [15:0] random_level();
+    int level;
+    level = int'($urandom_range(0, 8191)) + int'($urandom_range(0, 8191))
+          + int'($urandom_range(0, 8191)) + int'($urandom_range(0, 8191)) - 16382;
+    if (extreme_samples && $urandom_range(0, 63) == 0)
+      level = ($urandom_range(0, 1) == 1) ? 32767 : -32768;
+    return level[15:0];
+  endfunction
+
+  // Generator steps write link_word. They are void functions because Verilator
+  // may evaluate a value function with side effects in a branch not taken.
+  logic [127:0] link_word;
+
+  function automatic void make_idle();
+    link_word = {random_word(), random_word(), random_word(), random_word()};
+    link_word[31:28] = 4'h0;
+  endfunction
+
+  function automatic logic [31:0] sample_header(int channel, int length);
+    logic [31:0] header;
+    header = random_word();
+    header[31:28] = 4'h1;
+    header[25:24] = channel[1:0];
+    header[5:0] = length[5:0];
+    return header;
+  endfunction
+
+  function automatic void draw_packet_target(int channel);
+    packet_target[channel] = random_packet_length ? int'($urandom_range(1, packet_max)) : packet_max;
+  endfunction
+
+  function automatic void start_packet(int channel, int length, bit junk);
+    packet_channel = channel;
+    packet_left = length;
+    packet_junk = junk;
+    link_word = {random_word(), random_word(), random_word(), sample_header(channel, length)};
+  endfunction
+
+  // a header word for one register command
+  function automatic void make_command(int index, int position);
+    int slot;
+    logic [31:0] lane0;
+    logic [31:0] lane1;
+    logic [31:0] value;
+    logic [31:0] mask;
+    int length;
+    slot = command_head;
+    command_head = (command_head + 1) & 255;
+    last_command_index = index;
+    lane0 = random_word();
+    lane1 = random_word();
+    lane1[15:0] = command_address[slot][15:0];
+    link_word = {random_word(), random_word(), lane1, lane0};
+    case (command_kind[slot])
+      CMD_WRITE: begin
+        lane0[31:28] = 4'h2;
+        mirror_write(command_address[slot], command_data[slot]);
+        link_word = {random_word(), command_data[slot], lane1, lane0};
+      end
+      CMD_READ: begin
+        lane0[31:28] = 4'h3;
+        lane0[7:0] = command_tag[slot][7:0];
+        link_word[31:0] = lane0;
+        response_tag[response_tail] = command_tag[slot];
+        response_address[response_tail] = command_address[slot];
+        response_check[response_tail] = command_check[slot];
+        response_arg_a[response_tail] = command_arg_a[slot];
+        response_arg_b[response_tail] = command_arg_b[slot];
+        response_drop[response_tail] = command_drop[slot];
+        if (command_check[slot] == CHECK_MIRROR) begin
+          if (!mirror_value(command_address[slot], value, mask))
+            fail($sformatf("bench reads register %h without a known value", command_address[slot]));
+          response_check[response_tail] = CHECK_EXACT;
+          response_arg_a[response_tail] = value;
+          response_arg_b[response_tail] = mask;
+        end
+        response_tail = (response_tail + 1) & 255;
+      end
+      CMD_RESERVED: begin
+        lane0[31:28] = command_data[slot][3:0];
+        link_word[31:0] = lane0;
+        header_err_count++;
+        sticky_must = sticky_must | STICKY_HEADER_ERR;
+      end
+      default: begin
+        length = 0;
+        if (command_data[slot] != 0)
+          length = 64 - position + int'($urandom_range(0, 2));
+        if (length > 63)
+          length = 63;
+        link_word[31:0] = sample_header(command_address[slot], length);
+        header_err_count++;
+        sticky_must = sticky_must | STICKY_HEADER_ERR;
+        frame_dead = 1'b1;
+      end
+    endcase
+  endfunction
+
+  // Everything after a bad sample header up to the next marker must be ignored,
+  // so it is filled with headers that would disturb the run if they were taken.
+  function automatic void make_junk();
+    logic [31:0] lane0;
+    logic [31:0] lane1;
+    int channel;
+    lane0 = random_word();
+    lane1 = random_word();
+    channel = int'($urandom_range(0, 3));
+    case ($urandom_range(0, 4))
+      0: lane0[31:28] = 4'h1;
+      1: begin
+        lane0[31:28] = 4'h2;
+        lane1[15:0] = channel_reg(channel, ($urandom_range(0, 1) == 1) ? CH_CTRL : CH_GAIN);
+      end
+      2: begin
+        lane0[31:28] = 4'h3;
+        lane0[7:0] = 8'hF0 | 8'($urandom_range(0, 15));
+        lane1[15:0] = 16'($urandom_range(0, 2)) * 16'h0100;
+      end
+      3: lane0[31:28] = 4'h0;
+      default: ;
+    endcase
+    link_word = {random_word(), random_word(), lane1, lane0};
+  endfunction
+
+  function automatic void make_payload();
+    logic [31:0] sample;
+    int channel;
+    channel = packet_channel;
+    for (int lane = 0; lane < 4; lane++) begin
+      sample = {random_level(), random_level()};
+      if (marker_lanes[channel][lane] && !packet_junk)
+        sample = MARKER;
+      link_word[32*lane +: 32] = sample;
+    end
+    packet_left--;
+    if (packet_junk)
+      return;
+    marker_lanes[channel] = 4'h0;
+
+    // record what the channel stores
+    if (certain_left[channel] > 0) begin
+      certain_left[channel]--;
+      for (int lane = 0; lane < 4; lane++)
+        model_push(channel, link_word[32*lane +: 32]);
+    end else begin
+      input_capped[channel] = 1'b1;
+    end
+    sent[channel] += 4;
+    if (sent[channel] >= start_level[channel] && start_reached_cycle[channel] < 0)
+      start_reached_cycle[channel] = cycle;
+  endfunction
+
+  function automatic void make_header(int index, int position);
+    int best;
+    int length;
+    best = -1;
+
+    // register commands first
+    if (commands_pending() > 0) begin
+      if (command_kind[command_head] != CMD_READ || reads_outstanding() < 8 || read_overcommit) begin
+        make_command(index, position);
+        return;
+      end
+    end
+
+    // paced channels
+    for (int c = 0; c < 4; c++)
+      if (source_on[c] && credit[c] >= 4 * packet_target[c] && (best < 0 || credit[c] > credit[best]))
+        best = c;
+    if (best >= 0 && position < 63) begin
+      length = credit[best] / 4;
+      if (length > packet_target[best])
+        length = packet_target[best];
+      if (length > 63 - position)
+        length = 63 - position;
+      credit[best] -= 4 * length;
+      draw_packet_target(best);
+      start_packet(best, length, 1'b0);
+      return;
+    end
+
+    // bursts and payload for stopped channels
+    for (int c = 0; c < 4; c++) begin
+      if (burst_left[c] > 0 && position < 63) begin
+        length = (burst_left[c] > 32) ? 32 : burst_left[c];
+        if (length > 63 - position)
+          length = 63 - position;
+        burst_left[c] -= length;
+        start_packet(c, length, 1'b0);
+        return;
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (junk_on[c] && position < 60 && $urandom_range(0, 15) == 0) begin
+        start_packet(c, int'($urandom_range(1, 3)), 1'b1);
+        return;
+      end
+    end
+    make_idle();
+  endfunction
+
+  function automatic void generate_next();
+    int index;
+    int position;
+    index = generated + 1;
+    position = index % 64;
+
+    // credit at the exact channel rate
+    for (int c = 0; c < 4; c++) begin
+      if (source_on[c]) begin
+        accum[c] += accum_step[c];
+        while (accum[c] >= accum_limit[c]) begin
+          accum[c] -= accum_limit[c];
+          credit[c]++;
+        end
+      end
+    end
+
+    if (position == 0) begin
+      link_word = {4{MARKER}};
+      frame_dead = 1'b0;
+      if (packet_left != 0)
+        fail("bench packet crosses a marker");
+    end else if (packet_left > 0) begin
+      make_payload();
+    end else if (frame_dead) begin
+      make_junk();
+    end else if (index < quiet_until) begin
+      make_idle();
+    end else begin
+      make_header(index, position);
+    end
+    link_ring[index % RING] = link_word;
+    generated = index;
+  endfunction
+
+  function automatic void ensure_generated(int index);
+    while (generated < index)
+      generate_next();
+  endfunction
+
+  // REFERENCE MODEL
+  int     hb_coef_table [12];
+  int     farrow_coef_table [4][8];
+  int     model_passes [4];
+  longint model_step [4];
+  longint model_modulus [4];
+  longint model_recip [4];
+  int     model_shift [4];
+  longint model_gain [4];
+  int     hb_history_i [4][3][24];
+  int     hb_history_q [4][3][24];
+  int     filtered_i [4][FILTERED_DEPTH];
+  int     filtered_q [4][FILTERED_DEPTH];
+  int     filtered_head [4];
+  int     filtered_tail [4];
+  longint model_phase [4];
+  int     tap_i [4][8];
+  int     tap_q [4][8];
+  bit     input_capped [4];
+  int     sent [4];
+  int     start_level [4];
+  longint start_reached_cycle [4];
+
+  initial begin : coefficients
+    logic [17:0] raw;
+    for (int k = 0; k < 12; k++) begin
+      raw = duc_coeffs_pkg::hb_coef(k);
+      hb_coef_table[k] = {{14{raw[17]}}, raw};
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < 8; t++) begin
+        farrow_coef_table[k][t] = 0;
+        if (t < TAPS) begin
+          raw = duc_coeffs_pkg::farrow_coef(k, t);
+          farrow_coef_table[k][t] = {{14{raw[17]}}, raw};
+        end
+      end
+    end
+  end
+
+  function automatic int sat16(longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return int'(value);
+  endfunction
+
+  function automatic int half_band(int history [24]);
+    longint acc;
+    acc = 0;
+    for (int k = 0; k < 12; k++)
+      acc += longint'(hb_coef_table[k]) * longint'(history[11 - k] + history[12 + k]);
+    return sat16((acc + 65536) >>> 17);
+  endfunction
+
+  function automatic void model_reset(int channel);
+    model_passes[channel] = channel_passes(channel);
+    model_step[channel] = longint'(mirror_step[channel]);
+    model_modulus[channel] = longint'(mirror_modulus[channel]);
+    model_recip[channel] = longint'(mirror_recip[channel]);
+    model_shift[channel] = int'(mirror_shift[channel]);
+    model_gain[channel] = longint'(mirror_gain[channel]);
+    for (int p = 0; p < 3; p++)
+      for (int j = 0; j < 24; j++) begin
+        hb_history_i[channel][p][j] = 0;
+        hb_history_q[channel][p][j] = 0;
+      end
+    for (int t = 0; t < 8; t++) begin
+      tap_i[channel][t] = 0;
+      tap_q[channel][t] = 0;
+    end
+    filtered_head[channel] = 0;
+    filtered_tail[channel] = 0;
+    model_phase[channel] = 0;
+    input_capped[channel] = 1'b0;
+    pending_valid[channel] = 1'b0;
+    output_count[channel] = 0;
+    last_i[channel] = 0;
+    last_q[channel] = 0;
+  endfunction
+
+  // one stored sample through guard bit and half-band passes
+  function automatic void model_push(int channel, logic [31:0] sample);
+    int stage_i [8];
+    int stage_q [8];
+    int next_i [8];
+    int next_q [8];
+    int history_i [24];
+    int history_q [24];
+    int count;
+    stage_i[0] = int'($signed(sample[31:16])) >>> 1;
+    stage_q[0] = int'($signed(sample[15:0])) >>> 1;
+    count = 1;
+    for (int p = 0; p < model_passes[channel]; p++) begin
+      for (int n = 0; n < count; n++) begin
+        for (int j = 0; j < 23; j++) begin
+          hb_history_i[channel][p][j] = hb_history_i[channel][p][j + 1];
+          hb_history_q[channel][p][j] = hb_history_q[channel][p][j + 1];
+        end
+        hb_history_i[channel][p][23] = stage_i[n];
+        hb_history_q[channel][p][23] = stage_q[n];
+        for (int j = 0; j < 24; j++) begin
+          history_i[j] = hb_history_i[channel][p][j];
+          history_q[j] = hb_history_q[channel][p][j];
+        end
+        next_i[2*n] = history_i[11];
+        next_q[2*n] = history_q[11];
+        next_i[2*n + 1] = half_band(history_i);
+        next_q[2*n + 1] = half_band(history_q);
+      end
+      count = 2 * count;
+      for (int n = 0; n < count; n++) begin
+        stage_i[n] = next_i[n];
+        stage_q[n] = next_q[n];
+      end
+    end
+    for (int n = 0; n < count; n++) begin
+      if (filtered_tail[channel] - filtered_head[channel] >= FILTERED_DEPTH) begin
+        fail($sformatf("bench model queue of channel %0d is full", channel));
+        return;
+      end
+      filtered_i[channel][filtered_tail[channel] % FILTERED_DEPTH] = stage_i[n];
+      filtered_q[channel][filtered_tail[channel] % FILTERED_DEPTH] = stage_q[n];
+      filtered_tail[channel]++;
+    end
+  endfunction
+
+  function automatic int farrow_output(int channel, int taps [8], longint mu);
+    longint branch [4];
+    longint acc;
+    for (int k = 0; k < 4; k++) begin
+      acc = 0;
+      for (int t = 0; t < TAPS; t++)
+        acc += longint'(farrow_coef_table[k][t]) * longint'(taps[t]);
+      branch[k] = acc >>> 14;
+    end
+    acc = branch[3];
+    for (int k = 2; k >= 0; k--)
+      acc = ((acc * mu) >>> 16) + branch[k];
+    return sat16((acc + 2) >>> 2);
+  endfunction
+
+  // the next output of a channel, left in pending_i and pending_q
+  bit     pending_valid [4];
+  int     pending_i [4];
+  int     pending_q [4];
+  int     last_i [4];
+  int     last_q [4];
+  longint output_count [4];
+
+  function automatic bit model_peek(int channel);
+    longint sum;
+    longint mu;
+    int taps_i [8];
+    int taps_q [8];
+    int y_i;
+    int y_q;
+    if (pending_valid[channel])
+      return 1'b1;
+
+    // phase step
+    sum = model_phase[channel] + model_step[channel];
+    if (sum >= model_modulus[channel]) begin
+      if (filtered_head[channel] == filtered_tail[channel])
+        return 1'b0;
+      model_phase[channel] = sum - model_modulus[channel];
+      for (int t = 7; t > 0; t--) begin
+        tap_i[channel][t] = tap_i[channel][t - 1];
+        tap_q[channel][t] = tap_q[channel][t - 1];
+      end
+      tap_i[channel][0] = filtered_i[channel][filtered_head[channel] % FILTERED_DEPTH];
+      tap_q[channel][0] = filtered_q[channel][filtered_head[channel] % FILTERED_DEPTH];
+      filtered_head[channel]++;
+    end else begin
+      model_phase[channel] = sum;
+    end
+
+    // fractional interval
+    mu = (((model_phase[channel] >> model_shift[channel]) & 64'hFFFF) * model_recip[channel]) >> 16;
+    if (mu > 65535)
+      mu = 65535;
+
+    // branches, Horner and gain
+    for (int t = 0; t < 8; t++) begin
+      taps_i[t] = tap_i[channel][t];
+      taps_q[t] = tap_q[channel][t];
+    end
+    y_i = farrow_output(channel, taps_i, mu);
+    y_q = farrow_output(channel, taps_q, mu);
+    pending_i[channel] = sat16((longint'(y_i) * model_gain[channel] + 4096) >>> 13);
+    pending_q[channel] = sat16((longint'(y_q) * model_gain[channel] + 4096) >>> 13);
+    pending_valid[channel] = 1'b1;
+    return 1'b1;
+  endfunction
+
+  longint total_outputs [4] = '{0, 0, 0, 0};
+  longint reads_checked = 0;
+
+  function automatic void model_take(int channel);
+    total_outputs[channel]++;
+    last_i[channel] = pending_i[channel];
+    last_q[channel] = pending_q[channel];
+    pending_valid[channel] = 1'b0;
+    output_count[channel]++;
+  endfunction
+
+  // CHANNEL STATE
+  int     state [4];
+  bit     last_live [4];
+  longint drain_deadline [4];
+  bit     unchecked [4];
+  bit     late_reported [4];
+  bit     slip_used [4];
+  longint slip_until = -1;
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_good = 0;
+
+  initial begin
+    for (int c = 0; c < 4; c++) begin
+      state[c] = STATE_OFF;
+      last_live[c] = 1'b0;
+      drain_deadline[c] = NEVER;
+      unchecked[c] = 1'b0;
+      late_reported[c] = 1'b0;
+      slip_used[c] = 1'b0;
+      source_on[c] = 1'b0;
+      accum[c] = 0;
+      accum_step[c] = 0;
+      accum_limit[c] = 1;
+      credit[c] = 0;
+      burst_left[c] = 0;
+      certain_left[c] = NEVER;
+      junk_on[c] = 1'b0;
+      marker_lanes[c] = 4'h0;
+      sent[c] = 0;
+      start_level[c] = 0;
+      start_reached_cycle[c] = -1;
+      input_capped[c] = 1'b0;
+      pending_valid[c] = 1'b0;
+      output_count[c] = 0;
+      filtered_head[c] = 0;
+      filtered_tail[c] = 0;
+      model_passes[c] = 3;
+    end
+    for (int t = 0; t < 256; t++) begin
+      read_done[t] = 1'b0;
+      read_value[t] = 32'h0;
+    end
+    mirror_reset();
+  end
+
+  // Sample pacing: a lane carries 32 words in 33 cycles of 5.12 ns, which is
+  // 6250/33 M link words/s, and a channel needs 265.625 M * N / M / 2^passes
+  // samples/s. Per link word that is 561 * N / (400 * 2^passes * M) samples.
+  function automatic void start_sequence(int channel);
+    model_reset(channel);
+    sent[channel] = 0;
+    start_level[channel] = int'(mirror_start[channel] & 32'h3FC);
+    start_reached_cycle[channel] = -1;
+    late_reported[channel] = 1'b0;
+    accum[channel] = 0;
+    credit[channel] = 0;
+    accum_step[channel] = 561 * longint'(mirror_step[channel]);
+    accum_limit[channel] = 400 * (longint'(1) << channel_passes(channel)) * longint'(mirror_modulus[channel]);
+    certain_left[channel] = NEVER;
+    draw_packet_target(channel);
+    state[channel] = STATE_WAIT;
+    last_live[channel] = 1'b0;
+    source_on[channel] = 1'b1;
+  endfunction
+
+  // A restart of a channel is expected: its old sequence may continue until
+  // the block acts, then its slots must stay empty.
+  function automatic void expect_restart(int channel, longint deadline);
+    source_on[channel] = 1'b0;
+    burst_left[channel] = 0;
+    if (state[channel] == STATE_PROD || state[channel] == STATE_WAIT) begin
+      state[channel] = STATE_DRAIN;
+      drain_deadline[channel] = deadline;
+    end
+  endfunction
+
+  // CONVERTER BUS CHECK
+  bit     phase_set = 1'b0;
+  longint phase_zero = 0;
+  longint phase_active_from = 0;
+  longint phase_blind_until = 0;
+  longint judge_from = NEVER;
+  bit     core_reset_on = 1'b1;
+  longint reset_assert_cycle = 0;
+  longint core_end_cycle = NEVER;
+  longint strobe_next = NEVER;
+
+  function automatic bit same_output(int channel, int value_i, int value_q, int expected_i, int expected_q);
+    return value_i == expected_i && value_q == expected_q;
+  endfunction
+
+  function automatic void compare_live(int channel, int value_i, int value_q);
+    bit slip;
+    if (unchecked[channel]) begin
+      output_count[channel]++;
+      count_window();
+      return;
+    end
+    if (!model_peek(channel)) begin
+      if (input_capped[channel]) begin
+        unchecked[channel] = 1'b1;
+        output_count[channel]++;
+        count_window();
+        return;
+      end
+      fail($sformatf("channel %0d output %0d is live before the samples it needs were sent", channel, output_count[channel]));
+      return;
+    end
+    if (same_output(channel, value_i, value_q, pending_i[channel], pending_q[channel])) begin
+      model_take(channel);
+      count_window();
+      return;
+    end
+
+    // a phase move may repeat or skip one output
+    slip = cycle <= slip_until && !slip_used[channel] && output_count[channel] > 0;
+    if (slip && same_output(channel, value_i, value_q, last_i[channel], last_q[channel])) begin
+      slip_used[channel] = 1'b1;
+      return;
+    end
+    if (slip) begin
+      model_take(channel);
+      if (model_peek(channel) && same_output(channel, value_i, value_q, pending_i[channel], pending_q[channel])) begin
+        slip_used[channel] = 1'b1;
+        model_take(channel);
+        return;
+      end
+    end
+    fail($sformatf("channel %0d output %0d is (%0d, %0d), expected (%0d, %0d)", channel, output_count[channel],
+                   $signed(value_i[15:0]), $signed(value_q[15:0]), pending_i[channel], pending_q[channel]));
+    model_take(channel);
+  endfunction
+
+  function automatic void count_window();
+    if (cycle >= window_start && cycle < window_end)
+      window_good++;
+  endfunction
+
+  function automatic void slot_live(int channel, int value_i, int value_q);
+    case (state[channel])
+      STATE_OFF:
+        fail($sformatf("dac_valid in a slot of channel %0d, which is not producing", channel));
+      STATE_WAIT: begin
+        if (sent[channel] < start_level[channel])
+          fail($sformatf("channel %0d produces after %0d samples, before CH_START (%0d)", channel, sent[channel], start_level[channel]));
+        state[channel] = STATE_PROD;
+        compare_live(channel, value_i, value_q);
+      end
+      default:
+        compare_live(channel, value_i, value_q);
+    endcase
+    last_live[channel] = 1'b1;
+  endfunction
+
+  function automatic void slot_idle(int channel);
+    case (state[channel])
+      STATE_PROD:
+        fail($sformatf("channel %0d has an empty slot while producing (output %0d)", channel, output_count[channel]));
+      STATE_DRAIN:
+        if (last_live[channel])
+          state[channel] = STATE_OFF;
+      default: ;
+    endcase
+    last_live[channel] = 1'b0;
+  endfunction
+
+  function automatic void check_bus();
+    int expected_channel;
+    int value_i;
+    int value_q;
+    if (cycle < judge_from)
+      return;
+    if (!phase_set || cycle < phase_active_from) begin
+      if (dac_valid !== 1'b0 || dac_i !== 16'h0 || dac_q !== 16'h0)
+        fail($sformatf("converter bus not empty before the slot phase is set (valid %b, i %h, q %h)", dac_valid, dac_i, dac_q));
+      return;
+    end
+    expected_channel = int'(((cycle - phase_zero) % 4 + 4) % 4);
+    if (cycle >= phase_blind_until && dac_channel !== expected_channel[1:0])
+      fail($sformatf("dac_channel is %0d, expected %0d", dac_channel, expected_channel));
+    value_i = int'($signed(dac_i));
+    value_q = int'($signed(dac_q));
+    if (dac_valid === 1'b1) begin
+      slot_live(int'(dac_channel), value_i, value_q);
+    end else begin
+      if (dac_valid !== 1'b0 || dac_i !== 16'h0 || dac_q !== 16'h0)
+        fail($sformatf("empty slot of channel %0d carries valid %b, i %h, q %h", dac_channel, dac_valid, dac_i, dac_q));
+      slot_idle(int'(dac_channel));
+    end
+  endfunction
+
+  function automatic void check_channel_times();
+    for (int c = 0; c < 4; c++) begin
+      if (state[c] == STATE_DRAIN && cycle > drain_deadline[c]) begin
+        if (last_live[c])
+          fail($sformatf("channel %0d still produces after its restart was due", c));
+        state[c] = STATE_OFF;
+      end
+      if (state[c] == STATE_WAIT && start_reached_cycle[c] >= 0 && cycle > start_reached_cycle[c] + START_LATENCY
+          && !late_reported[c]) begin
+        fail($sformatf("channel %0d does not produce %0d cycles after CH_START samples were sent", c, START_LATENCY));
+        late_reported[c] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void strobe_fired(longint strobe_cycle);
+    if (core_reset_on || strobe_cycle < core_end_cycle)
+      return;
+    if (!phase_set) begin
+      phase_set = 1'b1;
+      phase_zero = strobe_cycle + 4;
+      phase_active_from = strobe_cycle + 4;
+      phase_blind_until = strobe_cycle + 4;
+    end else if ((strobe_cycle + 4 - phase_zero) % 4 != 0) begin
+      phase_zero = strobe_cycle + 4;
+      phase_blind_until = strobe_cycle + 4;
+      slip_until = strobe_cycle + 24;
+      for (int c = 0; c < 4; c++)
+        slip_used[c] = 1'b0;
+      sticky_must = sticky_must | STICKY_FRAME_PHASE;
+    end
+  endfunction
+
+  function automatic void drive_frame();
+    dac_frame = 1'b0;
+    if (cycle == strobe_next) begin
+      dac_frame = 1'b1;
+      strobe_fired(cycle);
+      strobe_next += strobe_period;
+    end
+  endfunction
+
+  // READ-BACK CHECK
+  bit          rb_hold = 1'b0;
+  bit          rb_waiting = 1'b0;
+  logic [31:0] rb_previous = 32'h0;
+  bit          beat_second = 1'b0;
+  logic [31:0] beat_header = 32'h0;
+
+  function automatic void check_response(logic [31:0] header, logic [31:0] value);
+    int tag;
+    int head;
+    bit good;
+    tag = int'(header[31:24]);
+    if (header[23:16] != 8'h00)
+      fail($sformatf("read response header %h has nonzero bits 23:16", header));
+    while (reads_outstanding() > 0 && response_tag[response_head] != tag && response_drop[response_head])
+      response_head = (response_head + 1) & 255;
+    if (reads_outstanding() == 0) begin
+      fail($sformatf("read response with tag %0d was not expected", tag));
+      return;
+    end
+    head = response_head;
+    response_head = (response_head + 1) & 255;
+    if (response_tag[head] != tag) begin
+      fail($sformatf("read response tag %0d, expected %0d", tag, response_tag[head]));
+      return;
+    end
+    if (response_drop[head])
+      fail($sformatf("read with tag %0d found the response FIFO full and must be dropped", tag));
+    if (int'(header[15:0]) != response_address[head])
+      fail($sformatf("read response tag %0d names address %h, expected %h", tag, header[15:0], response_address[head]));
+    read_value[tag] = value;
+    read_done[tag] = 1'b1;
+    reads_checked++;
+    case (response_check[head])
+      CHECK_EXACT: good = (value & response_arg_b[head]) == (response_arg_a[head] & response_arg_b[head]);
+      CHECK_RANGE: good = value >= response_arg_a[head] && value <= response_arg_b[head];
+      CHECK_STICKY: good = (value & response_arg_a[head]) == response_arg_a[head]
+                           && (value & ~(response_arg_a[head] | response_arg_b[head])) == 0;
+      CHECK_DROPPED: good = (value >= response_arg_a[head] && value <= response_arg_b[head])
+                            || (value >= response_arg_a[head] + VERIFY_WORDS && value <= response_arg_b[head] + VERIFY_WORDS);
+      default: good = 1'b1;
+    endcase
+    if (!good)
+      fail($sformatf("register %h reads %h, expected %h/%h (check %0d)", response_address[head], value,
+                     response_arg_a[head], response_arg_b[head], response_check[head]));
+  endfunction
+
+  function automatic void check_readback();
+    bit ready;
+    if (core_reset_on) begin
+      if (cycle >= reset_assert_cycle + 8 && rb_valid !== 1'b0)
+        fail("rb_valid is high while the core is in reset");
+      rb_ready = !rb_hold;
+      rb_waiting = 1'b0;
+      beat_second = 1'b0;
+      return;
+    end
+    if (cycle < judge_from)
+      return;
+    if (rb_waiting && (rb_valid !== 1'b1 || rb_data !== rb_previous))
+      fail($sformatf("read-back beat %h changed before it was taken", rb_previous));
+    ready = !rb_hold && ($urandom_range(0, 99) < ready_percent);
+    rb_ready = ready;
+    if (rb_valid === 1'b1 && ready) begin
+      if (!beat_second) begin
+        beat_header = rb_data;
+        beat_second = 1'b1;
+      end else begin
+        beat_second = 1'b0;
+        check_response(beat_header, rb_data);
+      end
+    end
+    rb_waiting = (rb_valid === 1'b1) && !ready;
+    rb_previous = rb_data;
+  endfunction
+
+  always @(negedge core_clk) begin
+    check_bus();
+    check_channel_times();
+    check_readback();
+    drive_frame();
+  end
+
+  // SCENARIO STEPS
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_index(int index);
+    while (generated < index)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_commands_sent();
+    while (commands_pending() > 0)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_reads(int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while ((commands_pending() > 0 || reads_outstanding() > 0) && cycle < deadline) begin
+      @(negedge core_clk);
+      if (commands_pending() == 0 && only_drops_left())
+        response_head = response_tail;
+    end
+    if (commands_pending() > 0 || reads_outstanding() > 0) begin
+      fail($sformatf("%0d read responses missing, the first a read of %h with tag %0d", reads_outstanding(),
+                     response_address[response_head], response_tag[response_head]));
+      response_head = response_tail;
+    end
+  endtask
+
+  task automatic wait_producing(logic [3:0] mask, int limit);
+    longint deadline;
+    bit all;
+    deadline = cycle + limit;
+    forever begin
+      all = 1'b1;
+      for (int c = 0; c < 4; c++)
+        if (mask[c] && state[c] != STATE_PROD)
+          all = 1'b0;
+      if (all)
+        return;
+      if (cycle > deadline) begin
+        fail($sformatf("channels %b do not all produce", mask));
+        finish_run();
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_restarted(logic [3:0] mask);
+    bit busy;
+    do begin
+      @(negedge core_clk);
+      busy = 1'b0;
+      for (int c = 0; c < 4; c++)
+        if (mask[c] && state[c] == STATE_DRAIN)
+          busy = 1'b1;
+    end while (busy);
+  endtask
+
+  // No register access may be on its way when the link is disturbed.
+  task automatic wait_link_settled();
+    wait_reads(8000);
+    wait_index(last_command_index + 40);
+  endtask
+
+  function automatic void configure(int channel, int rate, int start, longint step, longint modulus,
+                                    int recip, int shift, int gain);
+    queue_write(channel_reg(channel, CH_START), start);
+    queue_write(channel_reg(channel, CH_STEP), step[31:0]);
+    queue_write(channel_reg(channel, CH_MODULUS), modulus[31:0]);
+    queue_write(channel_reg(channel, CH_MU_RECIP), recip);
+    queue_write(channel_reg(channel, CH_MU_SHIFT), shift);
+    queue_write(channel_reg(channel, CH_GAIN), gain);
+    queue_write(channel_reg(channel, CH_CTRL), 1 | (rate << 1));
+  endfunction
+
+  // The start level bridges the wait for the next packet of the channel and
+  // for the packets of the other channels ahead of it.
+  function automatic int start_for(int rate);
+    int level;
+    level = 96;
+    if (rate == 0)
+      level = 48;
+    if (rate == 1)
+      level = 64;
+    return level + 8 * (packet_max - 4);
+  endfunction
+
+  function automatic void configure_nominal(int channel, int rate);
+    configure(channel, rate, start_for(rate), 49152, 53125, 80846, 0, 16384);
+  endfunction
+
+  // start the reference sequences once the enable has passed the restart hold
+  task automatic start_enabled(logic [3:0] mask);
+    wait_commands_sent();
+    wait_index(last_command_index + 24);
+    for (int c = 0; c < 4; c++)
+      if (mask[c])
+        start_sequence(c);
+  endtask
+
+  function automatic logic [31:0] status_expected();
+    logic [31:0] value;
+    value = 32'h0000_00F1;
+    for (int c = 0; c < 4; c++) begin
+      if (mirror_ctrl[c][0])
+        value[8 + c] = 1'b1;
+      if (state[c] == STATE_PROD)
+        value[12 + c] = 1'b1;
+    end
+    return value;
+  endfunction
+
+  // LINK DISTURBANCES
+  // After a disruption the link carries only idle frames until re-acquisition
+  // must have completed. Each disruption ends shortly before marker F reaches
+  // the lanes, and marker F-1 has passed every lane by then, so F is the hunt
+  // marker and F+1 the verify marker. Link word 1 of frame F+1 is the first
+  // packet that the block can take. It carries a register read, and the
+  // channel reference sequences restart with the first sample packets after it.
+  function automatic void begin_link_loss(int extra_losses);
+    quiet_until = NEVER;
+    for (int c = 0; c < 4; c++)
+      expect_restart(c, NEVER);
+    sticky_must = sticky_must | STICKY_ALIGN_LOSS;
+    align_loss_low += 1;
+    align_loss_high += 1 + extra_losses;
+  endfunction
+
+  function automatic void set_drain_deadline(longint deadline);
+    for (int c = 0; c < 4; c++)
+      if (state[c] == STATE_DRAIN)
+        drain_deadline[c] = deadline;
+  endfunction
+
+  task automatic resume_after_loss(int frame, int first_read, int check, logic [31:0] arg_a, logic [31:0] arg_b);
+    void'(queue_read(first_read, check, arg_a, arg_b));
+    quiet_until = 64 * (frame + 1) + 1;
+    wait_index(quiet_until);
+    for (int c = 0; c < 4; c++) begin
+      if (state[c] == STATE_DRAIN) begin
+        if (last_live[c])
+          fail($sformatf("channel %0d still produces after the loss of alignment", c));
+        state[c] = STATE_OFF;
+      end
+      if (mirror_ctrl[c][0])
+        start_sequence(c);
+    end
+  endtask
+
+  task automatic wait_mid_frame(int lane);
+    while (lane_index[lane] % 64 < 12 || lane_index[lane] % 64 > 44)
+      @(negedge core_clk);
+  endtask
+
+  // first frame whose word 64F - lead the lane presents two cycles after a given cycle or later
+  function automatic int frame_after(int lane, int earliest_cycle, int lead);
+    int frame;
+    frame = lane_index[lane] / 64 + 1;
+    while (lane_cycle_of(lane, 64 * frame - lead) - 2 < earliest_cycle)
+      frame++;
+    return frame;
+  endfunction
+
+  task automatic lane_reset_event(int lane, bit marker_first);
+    int asserted;
+    int frame;
+    int release_cycle;
+    wait_link_settled();
+    begin_link_loss(63);
+    wait_mid_frame(lane);
+    asserted = lane_cycle[lane] + 1;
+    lane_reset_from[lane] = asserted;
+    while (lane_cycle[lane] <= asserted)
+      @(negedge core_clk);
+    set_drain_deadline(cycle + 300);
+
+    // The word after the internal release is the hunt marker when marker_first is set.
+    if (marker_first) begin
+      frame = frame_after(lane, asserted + 24, 0);
+      release_cycle = lane_cycle_of(lane, 64 * frame) - 2;
+    end else begin
+      frame = frame_after(lane, asserted + 24, 18);
+      release_cycle = lane_cycle_of(lane, 64 * frame - 18) - 2;
+    end
+    lane_reset_to[lane] = release_cycle;
+    lane_reset_from[lane] = NEVER;
+    while (lane_cycle[lane] <= release_cycle + 3)
+      @(negedge core_clk);
+    resume_after_loss(frame, REG_ID, CHECK_EXACT, ID_VALUE, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic lane_stop_event(int lane);
+    int stopped;
+    int frame;
+    wait_link_settled();
+    begin_link_loss(63);
+    wait_mid_frame(lane);
+    stopped = lane_cycle[lane] + 1;
+    frame = frame_after(lane, stopped + 40, 18);
+    lane_stop_to[lane] = lane_cycle_of(lane, 64 * frame - 18) - 1;
+    lane_stop_from[lane] = stopped;
+    while (lane_cycle[lane] <= stopped)
+      @(negedge core_clk);
+    set_drain_deadline(cycle + 300);
+    while (lane_cycle[lane] <= lane_stop_to[lane] + 2)
+      @(negedge core_clk);
+    resume_after_loss(frame, channel_reg(0, CH_GAIN), CHECK_MIRROR, 0, 0);
+  endtask
+
+  task automatic lane_hold_event(int lane);
+    int held;
+    int frame;
+    wait_link_settled();
+    begin_link_loss(63);
+    wait_mid_frame(lane);
+    held = lane_cycle[lane] + 1;
+    frame = frame_after(lane, held + 32, 18);
+    lane_block_to[lane] = lane_cycle_of(lane, 64 * frame - 18);
+    lane_block_from[lane] = held;
+    while (lane_cycle[lane] <= held)
+      @(negedge core_clk);
+    set_drain_deadline(cycle + 400);
+    while (lane_cycle[lane] <= lane_block_to[lane] + 2)
+      @(negedge core_clk);
+    resume_after_loss(frame, REG_STATUS, CHECK_EXACT, 32'h0000_00F1, 32'h0000_00FF);
+  endtask
+
+  // The lost word shifts one lane by a word, which the marker check catches at
+  // the next frame. Frame F+2 is then the hunt marker.
+  task automatic lost_word_event(int lane);
+    int lost;
+    int frame;
+    wait_link_settled();
+    begin_link_loss(0);
+    lost = generated + 6;
+    while (lost % 64 < 8 || lost % 64 > 40)
+      lost++;
+    lane_lost_index[lane] = lost;
+    frame = lost / 64;
+    wait_index(64 * (frame + 1) + 12);
+    set_drain_deadline(cycle + 300);
+    resume_after_loss(frame + 2, REG_ID, CHECK_EXACT, ID_VALUE, 32'hFFFF_FFFF);
+    lane_lost_index[lane] = -1;
+  endtask
+
+  function automatic void on_core_reset();
+    phase_set = 1'b0;
+    quiet_until = NEVER;
+    for (int c = 0; c < 4; c++) begin
+      state[c] = STATE_OFF;
+      source_on[c] = 1'b0;
+      burst_left[c] = 0;
+      junk_on[c] = 1'b0;
+      last_live[c] = 1'b0;
+    end
+    command_head = command_tail;
+    response_head = response_tail;
+    read_overcommit = 1'b0;
+    mirror_reset();
+  endfunction
+
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    core_reset_on = 1'b1;
+    reset_assert_cycle = cycle;
+    judge_from = cycle + 32;
+    core_end_cycle = NEVER;
+    on_core_reset();
+  endtask
+
+  // Releases the core reset a lead of link words before a marker on the earliest
+  // lane and returns that marker's frame. Words presented in between are
+  // discarded in hunt, less the few that the lanes drop while their
+  // synchronizers still see the core reset.
+  task automatic core_reset_release(input int strobe_delay, input int lead, output int frame);
+    longint words;
+    frame = (generated + 40) / 64 + 1;
+    wait_index(64 * frame - lead);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_reset_on = 1'b0;
+    core_end_cycle = cycle + 3;
+    strobe_next = cycle + 3 + strobe_delay;
+    words = 0;
+    for (int k = 0; k < 4; k++)
+      words += 64 * frame - 1 - lane_index[k];
+    dropped_low = words - 16;
+    dropped_high = words;
+  endtask
+
+  longint dropped_low = 0;
+  longint dropped_high = 0;
+
+  task automatic bring_up();
+    int frame;
+    core_reset_assert();
+    wait_cycles(150);
+    core_reset_release(first_strobe_delay, 24, frame);
+    resume_after_loss(frame, REG_ID, CHECK_EXACT, ID_VALUE, 32'hFFFF_FFFF);
+    void'(queue_read(REG_DROPPED, CHECK_DROPPED, dropped_low, dropped_high));
+    void'(queue_read(REG_ALIGN_LOSS, CHECK_EXACT, 0, 32'hFFFF_FFFF));
+    void'(queue_read(REG_STICKY, CHECK_EXACT, 0, 32'hFFFF_FFFF));
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] high_level;
+    wait_reads(8000);
+    void'(queue_read(REG_STICKY, CHECK_STICKY, sticky_must, sticky_may));
+    void'(queue_read(REG_ALIGN_LOSS, CHECK_RANGE, align_loss_low, align_loss_high));
+    void'(queue_read(REG_RB_DROP, CHECK_EXACT, rb_drop_count, 32'hFFFF_FFFF));
+    void'(queue_read(REG_HEADER_ERR, CHECK_EXACT, header_err_count, 32'hFFFF_FFFF));
+    void'(queue_read(REG_STATUS, CHECK_EXACT, status_expected(), 32'hFFFF_FFFF));
+    queue_read_mirror(REG_ID);
+    for (int c = 0; c < 4; c++) begin
+      for (int offset = CH_CTRL; offset <= CH_GAIN; offset++)
+        queue_read_mirror(channel_reg(c, offset));
+      high_level = mirror_ctrl[c][0] ? 1024 : 0;
+      void'(queue_read(channel_reg(c, CH_LEVEL), CHECK_RANGE, 0, high_level));
+      void'(queue_read(channel_reg(c, CH_UNDERRUN), CHECK_EXACT, underrun_count[c], 32'hFFFF_FFFF));
+      void'(queue_read(channel_reg(c, CH_OVERFLOW), CHECK_RANGE, overflow_low[c], overflow_high[c]));
+    end
+    wait_reads(8000);
+    $display("checked outputs %0d %0d %0d %0d, reads %0d", total_outputs[0], total_outputs[1],
+             total_outputs[2], total_outputs[3], reads_checked);
+    for (int c = 0; c < 4; c++) begin
+      if (mirror_ctrl[c][0] && state[c] != STATE_PROD)
+        fail($sformatf("channel %0d is enabled but not producing at the end", c));
+      if (mirror_ctrl[c][0] && output_count[c] < 64)
+        fail($sformatf("channel %0d gave only %0d outputs", c, output_count[c]));
+    end
+    finish_run();
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    for (int c = 0; c < 4; c++)
+      configure_nominal(c, 0);
+    start_enabled(4'hF);
+    wait_producing(4'hF, 8000);
+    wait_cycles(256);
+    window_start = cycle + 1;
+    window_end = window_start + 8000;
+    $display("FIGURE steady_start_ns %0d", longint'($realtime));
+    wait_cycles(8002);
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+    $display("FIGURE samples_per_kcycle %0d", window_good * 1000 / (window_end - window_start));
+    $display("FIGURE cycles %0d", window_end - window_start);
+    if (window_good != window_end - window_start)
+      fail($sformatf("%0d good outputs in %0d cycles", window_good, window_end - window_start));
+  endtask
+
+  task automatic test_rates();
+    configure(0, 0, start_for(0), 49152, 53125, 80846, 0, 20000);
+    configure(1, 1, start_for(1), 49152 * 32, 53125 * 32, 80846, 5, 16384);
+    configure(2, 2, start_for(2), 49151, 53125, 80846, 0, 12000);
+    configure(3, 3, start_for(3), 49152, 53125, 80846, 0, 65535);
+    start_enabled(4'hF);
+    wait_producing(4'hF, 8000);
+    wait_cycles(1500);
+
+    // rate changes restart the channel, an unchanged CH_CTRL does not
+    queue_write(channel_reg(0, CH_CTRL), 1 | (2 << 1));
+    queue_write(channel_reg(2, CH_CTRL), 1 | (0 << 1));
+    queue_write(channel_reg(3, CH_CTRL), 1 | (3 << 1));
+    wait_commands_sent();
+    wait_restarted(4'b0101);
+    start_enabled(4'b0101);
+    wait_producing(4'hF, 8000);
+    wait_cycles(1000);
+
+    // enable off and on
+    queue_write(channel_reg(1, CH_CTRL), 0);
+    wait_commands_sent();
+    wait_restarted(4'b0010);
+    queue_write(channel_reg(1, CH_GAIN), 30000);
+    queue_write(channel_reg(1, CH_CTRL), 1 | (1 << 1));
+    start_enabled(4'b0010);
+    wait_producing(4'hF, 8000);
+    wait_cycles(1000);
+  endtask
+
+  task automatic test_mixed();
+    configure_nominal(0, 2);
+    for (int c = 1; c < 4; c++)
+      configure_nominal(c, 0);
+    start_enabled(4'hF);
+    wait_producing(4'hF, 8000);
+    wait_cycles(1000);
+
+    // strobe one cycle late
+    while (cycle != strobe_next - strobe_period + 2)
+      @(negedge core_clk);
+    strobe_next += 1;
+    wait_cycles(300);
+    void'(queue_read(REG_STICKY, CHECK_STICKY, STICKY_FRAME_PHASE, 0));
+    queue_write(REG_STICKY, STICKY_FRAME_PHASE);
+    void'(queue_read(REG_STICKY, CHECK_EXACT, 0, 32'hFFFF_FFFF));
+    wait_reads(4000);
+    wait_cycles(500);
+
+    // strobe one cycle early
+    while (cycle != strobe_next - strobe_period + 2)
+      @(negedge core_clk);
+    strobe_next -= 1;
+    wait_cycles(300);
+    void'(queue_read(REG_STICKY, CHECK_STICKY, STICKY_FRAME_PHASE, 0));
+    wait_reads(4000);
+    wait_cycles(1000);
+  endtask
+
+  task automatic test_core_reset();
+    int frame;
+    configure_nominal(0, 1);
+    configure_nominal(1, 0);
+    configure_nominal(2, 2);
+    configure_nominal(3, 0);
+    start_enabled(4'hF);
+    wait_producing(4'hF, 8000);
+    wait_cycles(500);
+
+    // responses left waiting in the FIFO must not survive the reset
+    wait_link_settled();
+    rb_hold = 1'b1;
+    for (int k = 0; k < 3; k++)
+      void'(queue_read(channel_reg(k, CH_STEP), CHECK_NONE, 0, 0));
+    wait_commands_sent();
+    wait_index(last_command_index + 40);
+    wait_cycles(50);
+    begin_link_loss(0);
+    core_reset_assert();
+    wait_cycles(60);
+    rb_hold = 1'b0;
+    // The hunt marker arrives 8 lane words after the release, which leaves
+    // room for the reset and lane synchronizers but not for more.
+    core_reset_release(0, 8, frame);
+    resume_after_loss(frame, REG_STICKY, CHECK_EXACT, 0, 32'hFFFF_FFFF);
+    void'(queue_read(REG_DROPPED, CHECK_DROPPED, dropped_low, dropped_high));
+    void'(queue_read(REG_ALIGN_LOSS, CHECK_EXACT, 0, 32'hFFFF_FFFF));
+    for (int c = 0; c < 4; c++)
+      for (int offset = CH_CTRL; offset <= CH_GAIN; offset++)
+        queue_read_mirror(channel_reg(c, offset));
+    wait_reads(8000);
+
+    configure_nominal(0, 2);
+    configure_nominal(1, 1);
+    configure_nominal(2, 0);
+    configure_nominal(3, 2);
+    start_enabled(4'hF);
+    wait_producing(4'hF, 8000);
+    wait_cycles(1000);
+  endtask
+
+  task automatic test_lane_reset();
+    configure_nominal(0, 2);
+    configure_nominal(1, 2);
+    configure_nominal(2, 1);
+    configure_nominal(3, 0);
+    start_enabled(4'hF);
+    wait_producing(4'hF, 8000);
+    for (int lane = 1; lane < 4; lane++) begin
+      wait_cycles(300);
+      lane_reset_event(lane, 1'b0);
+      wait_producing(4'hF, 8000);
+    end
+    wait_cycles(300);
+    lane_reset_event(0, 1'b1);
+    wait_producing(4'hF, 8000);
+    wait_cycles(500);
+  endtask
+
+  task automatic test_lane_faults();
+    int first_tag;
+    configure_nominal(0, 0);
+    configure_nominal(1, 1);
+    configure_nominal(2, 2);
+    configure_nominal(3, 2);
+    start_enabled(4'hF);
+    wait_producing(4'hF, 8000);
+
+    // marker values inside packets
+    marker_lanes[2] = 4'b1111;
+    marker_lanes[0] = 4'b0001;
+    marker_lanes[1] = 4'b0100;
+    marker_lanes[3] = 4'b1010;
+    wait_cycles(1500);
+    if (marker_lanes[0] != 0 || marker_lanes[1] != 0 || marker_lanes[2] != 0 || marker_lanes[3] != 0)
+      fail("bench did not send the marker values");
+
+    lane_stop_event(3);
+    wait_producing(4'hF, 8000);
+    wait_cycles(300);
+    lane_hold_event(1);
+    wait_producing(4'hF, 8000);
+    wait_cycles(300);
+
+    // a lost word costs exactly one loss of alignment
+    first_tag = queue_read(REG_ALIGN_LOSS, CHECK_NONE, 0, 0);
+    wait_reads(4000);
+    lost_word_event(2);
+    void'(queue_read(REG_ALIGN_LOSS, CHECK_EXACT, read_value[first_tag] + 1, 32'hFFFF_FFFF));
+    wait_producing(4'hF, 8000);
+    wait_cycles(500);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    int tag;
+
+    // reset values and unused addresses
+    for (int c = 0; c < 4; c++)
+      for (int offset = 0; offset < 16; offset++)
+        if (offset <= CH_GAIN || offset > CH_OVERFLOW)
+          queue_read_mirror(channel_reg(c, offset));
+    queue_read_mirror(16'h0003);
+    queue_read_mirror(16'h000C);
+    queue_read_mirror(16'h00FF);
+    queue_read_mirror(16'h0140);
+    queue_read_mirror(16'hFFFF);
+    wait_reads(8000);
+
+    // every RW register, and a read in the link word after its write
+    for (int c = 0; c < 4; c++) begin
+      for (int offset = CH_CTRL; offset <= CH_GAIN; offset++) begin
+        value = $urandom;
+        if (offset == CH_CTRL)
+          value[0] = 1'b0;
+        queue_write(channel_reg(c, offset), value);
+        queue_read_mirror(channel_reg(c, offset));
+      end
+    end
+    wait_reads(8000);
+    for (int c = 0; c < 4; c++)
+      for (int offset = CH_CTRL; offset <= CH_GAIN; offset++)
+        queue_read_mirror(channel_reg(c, offset));
+    wait_reads(8000);
+
+    // read-only and unused addresses ignore writes
+    queue_write(REG_ID, 32'h1234_5678);
+    queue_write(REG_STATUS, 32'hFFFF_FFFF);
+    queue_write(channel_reg(2, CH_LEVEL), 32'h0000_0155);
+    queue_write(16'h0005, 32'hFFFF_FFFF);
+    queue_write(channel_reg(1, 12), 32'hFFFF_FFFF);
+    queue_read_mirror(REG_ID);
+    void'(queue_read(channel_reg(2, CH_LEVEL), CHECK_EXACT, 0, 32'hFFFF_FFFF));
+    queue_read_mirror(16'h0005);
+    queue_read_mirror(channel_reg(1, 12));
+    wait_reads(8000);
+
+    // two channels run, payload for the others is dropped
+    configure_nominal(0, 0);
+    configure_nominal(1, 2);
+    for (int c = 2; c < 4; c++) begin
+      queue_write(channel_reg(c, CH_CTRL), 0);
+      junk_on[c] = 1'b1;
+    end
+    start_enabled(4'b0011);
+    wait_producing(4'b0011, 8000);
+
+    // nine reads with rb_ready low: the ninth is dropped, writes still pass
+    wait_reads(8000);
+    rb_hold = 1'b1;
+    read_overcommit = 1'b1;
+    for (int k = 0; k < 9; k++) begin
+      tag = next_tag;
+      next_tag = (next_tag + 1) % 240;
+      queue_command(CMD_READ, channel_reg(k % 4, CH_STEP + k / 4), 0, CHECK_MIRROR, 0, 0, tag, k == 8);
+    end
+    queue_write(channel_reg(3, CH_GAIN), 32'h0000_1357);
+    wait_commands_sent();
+    wait_index(last_command_index + 40);
+    rb_drop_count = 1;
+    sticky_must = sticky_must | STICKY_RB_DROP;
+    wait_cycles(300);
+    rb_hold = 1'b0;
+    read_overcommit = 1'b0;
+    void'(queue_read(REG_RB_DROP, CHECK_EXACT, 1, 32'hFFFF_FFFF));
+    queue_read_mirror(channel_reg(3, CH_GAIN));
+    wait_reads(8000);
+
+    // header errors: two reserved types, a zero length and a length across the marker
+    queue_command(CMD_RESERVED, 0, 4, CHECK_NONE, 0, 0, 0, 1'b0);
+    queue_command(CMD_RESERVED, 0, 15, CHECK_NONE, 0, 0, 0, 1'b0);
+    queue_command(CMD_BAD_LENGTH, 0, 0, CHECK_NONE, 0, 0, 0, 1'b0);
+    wait_commands_sent();
+    wait_index(64 * (generated / 64 + 1) + 40);
+    queue_command(CMD_BAD_LENGTH, 1, 1, CHECK_NONE, 0, 0, 0, 1'b0);
+    wait_commands_sent();
+    wait_index(64 * (generated / 64 + 1) + 2);
+    void'(queue_read(REG_HEADER_ERR, CHECK_EXACT, 4, 32'hFFFF_FFFF));
+    void'(queue_read(REG_STICKY, CHECK_STICKY, STICKY_RB_DROP | STICKY_HEADER_ERR, 0));
+    wait_reads(8000);
+
+    // STICKY clears by writing ones, counters by any write
+    queue_write(REG_STICKY, STICKY_RB_DROP);
+    void'(queue_read(REG_STICKY, CHECK_EXACT, STICKY_HEADER_ERR, 32'hFFFF_FFFF));
+    queue_write(REG_STICKY, 32'hFFFF_FFFF);
+    void'(queue_read(REG_STICKY, CHECK_EXACT, 0, 32'hFFFF_FFFF));
+    queue_write(REG_RB_DROP, 32'h0000_0001);
+    queue_write(REG_HEADER_ERR, 32'h8000_0000);
+    queue_write(REG_DROPPED, 32'h0000_0000);
+    queue_write(REG_ALIGN_LOSS, $urandom);
+    void'(queue_read(REG_RB_DROP, CHECK_EXACT, 0, 32'hFFFF_FFFF));
+    void'(queue_read(REG_HEADER_ERR, CHECK_EXACT, 0, 32'hFFFF_FFFF));
+    void'(queue_read(REG_DROPPED, CHECK_EXACT, 0, 32'hFFFF_FFFF));
+    void'(queue_read(REG_ALIGN_LOSS, CHECK_EXACT, 0, 32'hFFFF_FFFF));
+    void'(queue_read(REG_STATUS, CHECK_EXACT, status_expected(), 32'hFFFF_FFFF));
+    wait_reads(8000);
+    wait_cycles(500);
+  endtask
+
+  task automatic test_buffer();
+    configure(0, 0, 1020, 49152, 53125, 80846, 0, 16384);
+    configure_nominal(1, 0);
+    configure_nominal(2, 1);
+    configure_nominal(3, 2);
+    start_enabled(4'hF);
+
+    // channel 0 gets 48 words more than its buffer holds, as fast as the link allows
+    source_on[0] = 1'b0;
+    burst_left[0] = 256 + 48;
+    certain_left[0] = 256;
+    start_reached_cycle[0] = -1;
+    while (burst_left[0] > 0 || packet_left > 0)
+      @(negedge core_clk);
+    overflow_low[0] = 48 - 26;
+    overflow_high[0] = 48;
+    sticky_must = sticky_must | 32'h10;
+    wait_index(generated + 30);
+    void'(queue_read(channel_reg(0, CH_LEVEL), CHECK_RANGE, 980, 1024));
+    void'(queue_read(channel_reg(0, CH_OVERFLOW), CHECK_RANGE, overflow_low[0], overflow_high[0]));
+    void'(queue_read(REG_STICKY, CHECK_STICKY, 32'h10, 0));
+    wait_reads(8000);
+    wait_producing(4'hF, 8000);
+    wait_cycles(1500);
+
+    // back to a normal start level
+    queue_write(channel_reg(0, CH_CTRL), 0);
+    wait_commands_sent();
+    wait_restarted(4'b0001);
+    queue_write(channel_reg(0, CH_START), start_for(0));
+    queue_write(channel_reg(0, CH_CTRL), 1);
+    start_enabled(4'b0001);
+    wait_producing(4'hF, 8000);
+
+    // input of channel 3 stops: underrun, restart, then a fresh start
+    source_on[3] = 1'b0;
+    state[3] = STATE_DRAIN;
+    drain_deadline[3] = cycle + 4000;
+    wait_restarted(4'b1000);
+    underrun_count[3] = 1;
+    sticky_must = sticky_must | 32'h800;
+    wait_cycles(300);
+    void'(queue_read(channel_reg(3, CH_UNDERRUN), CHECK_EXACT, 1, 32'hFFFF_FFFF));
+    void'(queue_read(channel_reg(3, CH_LEVEL), CHECK_EXACT, 0, 32'hFFFF_FFFF));
+    void'(queue_read(REG_STICKY, CHECK_STICKY, 32'h810, 0));
+    void'(queue_read(REG_STATUS, CHECK_EXACT, status_expected(), 32'hFFFF_FFFF));
+    wait_reads(8000);
+    start_sequence(3);
+    wait_producing(4'hF, 8000);
+    wait_cycles(1000);
+  endtask
+
+  task automatic test_skew();
+    for (int c = 0; c < 4; c++)
+      configure_nominal(c, 2);
+    start_enabled(4'hF);
+    wait_producing(4'hF, 8000);
+    wait_cycles(3000);
+    for (int c = 0; c < 4; c++)
+      void'(queue_read(channel_reg(c, CH_LEVEL), CHECK_RANGE, 0, start_for(2) + 4 * packet_max + 64));
+    wait_reads(4000);
+    wait_cycles(1000);
+  endtask
+
+  // MAIN
+  initial begin : main
+    real period;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period_ns = period;
+    void'($urandom(seed));
+
+    // lane skew and clock phases
+    for (int k = 0; k < 4; k++) begin
+      lane_delay[k] = int'($urandom_range(0, 3));
+      lane_phase_ns[k] = real'($urandom_range(0, 5000)) / 1000.0;
+    end
+    first_strobe_delay = int'($urandom_range(0, 40));
+    if (test_name == "mixed") begin
+      strobe_period = 32;
+      ready_percent = 70;
+      extreme_samples = 1'b1;
+    end
+    if (test_name == "rates" || test_name == "buffer")
+      extreme_samples = 1'b1;
+    if (test_name == "lane_reset") begin
+      lane_delay[0] = 0;
+      lane_delay[1] = 3;
+      lane_delay[2] = 6;
+      lane_delay[3] = 4;
+    end
+    if (test_name == "skew") begin
+      lane_delay[0] = 0;
+      lane_delay[1] = 8;
+      lane_delay[2] = 2;
+      lane_delay[3] = 5;
+      lane_phase_ns[0] = 4.5;
+      lane_phase_ns[1] = 0.3;
+      shared_gaps = 1'b1;
+      packet_max = 16;
+      random_packet_length = 1'b1;
+      ready_percent = 60;
+      strobe_period = 256;
+    end
+    if (test_name == "registers")
+      ready_percent = 80;
+    config_ready = 1'b1;
+
+    bring_up();
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "rates")
+      test_rates();
+    else if (test_name == "mixed")
+      test_mixed();
+    else if (test_name == "core_reset")
+      test_core_reset();
+    else if (test_name == "lane_reset")
+      test_lane_reset();
+    else if (test_name == "lane_faults")
+      test_lane_faults();
+    else if (test_name == "registers")
+      test_registers();
+    else if (test_name == "buffer")
+      test_buffer();
+    else if (test_name == "skew")
+      test_skew();
+    else
+      fail($sformatf("unknown test %s", test_name));
+    final_checks();
+  end
+
+endmodule
