@@ -119,14 +119,14 @@ between the two middle taps. For odd TAPS the output is half a sample off the
 taps at ``mu = 0``, which gives the same symmetric span and only a fixed
 delay.
 
-With four taps the branches are those of cubic Lagrange interpolation. For
-more taps, a cubic fit of each tap to a Kaiser-windowed sinc needs ``mu**2``
+A cubic fit of each tap to a Kaiser-windowed sinc needs ``mu**2``
 coefficients beyond -2 at even TAPS, outside the 18-bit format with 16
 fraction bits. We therefore fit the branches directly to the ideal delay over
-the signal band. The complex error over mu in [0, 1) and 0 to 0.2 of the
-input rate is minimized by least squares with Lawson reweighting. Every branch is held to an exact DC sum
-(65536 for branch 0, 0 for the others), so a constant passes unchanged at
-every mu.
+the signal band, for every TAPS. The complex error over mu in [0, 1) and 0 to
+0.2 of the input rate is minimized by least squares with Lawson reweighting.
+Every branch is held to an exact DC sum (65536 for branch 0, 0 for the
+others), so a constant passes unchanged at every mu. At four taps this gives
+-39.2 dB, against -25.8 dB for cubic Lagrange interpolation.
 
 The worst-case interpolation error over the band, after quantization, is
 printed by ``python3 model/gen_coeffs.py --report``:
@@ -139,9 +139,9 @@ printed by ``python3 model/gen_coeffs.py --report``:
      - error
      - largest coefficient
    * - 4
-     - cubic Lagrange
-     - -25.8 dB
-     - 65536
+     - least squares over the band
+     - -39.2 dB
+     - 83433
    * - 5
      - least squares over the band
      - -51.3 dB
@@ -160,14 +160,17 @@ printed by ``python3 model/gen_coeffs.py --report``:
      - 111732
 
 Above six taps the cubic in mu limits the error, so seven and eight taps gain
-little. TAPS = 6 is the planned value. The final value is set after the
-first synthesis with ``python3 model/gen_coeffs.py --taps N``, and the table
-below must then be replaced by the one that ``--report --taps N`` prints.
-The self-test fails until it is.
+little. TAPS sets most of the cell count, and the rule for the block is to
+take the value in 4 to 8 whose placed design comes nearest 48,000 cells. The
+first synthesis at TAPS = 6 gave 91,088 cells, and the resampler alone was
+41,400 cells at six taps and 29,700 at four, so TAPS = 4 is the value. The
+package is written by ``python3 model/gen_coeffs.py --taps 4``, and the table
+below is the one that ``--report --taps 4`` prints. The self-test fails if
+they differ.
 
 .. _farrow-table:
 
-Branch coefficients for TAPS = 6 (18-bit signed, 16 fraction bits). Row k
+Branch coefficients for TAPS = 4 (18-bit signed, 16 fraction bits). Row k
 multiplies ``mu**k`` and column t the sample t steps older than the newest.
 
 .. list-table::
@@ -178,46 +181,34 @@ multiplies ``mu**k`` and column t the sample t steps older than the newest.
      - t = 1
      - t = 2
      - t = 3
-     - t = 4
-     - t = 5
    * - 0
-     - 21
-     - -5
-     - -24
-     - 65541
-     - -25
-     - 28
+     - 112
+     - -70
+     - 65329
+     - 165
    * - 1
-     - 3849
-     - -20207
-     - 65843
-     - -15248
-     - -39959
-     - 5722
+     - -14509
+     - 66461
+     - -23153
+     - -28799
    * - 2
-     - -1934
-     - 305
-     - 49835
-     - -100291
-     - 59682
-     - -7597
+     - 378
+     - 40123
+     - -83433
+     - 42932
    * - 3
-     - -1913
-     - 19910
-     - -50146
-     - 49979
-     - -19698
-     - 1868
+     - 14183
+     - -41184
+     - 41186
+     - -14185
 
 A complex tone at 0.39 of the channel rate comes out of the whole channel
-model with a signal-to-noise ratio of 70.4 dB at 30.72 Msps, 70.6 dB at
-61.44 Msps and 66.1 dB at 122.88 Msps, as printed by
-``python3 tests/model_selftest.py``. The self-test requires 60 dB, which
-keeps the channel far inside the EVM budget of 256-QAM. With TAPS = 4 the
-122.88 Msps tone gives only 35.9 dB, so four taps are not enough for a
-100 MHz carrier. That figure comes from
-``python3 model/gen_coeffs.py --taps 4 --out build/taps4.sv`` followed by
-``python3 tests/model_selftest.py --package build/taps4.sv``.
+model, at TAPS = 4, with a signal-to-noise ratio of 59.1 dB at 30.72 Msps,
+49.7 dB at 61.44 Msps and 53.1 dB at 122.88 Msps, as printed by
+``python3 tests/model_selftest.py``. The self-test holds it to 60 dB, which
+the six-tap design met (70.4, 70.6 and 66.1 dB). The four-tap figures miss
+that bar and stand as a listed miss, because the cell-count rule sets TAPS.
+They remain well inside the EVM budget of 256-QAM (3.5%, about -29 dB).
 
 The software sets ``R = floor(2^32 / (M >> s))``. When ``M >> s`` is exactly
 32768 this gives 131072, which does not fit the 17-bit ``CH_MU_RECIP``. The

@@ -369,8 +369,9 @@ For each output of the channel, in order:
 
 ``FARROW_COEF`` (18-bit signed, 16 fraction bits) depends on TAPS and comes
 from the generated package. The software sets ``s`` and ``R`` from M so that
-``M >> s`` lies in [32768, 65535] and ``R = floor(2^32 / (M >> s))``. With
-N < M the resampler takes at most one sample per output. N = 49152 and
+``M >> s`` lies in [32768, 65535] and ``R = min(131071, floor(2^32 / (M >>
+s)))``. The software keeps N < M, so the resampler takes at most one sample
+per output. P is held in 32 bits. N = 49152 and
 M = 53125 convert 245.76 to 265.625 Msps exactly.
 
 Output stage

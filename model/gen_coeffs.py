@@ -18,7 +18,7 @@ FARROW_FRACTION = 16
 FARROW_BAND = 0.2  # of 245.76 Msps, a 98.3 MHz occupied band
 FARROW_BRANCHES = 4
 TAPS_RANGE = range(4, 9)
-TAPS_DEFAULT = 6
+TAPS_DEFAULT = 4
 
 COEF_BITS = 18
 COEF_MAX = (1 << (COEF_BITS - 1)) - 1
@@ -94,22 +94,6 @@ def farrow_delay(taps, mu):
     return taps / 2.0 - mu
 
 
-def lagrange_prototype(taps, mu):
-    delay = farrow_delay(taps, mu)
-    result = np.ones((len(mu), taps))
-    for t in range(taps):
-        for j in range(taps):
-            if j != t:
-                result[:, t] *= (delay - j) / (t - j)
-    return result
-
-
-def fit_branches(prototype, mu):
-    powers = np.vander(mu, FARROW_BRANCHES, increasing=True)
-    branches, *_ = np.linalg.lstsq(powers, prototype, rcond=None)
-    return branches
-
-
 # worst case over the band and mu
 def farrow_error(branches, taps, band=FARROW_BAND):
     mu = np.linspace(0.0, 1.0, 257)[:-1]
@@ -165,9 +149,6 @@ def design_band(taps, iterations=15):
 
 
 def design_farrow(taps):
-    if taps == 4:
-        mu = np.linspace(0.0, 1.0, 1025)[:-1]
-        return fit_branches(lagrange_prototype(taps, mu), mu)
     return design_band(taps)
 
 
@@ -273,7 +254,7 @@ def report(taps, hb, farrow):
     rows = []
     for size in TAPS_RANGE:
         integers = farrow_integer(size)
-        design = "cubic Lagrange" if size == 4 else "least squares over the band"
+        design = "least squares over the band"
         peak = max(abs(v) for branch in integers for v in branch)
         rows.append([str(size), design, "%.1f dB" % farrow_error_db(integers, size), str(peak)])
     print(rst_table(["TAPS", "design", "error", "largest coefficient"], rows))
