@@ -110,7 +110,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/setup.tcl",
     "sdc": [
       "constraints/duc_func.sdc"
     ]

@@ -29,6 +29,7 @@ module lane_align (
   logic [5:0]   position_q;               // frame position of the next link word
   logic         position_zero_q;
   logic         drop_q;
+  logic [3:0]   fresh_q;                  // lane was down during this flush
   logic         aligned_q;
   logic         align_lost_q;
   logic         link_valid_q;
@@ -66,12 +67,26 @@ module lane_align (
   assign step = ready_all && (!position_zero_q || marker_all);
   assign missing = ready_all && position_zero_q && !marker_all;
 
+  // Fresh lanes
+  // A lane that goes down empties its own buffer, so every word that it holds
+  // after coming back arrived after the loss. The flush leaves such a lane
+  // alone, and its first word, which can be the hunt marker, reaches the hunt.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_q <= 4'h0;
+    end else if (state_next != FLUSH) begin
+      fresh_q <= 4'h0;
+    end else begin
+      fresh_q <= fresh_q | ~lane_up;
+    end
+  end
+
   // POP
 
   always_comb begin
     case (state_q)
       FLUSH: begin
-        pop = head_valid;
+        pop = head_valid & ~fresh_q;
       end
       HUNT: begin
         if (hunt_take) begin
@@ -96,7 +111,7 @@ module lane_align (
     state_next = state_q;
     case (state_q)
       FLUSH: begin
-        if (!drop_q && head_valid == 4'h0) begin
+        if (!drop_q && (head_valid & ~fresh_q) == 4'h0) begin
           state_next = HUNT;
         end
       end

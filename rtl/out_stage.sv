@@ -20,12 +20,16 @@ module out_stage
   localparam int LINE_OFFSET = GAIN_LATENCY + 2;   // y_chan to line entry 0
 
   // FRAME STROBE CAPTURE
-  // No reset here: a strobe in the first cycle after the core reset ends
-  // must still set the slot phase.
+  // A strobe sampled while the reset is still on is not a transfer, so the
+  // capture register clears with the unit.
   logic dac_frame_q;
 
   always_ff @(posedge clk) begin
-    dac_frame_q <= dac_frame;
+    if (rst) begin
+      dac_frame_q <= 1'b0;
+    end else begin
+      dac_frame_q <= dac_frame;
+    end
   end
 
   // INPUT REGISTERS

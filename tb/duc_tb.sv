@@ -72,7 +72,7 @@ module duc_tb;
   localparam real LANE_PERIOD_NS = 5.12;
   localparam int RING = 1024;
   localparam int FILTERED_DEPTH = 16384;
-  localparam int VERIFY_WORDS = 252;             // lane words of one verify frame
+  localparam int CORE_FLAG_LANE_CYCLES = 16;     // lane cycles after core_rst_n rises that a lane may still drop
 
   localparam int REG_ID = 16'h0000;
   localparam int REG_STATUS = 16'h0001;
@@ -108,7 +108,6 @@ module duc_tb;
   localparam int CHECK_RANGE = 2;
   localparam int CHECK_STICKY = 3;
   localparam int CHECK_MIRROR = 4;
-  localparam int CHECK_DROPPED = 5;
 
   localparam int STATE_OFF = 0;
   localparam int STATE_WAIT = 1;
@@ -190,6 +189,7 @@ module duc_tb;
   int          lane_block_from [4];
   int          lane_block_to [4];
   int          lane_lost_index [4];
+  int          lane_fake_marker [4];           // lane cycle that carries a marker value outside the link
 
   assign lane0_rst_n = lane_reset_out[0];
   assign lane1_rst_n = lane_reset_out[1];
@@ -220,6 +220,7 @@ module duc_tb;
       lane_block_from[k] = NEVER;
       lane_block_to[k] = NEVER;
       lane_lost_index[k] = -1;
+      lane_fake_marker[k] = NEVER;
     end
   end
 
@@ -280,6 +281,10 @@ module duc_tb;
         lane_index[lane] = index;
       end
     end
+    if (n == lane_fake_marker[lane]) begin
+      data = MARKER;
+      valid = 1'b1;
+    end
     lane_data_out[lane] = data;
     lane_valid_out[lane] = valid;
     lane_cycle[lane] = n + 1;
@@ -321,8 +326,7 @@ module duc_tb;
   logic [31:0] mirror_gain [4];
   logic [31:0] sticky_must = 32'h0;
   logic [31:0] sticky_may = 32'h0;
-  longint      align_loss_low = 0;
-  longint      align_loss_high = 0;
+  longint      align_loss_count = 0;
   longint      rb_drop_count = 0;
   longint      header_err_count = 0;
   longint      underrun_count [4];
@@ -344,8 +348,7 @@ module duc_tb;
     end
     sticky_must = 0;
     sticky_may = 0;
-    align_loss_low = 0;
-    align_loss_high = 0;
+    align_loss_count = 0;
     rb_drop_count = 0;
     header_err_count = 0;
   endfunction
@@ -381,10 +384,8 @@ module duc_tb;
       sticky_must = sticky_must & ~data;
       sticky_may = sticky_may & ~data;
     end
-    if (address == REG_ALIGN_LOSS) begin
-      align_loss_low = 0;
-      align_loss_high = 0;
-    end
+    if (address == REG_ALIGN_LOSS)
+      align_loss_count = 0;
     if (address == REG_RB_DROP)
       rb_drop_count = 0;
     if (address == REG_HEADER_ERR)
@@ -398,7 +399,7 @@ module duc_tb;
         if (old_ctrl[0] != data[0] || (data[0] && old_ctrl[2:1] != data[2:1]))
           expect_restart(channel, cycle + 600);
       end
-      CH_START: mirror_start[channel] = data & 32'h3FF;
+      CH_START: mirror_start[channel] = data & 32'h3FC;
       CH_STEP: mirror_step[channel] = data;
       CH_MODULUS: mirror_modulus[channel] = data;
       CH_MU_RECIP: mirror_recip[channel] = data & 32'h1_FFFF;
@@ -428,10 +429,7 @@ module duc_tb;
     end
     case (address & 15)
       CH_CTRL: value = mirror_ctrl[channel];
-      CH_START: begin
-        value = mirror_start[channel];
-        mask = 32'hFFFF_FFFC;
-      end
+      CH_START: value = mirror_start[channel];
       CH_STEP: value = mirror_step[channel];
       CH_MODULUS: value = mirror_modulus[channel];
       CH_MU_RECIP: value = mirror_recip[channel];
@@ -1044,7 +1042,7 @@ module duc_tb;
   function automatic void start_sequence(int channel);
     model_reset(channel);
     sent[channel] = 0;
-    start_level[channel] = int'(mirror_start[channel] & 32'h3FC);
+    start_level[channel] = int'(mirror_start[channel]);
     start_reached_cycle[channel] = -1;
     late_reported[channel] = 1'b0;
     accum[channel] = 0;
@@ -1076,9 +1074,9 @@ module duc_tb;
   longint phase_blind_until = 0;
   longint judge_from = NEVER;
   bit     core_reset_on = 1'b1;
-  longint reset_assert_cycle = 0;
   longint core_end_cycle = NEVER;
   longint strobe_next = NEVER;
+  longint strobe_extra = NEVER;
 
   function automatic bit same_output(int channel, int value_i, int value_q, int expected_i, int expected_q);
     return value_i == expected_i && value_q == expected_q;
@@ -1219,6 +1217,10 @@ module duc_tb;
 
   function automatic void drive_frame();
     dac_frame = 1'b0;
+    if (cycle == strobe_extra) begin
+      dac_frame = 1'b1;
+      strobe_fired(cycle);
+    end
     if (cycle == strobe_next) begin
       dac_frame = 1'b1;
       strobe_fired(cycle);
@@ -1264,8 +1266,6 @@ module duc_tb;
       CHECK_RANGE: good = value >= response_arg_a[head] && value <= response_arg_b[head];
       CHECK_STICKY: good = (value & response_arg_a[head]) == response_arg_a[head]
                            && (value & ~(response_arg_a[head] | response_arg_b[head])) == 0;
-      CHECK_DROPPED: good = (value >= response_arg_a[head] && value <= response_arg_b[head])
-                            || (value >= response_arg_a[head] + VERIFY_WORDS && value <= response_arg_b[head] + VERIFY_WORDS);
       default: good = 1'b1;
     endcase
     if (!good)
@@ -1276,7 +1276,7 @@ module duc_tb;
   function automatic void check_readback();
     bit ready;
     if (core_reset_on) begin
-      if (cycle >= reset_assert_cycle + 8 && rb_valid !== 1'b0)
+      if (rb_valid !== 1'b0)
         fail("rb_valid is high while the core is in reset");
       rb_ready = !rb_hold;
       rb_waiting = 1'b0;
@@ -1430,13 +1430,12 @@ module duc_tb;
   // marker and F+1 the verify marker. Link word 1 of frame F+1 is the first
   // packet that the block can take. It carries a register read, and the
   // channel reference sequences restart with the first sample packets after it.
-  function automatic void begin_link_loss(int extra_losses);
+  function automatic void begin_link_loss();
     quiet_until = NEVER;
     for (int c = 0; c < 4; c++)
       expect_restart(c, NEVER);
     sticky_must = sticky_must | STICKY_ALIGN_LOSS;
-    align_loss_low += 1;
-    align_loss_high += 1 + extra_losses;
+    align_loss_count++;
   endfunction
 
   function automatic void set_drain_deadline(longint deadline);
@@ -1446,6 +1445,7 @@ module duc_tb;
   endfunction
 
   task automatic resume_after_loss(int frame, int first_read, int check, logic [31:0] arg_a, logic [31:0] arg_b);
+    longint deadline;
     void'(queue_read(first_read, check, arg_a, arg_b));
     quiet_until = 64 * (frame + 1) + 1;
     wait_index(quiet_until);
@@ -1457,6 +1457,16 @@ module duc_tb;
       end
       if (mirror_ctrl[c][0])
         start_sequence(c);
+    end
+
+    // the first packet after the verify marker must be taken
+    deadline = cycle + 400;
+    while (reads_outstanding() > 0 && cycle < deadline)
+      @(negedge core_clk);
+    if (reads_outstanding() > 0) begin
+      fail($sformatf("no response to the read in link word 1 of frame %0d, so marker %0d did not start alignment",
+                     frame + 1, frame));
+      response_head = response_tail;
     end
   endtask
 
@@ -1479,7 +1489,7 @@ module duc_tb;
     int frame;
     int release_cycle;
     wait_link_settled();
-    begin_link_loss(63);
+    begin_link_loss();
     wait_mid_frame(lane);
     asserted = lane_cycle[lane] + 1;
     lane_reset_from[lane] = asserted;
@@ -1487,7 +1497,10 @@ module duc_tb;
       @(negedge core_clk);
     set_drain_deadline(cycle + 300);
 
-    // The word after the internal release is the hunt marker when marker_first is set.
+    // The reset rises with lane cycle R. The words of R and R + 1 are sampled
+    // at the first and second edges and dropped, and R + 2 is the first word
+    // taken, the hunt marker when marker_first is set. R + 1 carries a marker
+    // value, so a lane that takes it joins the wrong word to the others.
     if (marker_first) begin
       frame = frame_after(lane, asserted + 24, 0);
       release_cycle = lane_cycle_of(lane, 64 * frame) - 2;
@@ -1497,8 +1510,10 @@ module duc_tb;
     end
     lane_reset_to[lane] = release_cycle;
     lane_reset_from[lane] = NEVER;
+    lane_fake_marker[lane] = release_cycle + 1;
     while (lane_cycle[lane] <= release_cycle + 3)
       @(negedge core_clk);
+    lane_fake_marker[lane] = NEVER;
     resume_after_loss(frame, REG_ID, CHECK_EXACT, ID_VALUE, 32'hFFFF_FFFF);
   endtask
 
@@ -1506,7 +1521,7 @@ module duc_tb;
     int stopped;
     int frame;
     wait_link_settled();
-    begin_link_loss(63);
+    begin_link_loss();
     wait_mid_frame(lane);
     stopped = lane_cycle[lane] + 1;
     frame = frame_after(lane, stopped + 40, 18);
@@ -1524,7 +1539,7 @@ module duc_tb;
     int held;
     int frame;
     wait_link_settled();
-    begin_link_loss(63);
+    begin_link_loss();
     wait_mid_frame(lane);
     held = lane_cycle[lane] + 1;
     frame = frame_after(lane, held + 32, 18);
@@ -1544,7 +1559,7 @@ module duc_tb;
     int lost;
     int frame;
     wait_link_settled();
-    begin_link_loss(0);
+    begin_link_loss();
     lost = generated + 6;
     while (lost % 64 < 8 || lost % 64 > 40)
       lost++;
@@ -1577,42 +1592,86 @@ module duc_tb;
     #0.2;
     core_rst_n = 1'b0;
     core_reset_on = 1'b1;
-    reset_assert_cycle = cycle;
     judge_from = cycle + 32;
     core_end_cycle = NEVER;
     on_core_reset();
+    #0.05;
+    if (rb_valid !== 1'b0)
+      fail($sformatf("rb_valid is %b 50 ps after core_rst_n fell", rb_valid));
   endtask
 
-  // Releases the core reset a lead of link words before a marker on the earliest
-  // lane and returns that marker's frame. Words presented in between are
-  // discarded in hunt, less the few that the lanes drop while their
-  // synchronizers still see the core reset.
-  task automatic core_reset_release(input int strobe_delay, input int lead, output int frame);
-    longint words;
+  // time of the rising edge that samples the word of a lane cycle
+  function automatic real sample_time(int lane, int lane_cycle_number);
+    return lane_phase_ns[lane] + real'(lane_cycle_number + 1) * LANE_PERIOD_NS;
+  endfunction
+
+  longint dropped_expected = 0;
+
+  // A lane may drop words for 16 lane cycles after core_rst_n rises, and those
+  // are not counted. The lanes are held idle across that window, so every word
+  // after it must be taken, and each one ahead of the hunt marker is counted in
+  // DROPPED_WORDS. The release is timed so that the first word the leading lane
+  // takes is link word 64F - lead. Returns the hunt frame F.
+  task automatic core_reset_release(input int strobe_delay, input bit strobe_in_reset, input int lead, output int frame);
+    int  first;
+    int  leader;
+    int  taken;
+    int  window_cycle;
+    real first_time;
+    real release_time;
+    real window_end;
     frame = (generated + 40) / 64 + 1;
-    wait_index(64 * frame - lead);
-    @(negedge core_clk);
+    first = 64 * frame - lead;
+
+    // lane that samples the first word soonest
+    leader = 0;
+    for (int k = 1; k < 4; k++)
+      if (sample_time(k, lane_cycle_of(k, first)) < sample_time(leader, lane_cycle_of(leader, first)))
+        leader = k;
+    first_time = sample_time(leader, lane_cycle_of(leader, first));
+    release_time = first_time - (real'(CORE_FLAG_LANE_CYCLES) + 0.5) * LANE_PERIOD_NS;
+
+    // lanes idle from a few lane cycles before the release
+    while ($realtime < release_time - 3.0 * LANE_PERIOD_NS)
+      @(negedge core_clk);
+    for (int k = 0; k < 4; k++) begin
+      lane_block_from[k] = lane_cycle[k];
+      lane_block_to[k] = NEVER;
+    end
+    while ($realtime < release_time)
+      @(negedge core_clk);
     core_rst_n = 1'b1;
     core_reset_on = 1'b0;
-    core_end_cycle = cycle + 3;
-    strobe_next = cycle + 3 + strobe_delay;
-    words = 0;
-    for (int k = 0; k < 4; k++)
-      words += 64 * frame - 1 - lane_index[k];
-    dropped_low = words - 16;
-    dropped_high = words;
-  endtask
+    core_end_cycle = cycle + 4;
+    strobe_next = cycle + 4 + strobe_delay;
+    strobe_extra = strobe_in_reset ? cycle + 3 : NEVER;
 
-  longint dropped_low = 0;
-  longint dropped_high = 0;
+    // end of the window on every lane, and the words counted in hunt
+    window_end = $realtime + real'(CORE_FLAG_LANE_CYCLES) * LANE_PERIOD_NS;
+    dropped_expected = 0;
+    for (int k = 0; k < 4; k++) begin
+      window_cycle = lane_cycle[k];
+      while (sample_time(k, window_cycle) <= window_end)
+        window_cycle++;
+      lane_block_to[k] = window_cycle;
+      taken = (lane_index[k] > 0) ? lane_index[k] : 0;
+      while (lane_cycle_of(k, taken) < window_cycle)
+        taken++;
+      if (k == leader && taken != first)
+        fail($sformatf("bench releases the core reset with word %0d first on lane %0d, not %0d", taken, k, first));
+      if (taken <= 64 * (frame - 1) || taken > 64 * frame)
+        fail($sformatf("bench releases the core reset with word %0d first on lane %0d, outside frame %0d", taken, k, frame));
+      dropped_expected += 64 * frame - taken;
+    end
+  endtask
 
   task automatic bring_up();
     int frame;
     core_reset_assert();
     wait_cycles(150);
-    core_reset_release(first_strobe_delay, 24, frame);
+    core_reset_release(first_strobe_delay, 1'b0, 8, frame);
     resume_after_loss(frame, REG_ID, CHECK_EXACT, ID_VALUE, 32'hFFFF_FFFF);
-    void'(queue_read(REG_DROPPED, CHECK_DROPPED, dropped_low, dropped_high));
+    void'(queue_read(REG_DROPPED, CHECK_EXACT, dropped_expected, 32'hFFFF_FFFF));
     void'(queue_read(REG_ALIGN_LOSS, CHECK_EXACT, 0, 32'hFFFF_FFFF));
     void'(queue_read(REG_STICKY, CHECK_EXACT, 0, 32'hFFFF_FFFF));
   endtask
@@ -1621,7 +1680,7 @@ module duc_tb;
     logic [31:0] high_level;
     wait_reads(8000);
     void'(queue_read(REG_STICKY, CHECK_STICKY, sticky_must, sticky_may));
-    void'(queue_read(REG_ALIGN_LOSS, CHECK_RANGE, align_loss_low, align_loss_high));
+    void'(queue_read(REG_ALIGN_LOSS, CHECK_EXACT, align_loss_count, 32'hFFFF_FFFF));
     void'(queue_read(REG_RB_DROP, CHECK_EXACT, rb_drop_count, 32'hFFFF_FFFF));
     void'(queue_read(REG_HEADER_ERR, CHECK_EXACT, header_err_count, 32'hFFFF_FFFF));
     void'(queue_read(REG_STATUS, CHECK_EXACT, status_expected(), 32'hFFFF_FFFF));
@@ -1683,6 +1742,15 @@ module duc_tb;
     wait_producing(4'hF, 8000);
     wait_cycles(1000);
 
+    // rates 2 and 3 process alike but are different values
+    queue_write(channel_reg(0, CH_CTRL), 1 | (3 << 1));
+    queue_write(channel_reg(3, CH_CTRL), 1 | (2 << 1));
+    wait_commands_sent();
+    wait_restarted(4'b1001);
+    start_enabled(4'b1001);
+    wait_producing(4'hF, 8000);
+    wait_cycles(1000);
+
     // enable off and on
     queue_write(channel_reg(1, CH_CTRL), 0);
     wait_commands_sent();
@@ -1741,15 +1809,17 @@ module duc_tb;
     wait_commands_sent();
     wait_index(last_command_index + 40);
     wait_cycles(50);
-    begin_link_loss(0);
+    begin_link_loss();
     core_reset_assert();
     wait_cycles(60);
     rb_hold = 1'b0;
-    // The hunt marker arrives 8 lane words after the release, which leaves
-    // room for the reset and lane synchronizers but not for more.
-    core_reset_release(0, 8, frame);
+
+    // The hunt marker is the first word the leading lane may take. A strobe in
+    // the last cycle of reset must be ignored, so the one in the next cycle sets
+    // the phase and FRAME_PHASE stays clear.
+    core_reset_release(0, 1'b1, 0, frame);
     resume_after_loss(frame, REG_STICKY, CHECK_EXACT, 0, 32'hFFFF_FFFF);
-    void'(queue_read(REG_DROPPED, CHECK_DROPPED, dropped_low, dropped_high));
+    void'(queue_read(REG_DROPPED, CHECK_EXACT, dropped_expected, 32'hFFFF_FFFF));
     void'(queue_read(REG_ALIGN_LOSS, CHECK_EXACT, 0, 32'hFFFF_FFFF));
     for (int c = 0; c < 4; c++)
       for (int offset = CH_CTRL; offset <= CH_GAIN; offset++)

@@ -6,7 +6,7 @@ design=${1:-design.json}
 shift $(( $# > 0 ? 1 : 0 ))
 only=("$@")
 jobs=${BENCH_JOBS:-2}
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 if [ ! -f "$design" ]; then

@@ -227,8 +227,8 @@ module out_stage_tb;
     end
 
     // STROBE SEEN BY THE PHASE LOGIC
-    // A strobe in cycle t is taken when the unit is out of reset in t + 1.
-    if (cycle > 0 && in_strobe_q && !rst) begin
+    // A strobe in cycle t is taken when the unit is out of reset in t and t + 1.
+    if (cycle > 0 && in_strobe_q && !rst && !rst_at[cycle-1]) begin
       strobes++;
       if (!phase_set) begin
         phase_set = 1'b1;
