@@ -418,7 +418,8 @@ logic behind it is in reset.
        ``dac_valid`` = 0 until the next strobe. Lane words arriving during a
        core reset are dropped at the lanes.
    * - ``laneN_rst_n``
-     - Lane N's elastic buffer empties and takes no words. The core drops
+     - Lane N's elastic buffer empties and takes no words. The words it held
+       are lost without a count. This holds with the lane clock stopped too. The core drops
        alignment, flushes all four lanes, restarts every channel and
        re-acquires once the lane's reset has ended and markers arrive. The
        core's registers keep their values.
