@@ -1,0 +1,38 @@
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_file, png_file, *lef_files = sys.argv[1:]
+
+options = db.LoadLayoutOptions()
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files]
+options.lefdef_config.read_lef_with_def = False
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.load_layout(def_file, options, True)
+view.max_hier()
+
+# LAYERS
+# Cells show by their M1, the macros by their M4 and the mesh by its M9
+# straps in outline, so the picture stays readable at block size.
+shown = {"M1": ("#9aa0a6", 0), "M4": ("#1a73e8", 0), "M9": ("#a142f4", 1)}
+layers = view.begin_layers()
+while not layers.at_end():
+    node = layers.current()
+    name = node.source.split("/")[0].split(".")[0].split(" ")[0]
+    node.visible = name in shown or "OUTLINE" in node.source.upper() or "PR_BNDRY" in node.source.upper()
+    if name in shown:
+        color, pattern = shown[name]
+        node.fill_color = int(color[1:], 16)
+        node.frame_color = node.fill_color
+        node.dither_pattern = pattern
+    layers.next()
+
+view.zoom_fit()
+view.save_image(png_file, 1500, 1000)

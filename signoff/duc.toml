@@ -1,0 +1,116 @@
+include = "signoff/duc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/duc/1_synth.v"
+odb = "build/duc/6_final.odb"
+gds = "build/duc/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/duc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/duc_shift.sdc"]
+
+# PORT BUDGETS
+# The scan ports get 400 ps outside the block in every mode. In shift the
+# functional ports keep their functional budgets.
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "lane*_data*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "lane*_valid"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "rb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after global placement; the RTL has the scan ports with scan_out tied low"
+
+# CROSSINGS
+# Synthesis names a register after the port it drives where it can, so the
+# Gray write pointer goes by the synchronizer's d and the lane reset flag by
+# lane_rx's lane_rst.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_wr_sync.d"]
+to = ["u_lane*.u_wr_sync.stage_q"]
+reason = "Gray write pointer from each lane clock into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.rd_gray"]
+to = ["u_lane*.u_rd_sync.stage_q"]
+reason = "Gray read pointer from the core into each lane clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.lane_rst"]
+to = ["u_lane*.u_rst_flag_sync.stage_q"]
+reason = "lane reset flag into the core, which then ignores the lane's pointer until the lane is flushed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst"]
+to = ["u_lane*.u_core_rst_sync.stage_q"]
+reason = "core reset flag into each lane, which then stops writing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.toggle_q"]
+to = ["u_lane*.u_toggle_sync.stage_q"]
+reason = "lane clock toggle into the core watchdog"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.g_word*.word_q"]
+reason = "elastic buffer words, read through the head multiplexer only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane*_rst_n"]
+reason = "outside reset pins, asserted asynchronously and released through their reset_sync chains"
+
+# POWER
+# One source point a bump, on the M9 strap of its net under it. The bumps
+# stand on a 50 um grid from (25, 25) um, VDD and VSS alternating.
+[power]
+sources.VDD = [["M9", 23.4, 25.0], ["M9", 123.4, 25.0], ["M9", 223.4, 25.0], ["M9", 73.4, 75.0], ["M9", 173.4, 75.0], ["M9", 23.4, 125.0], ["M9", 123.4, 125.0], ["M9", 223.4, 125.0]]
+sources.VSS = [["M9", 76.6, 25.0], ["M9", 176.6, 25.0], ["M9", 26.6, 75.0], ["M9", 126.6, 75.0], ["M9", 226.6, 75.0], ["M9", 76.6, 125.0], ["M9", 176.6, 125.0]]
