@@ -74,3 +74,27 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb
 # CHECKS
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# CONTINUOUS INTEGRATION
+# The function checks need only the sources. The flow runs through placement,
+# where signoff's early run holds the constraints to the limits and the
+# floorplan check holds the layout to the plan.
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-model ci-checks ci-layout
+
+ci: ci-function ci-model ci-checks ci-layout
+
+ci-function:
+	signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+ci-model:
+	python3 tests/model_selftest.py --pending signoff/pending --workdir $(CI_OUT)/model
+
+ci-checks:
+	bash scripts/check_latency.sh
+	bash scripts/check_xprop.sh
+
+ci-layout: place
+	signoff run signoff/duc.toml --early $(BUILD)/3_place.odb --out $(CI_OUT)/early
+	$(MAKE) check-floorplan

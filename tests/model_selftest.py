@@ -21,14 +21,41 @@ HB_MAX_RIPPLE = 0.002       # dB peak to peak
 TONE_MIN_SNR = 60.0         # dB, tone at 0.39 of the channel rate
 
 
+# A failure whose key stands in the pending list is a listed miss: it is
+# printed and counted apart, and a listed key that no longer fails is an error.
 class Results:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = 0
+        self.misses = 0
+        self.listed = set(listed)
+        self.failing_keys = set()
 
-    def record(self, name, passed, detail=""):
-        print("%s %s%s" % ("PASS" if passed else "FAIL", name, ": " + detail if detail else ""))
+    def record(self, name, passed, detail="", key=None):
+        listed = key in self.listed
+        word = "PASS" if passed else ("MISS" if listed else "FAIL")
+        print("%s %s%s" % (word, name, ": " + detail if detail else ""))
         if not passed:
+            self.failing_keys.add(key)
+            if listed:
+                self.misses += 1
+            else:
+                self.failures += 1
+
+    def close(self):
+        for key in sorted(self.listed - self.failing_keys):
+            print("FAIL pending row %s: nothing fails under it any more" % key)
             self.failures += 1
+
+
+def pending_keys(path):
+    keys = []
+    if path is None:
+        return keys
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words and not line.startswith("#") and ":" not in words[0] and words[0].startswith("model_"):
+            keys.append(words[0])
+    return keys
 
 
 def signed18(value):
@@ -249,7 +276,8 @@ def check_tones(results, taps):
     for rate in (0, 1, 2):
         frequency = 0.39 * duc_model.RATE_MSPS[rate]
         snr = tone_snr(rate, taps, frequency)
-        results.record("tone at %.2f MHz, rate %d" % (frequency, rate), snr >= TONE_MIN_SNR, "SNR %.1f dB" % snr)
+        results.record("tone at %.2f MHz, rate %d" % (frequency, rate), snr >= TONE_MIN_SNR, "SNR %.1f dB" % snr,
+                       key="model_tone_snr")
 
 
 # SCHEDULER
@@ -308,9 +336,11 @@ def main():
     parser.add_argument("--cases", type=pathlib.Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--document", type=pathlib.Path, default=ROOT / "doc" / "dsp.rst")
     parser.add_argument("--workdir", type=pathlib.Path, default=ROOT / "build" / "model_selftest")
+    parser.add_argument("--pending", type=pathlib.Path,
+                        help="pending list whose model_* rows are listed misses")
     args = parser.parse_args()
 
-    results = Results()
+    results = Results(pending_keys(args.pending))
     taps, hb, farrow = check_package(results, args.package)
     check_tools(results, args.package.resolve(), args.cases.resolve(), args.workdir.resolve(), taps, hb, farrow)
     check_hb_impulse(results, args.cases)
@@ -322,7 +352,8 @@ def main():
     check_scheduler(results)
     check_document(results, args.document, taps, gen_coeffs.hb_integer(), gen_coeffs.farrow_integer(taps))
 
-    print("%d failed" % results.failures)
+    results.close()
+    print("%d failed, %d listed misses" % (results.failures, results.misses))
     sys.exit(1 if results.failures else 0)
 
 
