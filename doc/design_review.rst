@@ -43,8 +43,8 @@ item marked "not written yet" does not exist yet.
        (``at_mean_arrival``). The chip balances ``core_clk`` to them, and
        each interface's port registers stay within 30 ps of their mean.
      - ``signoff`` sdc and clock checks in ``func`` at SS and FF. The
-       project's skew script reporting the port-register spread per
-       interface (not written yet).
+       project's clock script ``scripts/clock_report.tcl`` reporting the
+       port-register spread per interface (runs once the tree is built).
    * - R3
      - Lane 2 is reset for 2 us while lanes 0, 1 and 3 overflow and drop
        about 375 words. Lockstep then resumes and joins lane 2's new words
@@ -157,5 +157,6 @@ item marked "not written yet" does not exist yet.
      - The bound is 5B + 2L <= (D - 2B) / 0.231, which sets L <= 14 with a
        32-sample FIFO, or a 40-sample FIFO for L up to 31.
      - Bound and model table in ``python3 model/hb_sched.py``, the bound
-       checked in ``tests/model_selftest.py``. Engine latency recorded in
-       ``runs/`` at the first synthesis (not recorded yet).
+       checked in ``tests/model_selftest.py``. The engine's latency is
+       5 cycles (its unit bench, ``tests/unit/run_hb_engine.sh``), which
+       gives 50 of the 69 cycles.

@@ -302,7 +302,16 @@ The FIFO must therefore last 5B + 2L cycles on D - 2B samples.
      - 31
 
 The engine must have L <= 14 with a 32-sample FIFO. A deeper pipeline needs
-the 40-sample FIFO, which allows L up to 31. The bound assumes that the input
+the 40-sample FIFO, which allows L up to 31.
+
+The engine as built has L = 5: pre-add, carry-save tree, carry split,
+rounding and the output register. Its unit bench shows the first pair of a
+block written 13 cycles after the block is chosen, of which 8 load the window
+and start the first evaluation, and the last pair 20 cycles after. So
+5B + 2L = 50 cycles against 69.2, and the Farrow FIFO stays at 32 samples.
+``python3 model/hb_sched.py --latency 20 --depth 32``, which takes the whole
+20 cycles as L, still shows no underrun (FIFO minimum 8, 9, 8, 8 at
+4 x 30.72 Msps and 6, 8, 9, 8 at mixed rates). The bound assumes that the input
 of the final pass is ready. The earlier passes of a channel rank below every
 final pass, so this part is covered by the cycle model, not by the proof.
 

@@ -170,7 +170,11 @@ registers; ``u_wr_sync`` (``sync_cell``, 3 stages, 5 bits) brings ``wr_gray``
 into the core. The read pointer ``rd_ptr`` and ``rd_gray`` are core registers,
 and ``u_rd_sync`` (2 stages) brings ``rd_gray`` into the lane domain.
 ``u_rst_flag_sync`` (3 stages) carries the lane reset into the core, and
-``u_core_rst_sync`` (2 stages) carries the core reset into the lane domain.
+``u_core_rst_sync`` (2 stages) carries the core reset flag ``core_flag_q``
+into the lane domain. The core sets that flag with its reset and holds it
+until the lane clock has run for 63 core cycles and the lane shows a write
+pointer of 0, so a short core reset or a stopped lane clock cannot hide the
+reset from the lane.
 ``toggle_q`` toggles in every lane cycle, and ``u_toggle_sync`` (3 stages)
 carries it into the core, where 16 cycles without a change mean a stopped
 clock.
@@ -208,7 +212,9 @@ lane_align
 
 Hunt, verify and aligned follow the interface note. Flush pops every lane
 that holds a word, one word per cycle, until all four are empty, then returns
-to hunt. A lane that is not up is neither popped nor hunted.
+to hunt. A lane that is not up is neither popped nor hunted. A lane that was
+down during the flush emptied its own buffer, so the flush leaves its new
+words, which may begin with the hunt marker, to the hunt.
 
 frame_parser
 ~~~~~~~~~~~~
@@ -270,7 +276,9 @@ config_regs
    );
 
 ``chan_run[c]`` is the running state of the interface note, with the 16-cycle
-restart hold. Every unit clears its state of channel c while ``chan_run[c]``
+restart hold. ``producing`` comes from a register per channel in the top,
+set by a live Farrow output in the channel's slot and cleared with
+``chan_run``. Every unit clears its state of channel c while ``chan_run[c]``
 is 0 and drops any result of channel c that is in flight when it falls.
 
 chan_buffer
@@ -294,8 +302,9 @@ chan_buffer
    );
 
 A row is 128 bits, four samples, bank 0 (``u_bank0``) holding samples 0 and 1
-and bank 1 samples 2 and 3. The write register (``wr_addr_q``, ``wr_data_q``,
-``wr_en_q``) drives both macros in the cycle after ``wr_valid``. A write takes
+and bank 1 samples 2 and 3. The write register (``wr_data_q``, ``wr_en_q``,
+with the address in ``mem_addr_q``, which prefetch reads share) drives both
+macros in the cycle after ``wr_valid``. A write takes
 the macros and a prefetch read waits. The prefetch keeps up to four rows in
 flops and reads the macros whenever it has room and the port is free.
 
@@ -355,8 +364,10 @@ farrow
      output logic [31:0]  y_data          // I in 31:16
    );
 
-The FIFO of each channel holds ``FIFO_DEPTH`` samples (32, or 40 where the
-engine's latency needs it), written two at a time. The channel state (phase,
+The FIFO of each channel holds 32 samples, written two at a time. The
+engine's latency of 5 cycles from an evaluation to its write keeps the
+final-pass wait within what 32 samples last (see the DSP notes, Half-band
+scheduling). The channel state (phase,
 history) circulates in a four-stage ring, so ``y_chan`` follows a free-running
 count of 0, 1, 2, 3 and each channel's phase update closes in four cycles.
 A channel starts producing once its FIFO holds 16 samples after run rose.
