@@ -42,9 +42,8 @@ item marked "not written yet" does not exist yet.
      - Port budgets count from the mean clock arrival at the port registers
        (``at_mean_arrival``). The chip balances ``core_clk`` to them, and
        each interface's port registers stay within 30 ps of their mean.
-     - ``signoff`` sdc and clock checks in ``func`` at SS and FF. The
-       project's clock script ``scripts/clock_report.tcl`` reporting the
-       port-register spread per interface (runs once the tree is built).
+     - ``signoff`` sdc and clocks checks in ``func`` at SS and FF; the
+       clocks check holds the port registers within 30 ps of their mean.
    * - R3
      - Lane 2 is reset for 2 us while lanes 0, 1 and 3 overflow and drop
        about 375 words. Lockstep then resumes and joins lane 2's new words
@@ -54,10 +53,12 @@ item marked "not written yet" does not exist yet.
      - Asynchronous-assert ``reset_sync`` flops, a watchdog of 16 core
        cycles on each lane clock, and a drop of alignment with a flush of
        all four lanes on any lane reset, stopped clock or overflow.
-     - Bench run ``test=lane_reset`` (each lane alone, in mid-traffic) and
-       ``test=lane_faults`` (a stopped lane clock and a held lane that lets
-       the others overflow), each followed by re-acquisition and correct
-       output.
+     - Bench runs ``test=lane_reset`` (each lane alone, in mid-traffic),
+       ``test=lane_stop_reset`` (a lane reset that asserts and releases
+       while the lane clock is stopped) and ``test=lane_faults`` (a stopped
+       lane clock and a held lane that lets the others overflow), each
+       followed by re-acquisition, an exact ``DROPPED_WORDS`` count where a
+       lane is reset, and correct output.
    * - R4
      - A lane reset clears write pointer 13 (Gray 01011) to 00000 while the
        reset flag crosses on another synchronizer. The core can see the

@@ -14,7 +14,7 @@ package farrow_pkg;
   localparam int COEF_SHIFT = 14;            // c_k = branch sum >>> 14
   localparam int MU_MAX = 65535;
 
-  // INTEGER HELPERS
+  // INTEGER FUNCTIONS
   function automatic int ceil_log2(input int value);
     int bits;
     bits = 0;

@@ -17,7 +17,7 @@ work=$root/build/check_latency
 mkdir -p "$work"
 cd "$root"
 
-for tool in verilator python3; do
+for tool in verilator python3 timeout; do
   if ! command -v "$tool" > /dev/null; then
     echo "check_latency: $tool not found"
     exit 1
@@ -36,11 +36,11 @@ for file in "${rtl[@]}" "${models[@]}"; do
 done
 
 # BUILD AND RUN
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
+timeout 1200 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
   --top-module latency_tb -Mdir "$work/obj" \
   "${rtl[@]}" "${models[@]}" tests/latency/latency_tb.sv > "$work/build.log" 2>&1 \
   || { tail -n 30 "$work/build.log"; echo "check_latency: build failed"; exit 1; }
-"$work/obj/Vlatency_tb" +limit="$limit" | grep -v '^- ' | tee "$work/run.log" || true
+timeout 600 "$work/obj/Vlatency_tb" +limit="$limit" | grep -v '^- ' | tee "$work/run.log" || true
 
 verdict=$(grep -E '^(PASS|FAIL)$' "$work/run.log" | tail -n 1 || true)
 if [ -z "$verdict" ]; then

@@ -7,7 +7,7 @@ work=$root/build/check_xprop
 mkdir -p "$work"
 cd "$root"
 
-for tool in iverilog vvp python3; do
+for tool in iverilog vvp python3 timeout; do
   if ! command -v "$tool" > /dev/null; then
     echo "check_xprop: $tool not found"
     exit 1
@@ -26,10 +26,10 @@ for file in "${rtl[@]}" "${models[@]}"; do
 done
 
 # FOUR-STATE RUN
-iverilog -g2012 -s xprop_tb -o "$work/xprop_tb.vvp" \
+timeout 600 iverilog -g2012 -s xprop_tb -o "$work/xprop_tb.vvp" \
   "${rtl[@]}" "${models[@]}" tests/xprop/xprop_tb.sv > "$work/build.log" 2>&1 \
   || { tail -n 30 "$work/build.log"; echo "check_xprop: build failed"; exit 1; }
-vvp -n "$work/xprop_tb.vvp" | tee "$work/run.log" || true
+timeout 1200 vvp -n "$work/xprop_tb.vvp" | tee "$work/run.log" || true
 
 verdict=$(grep -E '^(PASS|FAIL)$' "$work/run.log" | tail -n 1 || true)
 if [ "$verdict" != PASS ]; then
