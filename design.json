@@ -96,6 +96,7 @@
       "+test=mixed +seed=3",
       "+test=core_reset +seed=4",
       "+test=lane_reset +seed=5",
+      "+test=lane_stop_reset +seed=10",
       "+test=lane_faults +seed=6",
       "+test=registers +seed=7",
       "+test=buffer +seed=8",

@@ -1484,37 +1484,138 @@ module duc_tb;
     return frame;
   endfunction
 
+  // LANE RESET ACCOUNTING
+  // Every lane goes idle from the same link word, so the block takes all the
+  // words before it as link words and no lane buffer holds a word when the
+  // reset asserts. From then on every word that a lane presents ahead of the
+  // hunt marker is counted in DROPPED_WORDS, except on the reset lane, where
+  // counting starts with the first word it takes.
+  int hold_index = 0;
+  int open_cycle [4];                            // first lane cycle whose word counts
+  int dropped_tag = 0;
+  int loss_tag = 0;
+
+  task automatic hold_lanes();
+    hold_index = 0;
+    for (int k = 0; k < 4; k++)
+      if (lane_index[k] + 2 > hold_index)
+        hold_index = lane_index[k] + 2;
+    for (int k = 0; k < 4; k++) begin
+      lane_block_from[k] = lane_cycle_of(k, hold_index);
+      lane_block_to[k] = NEVER;
+    end
+    for (int k = 0; k < 4; k++)
+      while (lane_cycle[k] < lane_block_from[k] + 4)
+        @(negedge core_clk);
+  endtask
+
+  function automatic void open_lanes();
+    for (int k = 0; k < 4; k++) begin
+      lane_block_to[k] = lane_cycle[k];
+      open_cycle[k] = lane_cycle[k];
+    end
+  endfunction
+
+  function automatic void end_hold();
+    for (int k = 0; k < 4; k++) begin
+      lane_block_from[k] = NEVER;
+      lane_block_to[k] = NEVER;
+    end
+  endfunction
+
+  function automatic longint words_before_marker(int lane, int frame);
+    longint count;
+    count = 0;
+    for (int j = hold_index; j < 64 * frame; j++)
+      if (lane_cycle_of(lane, j) >= open_cycle[lane])
+        count++;
+    return count;
+  endfunction
+
+  function automatic void read_link_counts();
+    dropped_tag = queue_read(REG_DROPPED, CHECK_NONE, 0, 0);
+    loss_tag = queue_read(REG_ALIGN_LOSS, CHECK_NONE, 0, 0);
+  endfunction
+
+  function automatic void check_link_counts(int frame);
+    longint dropped;
+    dropped = 0;
+    for (int k = 0; k < 4; k++)
+      dropped += words_before_marker(k, frame);
+    if (!read_done[dropped_tag] || !read_done[loss_tag])
+      fail("bench has no DROPPED_WORDS or ALIGN_LOSS_COUNT from before the lane event");
+    void'(queue_read(REG_DROPPED, CHECK_EXACT, read_value[dropped_tag] + dropped[31:0], 32'hFFFF_FFFF));
+    void'(queue_read(REG_ALIGN_LOSS, CHECK_EXACT, read_value[loss_tag] + 1, 32'hFFFF_FFFF));
+    end_hold();
+  endfunction
+
   task automatic lane_reset_event(int lane, bit marker_first);
     int asserted;
     int frame;
+    int lead;
     int release_cycle;
+    read_link_counts();
     wait_link_settled();
     begin_link_loss();
     wait_mid_frame(lane);
+    hold_lanes();
     asserted = lane_cycle[lane] + 1;
     lane_reset_from[lane] = asserted;
     while (lane_cycle[lane] <= asserted)
       @(negedge core_clk);
+    open_lanes();
     set_drain_deadline(cycle + 300);
 
     // The reset rises with lane cycle R. The words of R and R + 1 are sampled
     // at the first and second edges and dropped, and R + 2 is the first word
     // taken, the hunt marker when marker_first is set. R + 1 carries a marker
     // value, so a lane that takes it joins the wrong word to the others.
-    if (marker_first) begin
-      frame = frame_after(lane, asserted + 24, 0);
-      release_cycle = lane_cycle_of(lane, 64 * frame) - 2;
-    end else begin
-      frame = frame_after(lane, asserted + 24, 18);
-      release_cycle = lane_cycle_of(lane, 64 * frame - 18) - 2;
-    end
+    lead = marker_first ? 0 : 18;
+    frame = frame_after(lane, asserted + 24, lead);
+    release_cycle = lane_cycle_of(lane, 64 * frame - lead) - 2;
     lane_reset_to[lane] = release_cycle;
     lane_reset_from[lane] = NEVER;
     lane_fake_marker[lane] = release_cycle + 1;
+    open_cycle[lane] = release_cycle + 2;
     while (lane_cycle[lane] <= release_cycle + 3)
       @(negedge core_clk);
     lane_fake_marker[lane] = NEVER;
     resume_after_loss(frame, REG_ID, CHECK_EXACT, ID_VALUE, 32'hFFFF_FFFF);
+    check_link_counts(frame);
+  endtask
+
+  // The lane reset asserts and releases while the lane clock is stopped, so it
+  // ends at the second edge after the clock restarts.
+  task automatic lane_stop_reset_event(int lane, bit marker_first);
+    int stopped;
+    int frame;
+    int lead;
+    int restart;
+    read_link_counts();
+    wait_link_settled();
+    begin_link_loss();
+    wait_mid_frame(lane);
+    hold_lanes();
+    stopped = lane_cycle[lane] + 1;
+    lead = marker_first ? 0 : 18;
+    frame = frame_after(lane, stopped + 40, lead);
+    restart = lane_cycle_of(lane, 64 * frame - lead) - 2;
+    lane_stop_from[lane] = stopped;
+    lane_stop_to[lane] = restart;
+    lane_reset_from[lane] = stopped + 2;
+    lane_reset_to[lane] = restart - 4;
+    lane_fake_marker[lane] = restart + 1;
+    while (lane_cycle[lane] <= stopped + 2)
+      @(negedge core_clk);
+    open_lanes();
+    open_cycle[lane] = restart + 2;
+    set_drain_deadline(cycle + 300);
+    while (lane_cycle[lane] <= restart + 3)
+      @(negedge core_clk);
+    lane_fake_marker[lane] = NEVER;
+    lane_reset_from[lane] = NEVER;
+    resume_after_loss(frame, channel_reg(lane, CH_STEP), CHECK_MIRROR, 0, 0);
+    check_link_counts(frame);
   endtask
 
   task automatic lane_stop_event(int lane);
@@ -1853,6 +1954,33 @@ module duc_tb;
     wait_cycles(500);
   endtask
 
+  // Lane 3 leads in this run, so its first word after each reset can be the
+  // hunt marker.
+  task automatic test_lane_stop_reset();
+    configure_nominal(0, 1);
+    configure_nominal(1, 0);
+    configure_nominal(2, 2);
+    configure_nominal(3, 0);
+    start_enabled(4'hF);
+    wait_producing(4'hF, 8000);
+    wait_cycles(300);
+    lane_reset_event(3, 1'b1);
+    wait_producing(4'hF, 8000);
+    wait_cycles(300);
+    lane_stop_reset_event(3, 1'b1);
+    wait_producing(4'hF, 8000);
+
+    // Each round restarts the lane clocks at other pointer values and clock phases.
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        wait_cycles(300 + 100 * round);
+        lane_stop_reset_event(lane, 1'b0);
+        wait_producing(4'hF, 8000);
+      end
+    end
+    wait_cycles(500);
+  endtask
+
   task automatic test_lane_faults();
     int first_tag;
     configure_nominal(0, 0);
@@ -2087,6 +2215,13 @@ module duc_tb;
       lane_delay[2] = 6;
       lane_delay[3] = 4;
     end
+    if (test_name == "lane_stop_reset") begin
+      watchdog_ns = 60000.0;
+      lane_delay[0] = 4;
+      lane_delay[1] = 3;
+      lane_delay[2] = 6;
+      lane_delay[3] = 0;
+    end
     if (test_name == "skew") begin
       lane_delay[0] = 0;
       lane_delay[1] = 8;
@@ -2115,6 +2250,8 @@ module duc_tb;
       test_core_reset();
     else if (test_name == "lane_reset")
       test_lane_reset();
+    else if (test_name == "lane_stop_reset")
+      test_lane_stop_reset();
     else if (test_name == "lane_faults")
       test_lane_faults();
     else if (test_name == "registers")
