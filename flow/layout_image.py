@@ -35,4 +35,5 @@ while not layers.at_end():
     layers.next()
 
 view.zoom_fit()
-view.save_image(png_file, 1500, 1000)
+width, height = (int(value) for value in os.environ.get("IMAGE_SIZE", "1500x1000").split("x"))
+view.save_image(png_file, width, height)

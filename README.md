@@ -12,8 +12,10 @@ layer. It is one flat level with five asynchronous clocks and two modes
 
 ![placed layout](doc/layout.png)
 
-The picture is the placed database of the run in `runs/runs.rst` (macros blue,
-cells grey, M9 straps purple).
+The picture is the placed database of `make place` at commit e843ea9, drawn
+by `flow/layout_image.py`: the eight 256x64 buffer macros stand in pairs at
+the north and south edges of the west half, the four 64x64 delay-line macros
+in a column east of them, and the resampler fills the east half.
 
 ## Status
 
@@ -24,13 +26,13 @@ file's landing unless a run is named.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C | 941.176 ps | setup WNS +16.3 ps after placement (estimated parasitics) | `make place`, runs/runs.rst |
-| placed cells | about 48,000 (estimate), TAPS 4 to 8 | 84,937 at TAPS = 4 | runs/first_synthesis.rst |
+| placed cells | about 48,000 (estimate), TAPS 4 to 8 | 84,975 at TAPS = 4 | runs/first_synthesis.rst, `make place` |
 | throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` |
 | lane to buffer latency | at most 10 core cycles | 3 | `scripts/check_latency.sh` |
-| utilization at start | 54% | 54.0% | `make floorplan` |
+| utilization at start | 54% | 54.0% at floorplan, 55.0% placed | `make floorplan`, `make place` |
 | aspect ratio | 1.5:1, long side west to east | 239.4 x 159.6 um core | `make floorplan` |
-| SLVT share | at most 25% of cells | 0.3% after placement | `make place` |
-| Gray bus spread and delay | 120 ps, 700 ps | open | `scripts/gray_report.tcl` |
+| SLVT share | at most 25% of cells | 0.0% after placement (1 of 84,975) | `scripts/check_vt.tcl` |
+| Gray bus spread and delay | 120 ps, 700 ps | 54.2 ps spread, 144.8 ps delay at SS (placement estimate) | `scripts/gray_report.tcl` on `build/duc/3_place.odb` |
 | clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | open (no tree yet) | `scripts/clock_report.tcl` |
 | static IR drop | 3% per rail | open | |
 | hold at FF | met | open | |
