@@ -405,3 +405,83 @@ Fixed latencies
   most 10 core cycles after it leaves its elastic buffer (``head_q`` to
   ``wr_data_q``). Buffer writes take priority over prefetch reads, so nothing
   on this path stalls.
+
+Floorplan
+---------
+
+The outline follows from the synthesized netlist with its scan flops:
+standard-cell area plus macro area over 0.54, as a 1.5:1 rectangle with the
+long side west to east. At TAPS = 4 the cells take 14,059 um2 and the macros
+6,554 um2, which gives a core of 239.4 x 159.6 um inside a 1.08 um margin.
+``flow/floorplan.tcl`` computes every position below from the LEF sizes, so a
+new netlist moves them with the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um, from the core's west edge)
+     - contents
+   * - ingress strip
+     - 0 to 22
+     - elastic buffers next to their own lane pins, Gray synchronizers,
+       ``lane_align``, ``frame_parser``, ``config_regs``; the five clock trees
+       meet here
+   * - channel buffers
+     - 22 to 113
+     - two pairs of 256x64 macros (16.72 x 42 um) flush with the north edge
+       and two with the south edge; each pair faces across a 12 um logic
+       channel, bank 0 mirrored so that both pin faces look into it;
+       neighbouring pairs stand back to back
+   * - delay-line column
+     - 113 to 122
+     - the four 64x64 macros (8.36 x 28 um), two stacked at each edge,
+       mirrored so that their pins face the engine
+   * - resampler field
+     - 122 to 239
+     - ``hb_engine``, ``farrow`` and ``out_stage``, with the ``dac_*`` port
+       registers at the east edge
+   * - middle band
+     - 22 to 122, 42 to 118 in y
+     - the buffer write bus, the prefetch rows and the engine's read bus
+
+Every macro has a 1.08 um halo, which is also the row keep-out. During global
+placement each logic channel carries a 50% placement blockage, which leaves
+room for the channel's registers and the hold buffers that the macro inputs
+need after the clock tree.
+
+Pins are on M4 on the west and east edges and on M5 on the south edge. The
+west edge holds five bands from north to south: lane 0, lane 1, read-back,
+lane 2 and lane 3, each lane band with its clock and reset. The east edge
+holds the converter bus with ``core_clk``, ``core_rst_n`` and ``dac_frame`` in
+its middle. The scan ports stand on the south edge where rows reach it, the
+lane chains under the ingress strip and the core chains east of the column.
+
+Power grid
+----------
+
+Rails are on M1 and M2, straps on M5 and M6 with macro grids over the SRAMs
+(whose supply pins are M4 bars), and a mesh on M7, M8 and M9. The M9 straps
+are the block's supply pins. The static IR drop is modelled with VDD and VSS
+bumps alternating on a 50 um grid from (25, 25) um, one source point per
+bump on the M9 strap of its net, and held to 3% of 0.63 V (18.9 mV) per rail
+at SS with 1.5 mW per 256x64 macro and 1.0 mW per 64x64 macro added.
+
+Scan
+----
+
+``flow/scan.tcl`` swaps every flop but the reset synchronizers' for an SDFH
+scan flop after the floorplan and stitches sixteen chains by location after
+global placement. Chains 0 to 3 hold one lane domain each and chains 4 to 15
+the core domain, so no chain crosses a clock. No chain ends on a
+synchronizer's first stage. The SDFH cells have only an inverting output, so
+every flop inverts the shifted data. ``scan_en`` also drives every clock
+gate's test enable.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers. The
+time left inside the block for each interface is derived in the signal
+processing notes (*Ruddock-DUC signal processing*, section Port budgets),
+next to the elastic buffer depth and the synchronizer MTBF.
