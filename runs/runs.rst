@@ -49,4 +49,5 @@ routing). The commit is that of the run's inputs.
      - 84,975
      - 14,315 um2
 
-Records: ``first_synthesis.rst`` (the choice of TAPS).
+Records: ``first_synthesis.rst`` (the choice of TAPS), ``placement.rst``
+(placement at TAPS = 4).
