@@ -10,17 +10,29 @@ YOSYS := yosys
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/duc_func.sdc constraints/duc_shift.sdc constraints/duc_common.sdc
 FLOW_FILES := flow/setup.tcl
+REPAIR_FILES := $(FLOW_FILES) flow/timing.tcl
+
+# The GDS takes the kit's layer map, LEFs and cell layouts in place.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth floorplan place cts route final check-floorplan FORCE
+.PHONY: synth floorplan place cts route eco final gds views signoff check-floorplan FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
-place: $(BUILD)/3_place.odb $(REPORTS)/3_place_func.summary.txt $(REPORTS)/3_place_shift.summary.txt
-cts: $(BUILD)/4_cts.odb
+place: $(BUILD)/3_place.odb $(BUILD)/3_place.checked $(REPORTS)/3_place_func.summary.txt $(REPORTS)/3_place_shift.summary.txt
+cts: $(BUILD)/4_cts.odb $(REPORTS)/4_cts.clocks.txt $(REPORTS)/4_cts.ports.txt
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+views: $(BUILD)/duc.lef $(BUILD)/duc_SS.lib $(BUILD)/duc_FF.lib
 
 $(BUILD) $(LOGS) $(REPORTS):
 	mkdir -p $@
@@ -39,8 +51,15 @@ $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl $(FLOW_FILES)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_FILES)))
 $(eval $(call stamp,place,$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(SDC_FILES) $(FLOW_FILES)))
 $(eval $(call stamp,place_report,$(BUILD)/3_place.odb flow/report.tcl flow/layout_image.py $(SDC_FILES) $(FLOW_FILES)))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl $(SDC_FILES) $(FLOW_FILES)))
-$(eval $(call stamp,route,$(BUILD)/4_cts.odb flow/route.tcl $(SDC_FILES) $(FLOW_FILES)))
+$(eval $(call stamp,check_place,$(BUILD)/3_place.odb flow/check_place.tcl $(SDC_FILES) $(FLOW_FILES)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl $(SDC_FILES) $(REPAIR_FILES)))
+$(eval $(call stamp,grt,$(BUILD)/4_cts.odb flow/global_route.tcl $(SDC_FILES) $(REPAIR_FILES)))
+$(eval $(call stamp,route,$(BUILD)/5_1_grt.odb flow/route.tcl $(SDC_FILES) $(REPAIR_FILES)))
+$(eval $(call stamp,route_extract,$(BUILD)/5_route.odb flow/extract.tcl $(FLOW_FILES)))
+$(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl $(SDC_FILES) $(REPAIR_FILES)))
+$(eval $(call stamp,final,$(BUILD)/5_2_eco.odb flow/final.tcl $(SDC_FILES) $(REPAIR_FILES)))
+$(eval $(call stamp,gds,$(BUILD)/6_final.odb $(BUILD)/6_final.def flow/gds.py))
+$(eval $(call stamp,views,$(BUILD)/6_final.odb flow/views.tcl $(SDC_FILES) $(FLOW_FILES)))
 
 # STAGES
 # Each stage logs its run time next to its log.
@@ -57,23 +76,86 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.inputs
 $(BUILD)/3_place.odb: $(BUILD)/place.inputs
 	$(call RUN,3_place) $(OPENROAD) flow/place.tcl > $(LOGS)/3_place.log 2>&1 || (tail -20 $(LOGS)/3_place.log; exit 1)
 
+# The placed database must have every endpoint constrained, every SDC name
+# matched, legal macros and connected supplies, or it is removed and the
+# stage fails. The clock tree starts only on a checked placement.
+$(BUILD)/3_place.checked: $(BUILD)/check_place.inputs
+	for mode in func shift; do \
+	  MODE=$$mode $(OPENROAD) flow/check_place.tcl > $(LOGS)/3_place_check_$$mode.log 2>&1 || { grep -E "^FAIL|check_place" $(LOGS)/3_place_check_$$mode.log; rm -f $(BUILD)/3_place.odb; exit 1; }; \
+	  tail -1 $(LOGS)/3_place_check_$$mode.log; \
+	done
+	touch $@
+
 $(REPORTS)/3_place_%.summary.txt: $(BUILD)/place_report.inputs
 	STAGE=3_place MODE=$* $(call RUN,3_place_$*_report) $(OPENROAD) flow/report.tcl > $(LOGS)/3_place_$*_report.log 2>&1 || (tail -20 $(LOGS)/3_place_$*_report.log; exit 1)
 	@cat $@
 
-$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
+$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs | $(BUILD)/3_place.checked
 	$(call RUN,4_cts) $(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+	@cat $(REPORTS)/4_cts.summary.txt
+
+# The clock targets are judged by the signoff target. Here a miss only shows
+# in the report.
+$(REPORTS)/4_cts.clocks.txt: $(BUILD)/4_cts.odb scripts/clock_report.tcl
+	DB=$< REPORT=$@ $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/4_cts_clocks.log 2>&1 || echo "cts: clock targets missed"
+	@test -s $@
+	@cat $@
+
+$(REPORTS)/4_cts.ports.txt: $(BUILD)/4_cts.odb flow/port_registers.tcl
+	DB=$< REPORT=$@ $(OPENROAD) flow/port_registers.tcl > $(LOGS)/4_cts_ports.log 2>&1 || (tail -20 $(LOGS)/4_cts_ports.log; exit 1)
+	@cat $@
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.inputs
+	$(call RUN,5_1_grt) $(OPENROAD) flow/global_route.tcl > $(LOGS)/5_1_grt.log 2>&1 || (tail -20 $(LOGS)/5_1_grt.log; exit 1)
+	@cat $(REPORTS)/5_1_grt.summary.txt
 
 $(BUILD)/5_route.odb: $(BUILD)/route.inputs
 	$(call RUN,5_route) $(OPENROAD) flow/route.tcl > $(LOGS)/5_route.log 2>&1 || (tail -20 $(LOGS)/5_route.log; exit 1)
+	@grep "violations left" $(LOGS)/5_route.log
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb
-	@echo "final: the routed database is not built yet" >&2
-	@exit 1
+$(BUILD)/5_route.spef: $(BUILD)/route_extract.inputs
+	DB=$(BUILD)/5_route.odb SPEF=$@ $(call RUN,5_route_extract) $(OPENROAD) flow/extract.tcl > $(LOGS)/5_route_extract.log 2>&1 || (tail -20 $(LOGS)/5_route_extract.log; exit 1)
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/eco.inputs
+	$(call RUN,5_2_eco) $(OPENROAD) flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || (tail -20 $(LOGS)/5_2_eco.log; exit 1)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def: $(BUILD)/final.inputs
+	$(call RUN,6_final) $(OPENROAD) flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -20 $(LOGS)/6_final.log; exit 1)
+	@cat $(REPORTS)/6_final.summary.txt
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.inputs
+	$(call RUN,6_gds) python3 flow/gds.py $(BUILD)/6_final.def $@ duc $(KLAYOUT_TECH) $(GDS_LEFS) -- $(CELL_GDS) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+
+# One session a corner, and the abstract with the slow one.
+$(BUILD)/duc_%.lib: $(BUILD)/views.inputs
+	CORNER=$* $(call RUN,6_views_$*) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 || (tail -20 $(LOGS)/6_views_$*.log; exit 1)
+
+$(BUILD)/duc.lef: $(BUILD)/duc_SS.lib
 
 # CHECKS
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# SIGNOFF
+# Every check runs, and the target fails at the end if any of them failed.
+# Each miss stands in signoff/pending until it is closed.
+SIGNOFF_OUT := build/signoff-full
+FINAL_VIEWS := DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final_SS.spef SPEF_FF=$(BUILD)/6_final_FF.spef
+OWN_REPORTS := $(SIGNOFF_OUT)/own
+
+signoff: $(BUILD)/6_final.gds views
+	mkdir -p $(OWN_REPORTS)
+	status=0; \
+	signoff run signoff/duc.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(FINAL_VIEWS) REPORT=$(OWN_REPORTS)/clock_report.txt $(OPENROAD) scripts/clock_report.tcl > $(OWN_REPORTS)/clock_report.log 2>&1 || { echo "clock_report: FAIL"; status=1; }; \
+	$(FINAL_VIEWS) REPORT=$(OWN_REPORTS)/gray_report.txt $(OPENROAD) scripts/gray_report.tcl > $(OWN_REPORTS)/gray_report.log 2>&1 || { echo "gray_report: FAIL"; status=1; }; \
+	DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_vt.tcl > $(OWN_REPORTS)/check_vt.log 2>&1 || { echo "check_vt: FAIL"; status=1; }; \
+	bash scripts/scan_shift.sh $(BUILD)/6_final.odb > $(OWN_REPORTS)/scan_shift.log 2>&1 || { echo "scan_shift: FAIL"; status=1; }; \
+	bash scripts/check_latency.sh > $(OWN_REPORTS)/check_latency.log 2>&1 || { echo "check_latency: FAIL"; status=1; }; \
+	bash scripts/check_xprop.sh > $(OWN_REPORTS)/check_xprop.log 2>&1 || { echo "check_xprop: FAIL"; status=1; }; \
+	$(OPENROAD) scripts/check_floorplan.tcl > $(OWN_REPORTS)/check_floorplan.log 2>&1 || { echo "check_floorplan: FAIL"; status=1; }; \
+	for log in $(OWN_REPORTS)/*.log; do tail -1 $$log; done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The function checks need only the sources. The flow runs through placement,

@@ -18,19 +18,29 @@ Views
      - state
    * - GDS
      - ``build/duc/6_final.gds``
-     - built by the flow once routing closes
+     - ``make gds``, streamed from the final DEF with the kit's layer map
    * - scan-inserted netlist
      - ``build/duc/6_final.v``
-     - built with the GDS
+     - ``make final``, without filler and tap cells
+   * - placed and routed database
+     - ``build/duc/6_final.odb``, ``build/duc/6_final.def``
+     - ``make final``
    * - constraints
      - ``constraints/duc_func.sdc``, ``constraints/duc_shift.sdc``
      - committed
    * - abstract and timing model
      - ``build/duc/duc.lef``, ``build/duc/duc_SS.lib``, ``build/duc/duc_FF.lib``
-     - written one corner per session from the routed database
+     - ``make views``, one corner per session from the final database
    * - parasitics
      - ``build/duc/6_final_SS.spef``, ``build/duc/6_final_FF.spef``
-     - written with the GDS
+     - ``make final``
+
+The SRAM macros have no layout in the kit, so their cells are empty in the
+GDS and the chip streams the real macros in their place. Their timing rests
+on a typical view that every corner reads, so each figure that involves them
+is an estimate. The kit has one set of extraction rules, and the two SPEF
+files hold the same extraction. The timing models are written with ideal
+port drivers, so the top adds its own.
    * - Gray bus report
      - ``build/duc/reports/gray_report.txt``
      - ``scripts/gray_report.tcl``
@@ -69,6 +79,11 @@ the test enable of every clock gate. The scan flops have only an inverting
 output, so each chain inverts at every flop. The reset synchronizer flops
 assert asynchronously and stay out of the chains. The chain order is in
 ``build/duc/reports/scan_chains.tsv``.
+
+Both modes hold ``scan_en`` constant, so neither constraint file times it,
+and the flow leaves it out of timing repair. The chip must time ``scan_en``
+from its own source to every scan flop and clock gate, with as many shift
+cycles as its tester allows for the change.
 
 Power
 -----

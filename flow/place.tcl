@@ -57,4 +57,8 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# SUPPLIES
+# Port buffers, ties and repair buffers come without supply connections.
+global_connect
+
 write_db $build_dir/3_place.odb

@@ -1,6 +1,10 @@
 include = "signoff/duc.limits.toml"
 design = "design.json"
 
+# The routed block holds about 95,000 cells, and the default time-outs were
+# set for blocks of a few thousand.
+patience = 4
+
 [files]
 synth = "build/duc/1_synth.v"
 odb = "build/duc/6_final.odb"
