@@ -19,26 +19,55 @@ in a column east of them, and the resampler fills the east half.
 
 ## Status
 
-**Not signed off.** The design is at placement. Clock tree, routing, GDS and a
-whole `signoff` run are open. Figures below come from commit `HEAD` of this
-file's landing unless a run is named.
+**Not signed off.** The flow has reached a detailed route with no router
+violations. The ECO, final, GDS and the whole `signoff` run are open, and so
+is the issue of which figures they move. RTL freeze is declared at commit
+bfaff34 (see below).
+
+Figures are from the flow at commit 0857a05 unless the table names another
+run. Before the final stage they rest on the flow's own estimate or
+extraction and on the typical-only SRAM views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941.176 ps | setup WNS +16.3 ps after placement (estimated parasitics) | `make place`, runs/runs.rst |
-| placed cells | about 48,000 (estimate), TAPS 4 to 8 | 84,975 at TAPS = 4 | runs/first_synthesis.rst, `make place` |
+| core clock, SS 0.63 V 100 C | 941.176 ps | setup WNS +27.8 ps after detailed route (flow extraction) | `make route`, runs/runs.rst |
+| hold at FF | met | -5.0 ps on 2 endpoints after detailed route, before the ECO stage | `make route` |
+| routing | no violations, signals on M2 to M7 | 0 router violations, no global-route overflow | `make route` |
+| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 54 ps, 319 ps; lanes 7 ps, 160 ps (SS, after the tree) | `scripts/clock_report.tcl`, runs/cts_insertion.rst |
+| Gray bus spread and delay | 120 ps, 700 ps | 54.2 ps spread, 144.8 ps delay at SS (placement estimate) | `scripts/gray_report.tcl` on the placed database |
 | throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` |
 | lane to buffer latency | at most 10 core cycles | 3 | `scripts/check_latency.sh` |
-| utilization at start | 54% | 54.0% at floorplan, 55.0% placed | `make floorplan`, `make place` |
-| aspect ratio | 1.5:1, long side west to east | 239.4 x 159.6 um core | `make floorplan` |
-| SLVT share | at most 25% of cells | 0.0% after placement (1 of 84,975) | `scripts/check_vt.tcl` |
-| Gray bus spread and delay | 120 ps, 700 ps | 54.2 ps spread, 144.8 ps delay at SS (placement estimate) | `scripts/gray_report.tcl` on `build/duc/3_place.odb` |
-| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | open (no tree yet) | `scripts/clock_report.tcl` |
-| static IR drop | 3% per rail | open | |
-| hold at FF | met | open | |
+| placed cells | about 48,000 (estimate), TAPS 4 to 8 | 84,975 placed at TAPS = 4, 98,300 after the tree and repair | runs/first_synthesis.rst |
+| utilization at start | 54% | 54.0% at floorplan, 58.4% after routing | `make floorplan`, `make route` |
+| aspect ratio | 1.5:1, long side west to east | core 239.4 x 159.6 um | `make floorplan` |
+| SLVT share | at most 25% of cells | 1.9% after routing | `make route` summary |
+| static IR drop | 3% per rail | not run | |
+| sign-off | SIGNOFF PASS | not run in full; function checks pass | `make ci` |
 
-What is closed and what is open is listed in `signoff/pending`, one row per
-miss with its figure.
+The function checks pass: bench (10 runs), coverage (99.5% of lines, 99.1% of
+branches), mutants (28 of 30, and 19 of 20 in control logic), and the gate
+simulation on the synthesized and placed netlists. What is open is listed in
+`signoff/pending`, one row per miss with its figure.
+
+### RTL freeze
+
+The RTL is frozen at commit bfaff34. The die outline that the 54% starting
+utilization gives is 241.542 x 161.730 um, a die area of 39,065 um2 (core
+239.382 x 159.570 um). Later RTL changes need a reason from a report, a
+review or a failing test.
+
+### Known weaknesses
+
+- Three mutants survive. A carry-save bit in the Farrow branch tree changes
+  an output by 2 LSB so rarely that no run reaches it, the reset leaf of one
+  channel buffer is also cleared by the channel's run state, and one lane's
+  core-reset synchronizer reset value only moves the first word that lane
+  takes after a core reset within the window that the interface allows.
+- TAPS = 4 gives a tone SNR of 49.7 dB at 61.44 Msps against the model's
+  60 dB bar (`model_tone_snr` in the pending list).
+- The guard bit drops the least significant bit of every input sample.
+- `scan_en` has no timing in either sign-off mode: it is constant in both, and
+  the flow false-paths it. Its delay in shift is unchecked.
 
 ## Layout of the repository
 
