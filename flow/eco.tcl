@@ -84,13 +84,57 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# A net whose pins changed or moved loses its wires and is routed again.
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $shapes $name] && [dict get $shapes $name] eq [net_shape $net]} {
+# A net whose pins changed or moved loses its wires and is routed again. So
+# does every net of a cell next to a new or resized one: the router found no
+# access to such a pin on a net that kept its wires, and stopped (DRT-1231).
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$dbu / 2}]
+set bin [expr {$dbu / 2}]
+set near [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     continue
   }
+  set box [$inst getBBox]
+  for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+    for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
+      dict set near $x,$y 1
+    }
+  }
+}
+
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set touched 0
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$touched} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      if {[dict exists $near $x,$y]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {!$touched || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $shapes $name] || [dict get $shapes $name] ne [net_shape $net]} {
+    dict set dirty $name $net
+  }
+}
+
+set rerouted 0
+dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -20,7 +20,7 @@ check_placement -verbose
 # router's patches from the loaded design.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build_dir/6_final.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so the SPEF of each corner holds

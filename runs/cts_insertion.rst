@@ -3,7 +3,7 @@ Clock tree: insertion delay and macro clocks
 
 The first clock tree missed the core insertion and skew targets by far and
 left hold at the SRAM inputs beyond repair. Three runs of ``flow/cts.tcl`` on
-the placed database of commit ``de5a561`` (placement estimate of the wires,
+the placed database of commit ``374a32a`` (placement estimate of the wires,
 clock wires on M5) settled the tree. Each took about seven minutes.
 
 Run 1: LVT tree, macros on the wrong leaves

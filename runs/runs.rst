@@ -48,6 +48,58 @@ routing). The commit is that of the run's inputs.
      - not routed
      - 84,975
      - 14,315 um2
+   * - clock tree, LVT, macros on gate-tree leaves
+     - 374a32a with the clock tree stage
+     - clock tree
+     - +0.9 ps
+     - 0
+     - -248.1 ps at FF
+     - not routed
+     - not routed
+     - 99,333
+     - 15,809 um2
+   * - clock tree, SLVT, buffered macro clocks
+     - 374a32a with the clock tree stage
+     - clock tree
+     - +10.1 ps
+     - 0
+     - -49.5 ps at FF
+     - not routed
+     - not routed
+     - 95,374
+     - 15,400 um2
+   * - clock tree, two hold passes
+     - 7fb8256 with the stages after placement
+     - clock tree
+     - +10.1 ps
+     - 0
+     - +9.6 ps at FF
+     - not routed
+     - not routed
+     - 97,967
+     - 15,590 um2
+   * - global route
+     - 7fb8256 with the stages after placement
+     - global route
+     - +10.0 ps
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - not routed
+     - 98,300
+     - 15,614 um2
+   * - detailed route, extracted
+     - 7fb8256 with the stages after placement
+     - detailed route
+     - +27.8 ps
+     - 0
+     - -5.0 ps at FF
+     - 0
+     - 0
+     - 98,300
+     - 15,614 um2
 
-Records: ``first_synthesis.rst`` (the choice of TAPS), ``placement.rst``
-(placement at TAPS = 4).
+Slack after the clock tree is with propagated clocks, and hold is at FF from
+there on. Records: ``first_synthesis.rst`` (the choice of TAPS),
+``placement.rst`` (placement at TAPS = 4), ``cts_insertion.rst`` (the clock
+tree), ``routing.rst`` (routing and the ECO).
