@@ -58,7 +58,27 @@ detailed routing on a net that it had not touched::
    [ERROR DRT-1231] Pin u_regs.u_rb_fifo.entry_q\[5\]\[0\]$_DFFE_PP_/SE does not have access point
 
 A new buffer stood next to that flop, and the router did not look for a new
-way into a pin whose net kept its wires. The stage now also routes again every
-net of a cell within half a micron of a new or resized one. A first version
-of that rule marked 5 um bins and sent 50,373 nets back to the router, so it
-was stopped and narrowed to the cells that touch.
+way into a pin whose net kept its wires. The second attempt also routed again
+every net of a cell within half a micron of a new or resized one, 11,851 nets
+in all (a first version of that rule marked 5 um bins and sent 50,373 nets
+back, and was stopped). It came down from 15,875 to 805 violations in two
+passes and stopped in the third on a pin whose net had kept its wires::
+
+   [ERROR DRT-1231] Pin chan_step\[65\]$_DFF_P_/D does not have access point
+
+The stage now destroys every signal and clock wire after the repair and
+routes the whole block again from the updated guides. That version has not
+run yet, so the final views below come from the routed database without the
+ECO, and hold at FF stays 5 ps short there.
+
+The second attempt, with that rule, went through the router's first passes
+(12,586 and then 445 violations) and stopped again in the second pass on
+another pin that no new cell touches::
+
+   [ERROR DRT-1231] Pin chan_step\[65\]$_DFF_P_/D does not have access point
+
+The hold ECO is therefore still open, and the routed database
+``5_route.odb`` (0 violations, -5.0 ps of hold at FF on two endpoints) is the
+best one. The next attempt destroys the wires of the nets that the router
+names and runs again, as the closing notes of ``signoff help closing``
+describe for DRT-1231.
