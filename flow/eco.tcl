@@ -39,23 +39,7 @@ if {$misses == 0} {
   exit
 }
 
-# Each net is known by its pins and their places, so that a net which the
-# repair changes can be found afterwards.
-proc net_shape {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set shapes [dict create]
-foreach net [$block getNets] {
-  dict set shapes [$net getName] [net_shape $net]
-}
+# Cells that keep their master are held in place after the repair.
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -84,62 +68,20 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# A net whose pins changed or moved loses its wires and is routed again. So
-# does every net of a cell next to a new or resized one: the router found no
-# access to such a pin on a net that kept its wires, and stopped (DRT-1231).
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {$dbu / 2}]
-set bin [expr {$dbu / 2}]
-set near [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
-    for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
-      dict set near $x,$y 1
-    }
-  }
-}
-
-set dirty [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set touched 0
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$touched} {incr x} {
-    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-      if {[dict exists $near $x,$y]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {!$touched || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $shapes $name] || [dict get $shapes $name] ne [net_shape $net]} {
-    dict set dirty $name $net
-  }
-}
-
+# Every wire is routed again from the updated guides. Routing only the nets
+# that changed, and then also the nets of every cell that touches a new one,
+# stopped each time on a pin with no access point (DRT-1231) on a net that
+# had kept its wires.
 set rerouted 0
-dict for {name net} $dirty {
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
-  incr rerouted
 }
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/5_2_eco.congestion.rpt

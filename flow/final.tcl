@@ -10,8 +10,13 @@ set block [ord::get_db_block]
 
 # FILL
 # Plain filler only, since decap cells added after routing can break the
-# spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to the wires above them. Each flavour fills next to its own cells,
+# since the placer matches the implant.
+set fillers {}
+foreach flavour $flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -20,7 +25,7 @@ check_placement -verbose
 # router's patches from the loaded design.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build_dir/6_final.v
+write_verilog -remove_cells [concat $fillers $tap_cell] $build_dir/6_final.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so the SPEF of each corner holds

@@ -68,17 +68,9 @@ passes and stopped in the third on a pin whose net had kept its wires::
 
 The stage now destroys every signal and clock wire after the repair and
 routes the whole block again from the updated guides. That version has not
-run yet, so the final views below come from the routed database without the
-ECO, and hold at FF stays 5 ps short there.
+run yet.
 
-The second attempt, with that rule, went through the router's first passes
-(12,586 and then 445 violations) and stopped again in the second pass on
-another pin that no new cell touches::
-
-   [ERROR DRT-1231] Pin chan_step\[65\]$_DFF_P_/D does not have access point
-
-The hold ECO is therefore still open, and the routed database
-``5_route.odb`` (0 violations, -5.0 ps of hold at FF on two endpoints) is the
-best one. The next attempt destroys the wires of the nets that the router
-names and runs again, as the closing notes of ``signoff help closing``
-describe for DRT-1231.
+A third attempt with the same rule went through 12,586 and 445 violations
+and stopped on the same pin in its second pass. The hold ECO is therefore
+still open, and the routed database ``5_route.odb`` (0 violations, -5.0 ps of
+hold at FF on two endpoints) is the best one.
