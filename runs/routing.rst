@@ -66,11 +66,11 @@ passes and stopped in the third on a pin whose net had kept its wires::
 
    [ERROR DRT-1231] Pin chan_step\[65\]$_DFF_P_/D does not have access point
 
-The stage now destroys every signal and clock wire after the repair and
-routes the whole block again from the updated guides. That version has not
-run yet.
-
 A third attempt with the same rule went through 12,586 and 445 violations
 and stopped on the same pin in its second pass. The hold ECO is therefore
 still open, and the routed database ``5_route.odb`` (0 violations, -5.0 ps of
 hold at FF on two endpoints) is the best one.
+
+The stage now destroys every signal and clock wire after the repair and
+routes the whole block again from the updated guides. That version has not
+run yet.
