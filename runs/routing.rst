@@ -74,3 +74,35 @@ hold at FF on two endpoints) is the best one.
 The stage now destroys every signal and clock wire after the repair and
 routes the whole block again from the updated guides. That version has not
 run yet.
+
+Final views without the ECO
+---------------------------
+
+``flow/final.tcl`` and ``flow/gds.py`` were run on a copy of ``5_route.odb``
+in place of the ECO's database. Filler needs every flavour, or the placer
+stops (``DPL-0050 No fillers found for RVTN``), and the stage now gives it
+all three. The database, DEF, netlist, SPEF and a GDS of 160 MB were written,
+with the two macro masters left empty as black boxes. ``check_antennas``
+found no violation. The clock trees measured on the extracted views:
+
+.. list-table:: ``scripts/clock_report.tcl`` and ``flow/port_registers.tcl``, extracted
+   :header-rows: 1
+
+   * - clock
+     - SS first / last arrival
+     - SS skew
+     - FF skew
+     - port registers from their mean
+   * - ``core_clk``
+     - 263 / 325 ps
+     - 62 ps
+     - 57 ps
+     - 6.9 ps (converter), 6.1 ps (read-back)
+   * - lane clocks
+     - 149 / 159 ps
+     - 5 to 9 ps
+     - 6 to 8 ps
+     - 2.8 to 5.6 ps
+
+No ``signoff`` run has been made on these views yet, so neither the IR drop
+nor the kit's DRC deck has been judged.

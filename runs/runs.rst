@@ -98,6 +98,16 @@ routing). The commit is that of the run's inputs.
      - 0
      - 98,300
      - 15,614 um2
+   * - final views without the ECO
+     - ff2c97c
+     - final, GDS
+     - +27.8 ps
+     - 0
+     - -5.0 ps at FF
+     - 0
+     - 0
+     - 98,300
+     - 15,614 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),

@@ -33,7 +33,7 @@ extraction and on the typical-only SRAM views, so they are estimates.
 | core clock, SS 0.63 V 100 C | 941.176 ps | setup WNS +27.8 ps after detailed route (flow extraction) | `make route`, runs/runs.rst |
 | hold at FF | met | -5.0 ps on 2 endpoints after detailed route; the ECO stage stops in rerouting (DRT-1231) | `make route`, runs/routing.rst |
 | routing | no violations, signals on M2 to M7 | 0 router violations, no global-route overflow | `make route` |
-| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 54 ps, 319 ps; lanes 7 ps, 160 ps (SS, after the tree) | `scripts/clock_report.tcl`, runs/cts_insertion.rst |
+| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 62 ps, 325 ps; lanes 9 ps, 159 ps (SS, extracted after detailed route) | `scripts/clock_report.tcl`, runs/routing.rst |
 | Gray bus spread and delay | 120 ps, 700 ps | 54.2 ps spread, 144.8 ps delay at SS (placement estimate) | `scripts/gray_report.tcl` on the placed database |
 | throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` |
 | lane to buffer latency | at most 10 core cycles | 3 | `scripts/check_latency.sh` |
