@@ -140,13 +140,15 @@ check-floorplan: $(BUILD)/3_place.odb
 # Every check runs, and the target fails at the end if any of them failed.
 # Each miss stands in signoff/pending until it is closed.
 SIGNOFF_OUT := build/signoff-full
+# make signoff SIGNOFF_ARGS=--record writes runs/signoff.csv from this run.
+SIGNOFF_ARGS ?=
 FINAL_VIEWS := DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final_SS.spef SPEF_FF=$(BUILD)/6_final_FF.spef
 OWN_REPORTS := $(SIGNOFF_OUT)/own
 
 signoff: $(BUILD)/6_final.gds views
 	mkdir -p $(OWN_REPORTS)
 	status=0; \
-	signoff run signoff/duc.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/duc.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(FINAL_VIEWS) REPORT=$(OWN_REPORTS)/clock_report.txt $(OPENROAD) scripts/clock_report.tcl > $(OWN_REPORTS)/clock_report.log 2>&1 || { echo "clock_report: FAIL"; status=1; }; \
 	$(FINAL_VIEWS) REPORT=$(OWN_REPORTS)/gray_report.txt $(OPENROAD) scripts/gray_report.tcl > $(OWN_REPORTS)/gray_report.log 2>&1 || { echo "gray_report: FAIL"; status=1; }; \
 	DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_vt.tcl > $(OWN_REPORTS)/check_vt.log 2>&1 || { echo "check_vt: FAIL"; status=1; }; \
