@@ -71,7 +71,8 @@ reason = "the flow swaps the flops for scan flops and stitches the chains after 
 # CROSSINGS
 # Synthesis names a register after the port it drives where it can, so the
 # Gray write pointer goes by the synchronizer's d and the lane reset flag by
-# lane_rx's lane_rst.
+# lane_rx's lane_rst. The names were read from the final netlist of the
+# routed database (crossings/crossings.tsv of a signoff run).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane*.u_wr_sync.d"]
@@ -92,9 +93,9 @@ reason = "lane reset flag into the core, which then ignores the lane's pointer u
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst"]
+from = ["u_lane*.core_flag_q"]
 to = ["u_lane*.u_core_rst_sync.stage_q"]
-reason = "core reset flag into each lane, which then stops writing"
+reason = "core reset flag into each lane, which then stops writing; the flag is a core register that stays set until the lane shows a cleared write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
