@@ -208,21 +208,23 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 and M6, and a mesh on M7 to M9 whose M9
-# straps are the block's supply pins. The bumps stand on a 50 um grid from
-# (25, 25), VDD and VSS alternating. Each M8 and M9 pair is centred on a
-# bump line, VDD on the low side, so that every bump has a strap of its own
-# net 1.6 um from its centre.
-set mesh_pitch 25.0
-set mesh_width 1.6
-set mesh_offset [expr {$mesh_pitch - $mesh_width - $margin}]
+# straps are the block's supply pins. Each bump feeds one point on the M9
+# strap of its net nearest its centre, so most of the drop is the spreading
+# through M8 and M9 (0.4 ohm a square) around that point. Those two layers
+# therefore carry straps of the widest legal width at their wide-metal
+# spacing, and M7 has a strap pair every 5.4 um.
+set mesh_pitch 6.4
+set mesh_width 2.0
+set mesh_spacing 1.2
+set mesh_offset 1.0
 define_pdn_grid -name core -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_width -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_width -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -233,13 +235,42 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# The SRAM supply pins are M4 bars, which the M5 straps pick up.
+# The SRAM supply pins are M4 bars, which the M5 straps pick up. A 64x64
+# macro draws about 7 mW through 8 x 28 um, so its straps stand twice as
+# close as the core's.
 define_pdn_grid -name sram -macro -cells $macro_masters -halo [list $halo $halo $halo $halo]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# BUMP FEED POINTS
+# One point a bump on the nearest M9 strap of its net, for power.sources.
+set handle [open $build_dir/reports/bumps.txt w]
+foreach {bump_x bump_y net_name} {
+  25 25 VDD 75 25 VSS 125 25 VDD 175 25 VSS 225 25 VDD
+  25 75 VSS 75 75 VDD 125 75 VSS 175 75 VDD 225 75 VSS
+  25 125 VDD 75 125 VSS 125 125 VDD 175 125 VSS 225 125 VDD
+} {
+  set best {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      if {[$box yMin] > $bump_y * $dbu || [$box yMax] < $bump_y * $dbu} {
+        continue
+      }
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      if {$best eq {} || abs($centre - $bump_x) < abs($best - $bump_x)} {
+        set best $centre
+      }
+    }
+  }
+  puts $handle [format "%s %.3f %.3f" $net_name $best $bump_y]
+}
+close $handle
 
 # REPORT
 set handle [open $build_dir/reports/floorplan.txt w]
