@@ -114,8 +114,10 @@ from = ["core_rst_n", "lane*_rst_n"]
 reason = "outside reset pins, asserted asynchronously and released through their reset_sync chains"
 
 # POWER
-# One source point a bump, on the M9 strap of its net under it. The bumps
-# stand on a 50 um grid from (25, 25) um, VDD and VSS alternating.
+# One source point a bump, on the M9 strap of its net nearest the bump's
+# centre. The bumps stand on a 50 um grid from (25, 25) um, VDD and VSS
+# alternating. The points are copied from reports/bumps.txt of the floorplan
+# stage.
 [power]
-sources.VDD = [["M9", 23.4, 25.0], ["M9", 123.4, 25.0], ["M9", 223.4, 25.0], ["M9", 73.4, 75.0], ["M9", 173.4, 75.0], ["M9", 23.4, 125.0], ["M9", 123.4, 125.0], ["M9", 223.4, 125.0]]
-sources.VSS = [["M9", 76.6, 25.0], ["M9", 176.6, 25.0], ["M9", 26.6, 75.0], ["M9", 126.6, 75.0], ["M9", 226.6, 75.0], ["M9", 76.6, 125.0], ["M9", 176.6, 125.0]]
+sources.VDD = [["M9", 27.68, 25.0], ["M9", 123.68, 25.0], ["M9", 226.08, 25.0], ["M9", 72.48, 75.0], ["M9", 174.88, 75.0], ["M9", 27.68, 125.0], ["M9", 123.68, 125.0], ["M9", 226.08, 125.0]]
+sources.VSS = [["M9", 75.68, 25.0], ["M9", 178.08, 25.0], ["M9", 24.48, 75.0], ["M9", 126.88, 75.0], ["M9", 222.88, 75.0], ["M9", 75.68, 125.0], ["M9", 178.08, 125.0]]
