@@ -14,21 +14,34 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of the registers that face them and costs hold buffers on every
-# macro input. Their clock pins leave the clock net here and join the
+# macro input. Each macro clock pin hangs on a clock gate of its own, so the
+# pin and the gate's clock input leave the tree here, and the gate joins the
 # register tree once it is built.
 set macro_clock_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend macro_clock_pins $iterm
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
     }
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+    }
+    lappend macro_clock_pins [list $iterm [$iterm getNet] $gate]
+    $iterm disconnect
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+puts "cts: [llength $macro_clock_pins] macro clock pins and their gates taken off the tree"
 
 # TREE
 # SLVT buffers and leaf clusters of 20 sinks keep the register tree to five
@@ -43,11 +56,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # MACRO CLOCK BUFFERS
-# Each macro clock pin loads 25 fF, as much as a whole leaf. It gets a buffer
-# of its own next to the pin, fed from the net above the nearest leaf of the
-# core_clk register tree, so that it is clocked with the registers that
-# face it. A leaf is a buffer that clocks flops and reaches the port through
-# buffers alone. The clock gates hang on a tree of their own.
+# Each macro's clock gate takes its clock from the net above the nearest
+# leaf of the core_clk register tree, so that the macro is clocked with the
+# registers that face it. A leaf is a buffer that clocks flops and reaches
+# the port through buffers alone. The macro clock pin loads 25 fF, as much
+# as a whole leaf, so the gate drives it through a buffer next to the pin.
 proc leaf_driver {net} {
   set driver ""
   set flops 0
@@ -106,7 +119,8 @@ if {[llength $leaves] == 0} {
 set dbu [$block getDbUnitsPerMicron]
 set macro_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set index 0
-foreach iterm $macro_clock_pins {
+foreach entry $macro_clock_pins {
+  lassign $entry iterm gated_net gate
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
@@ -119,15 +133,18 @@ foreach iterm $macro_clock_pins {
     }
   }
   set parent [[$best findITerm A] getNet]
+  [$gate findITerm CLK] connect $parent
+  $gated_net setSigType CLOCK
   set buffer [odb::dbInst_create $block $macro_clock_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s on %s from the net of %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  $gate setLocation $x $y
+  puts [format "cts: %s/%s on %s behind %s, from the net of %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$buffer getName] [$gate getName] [$best getName] [expr {double($best_distance) / $dbu}]]
   incr index
 }
 

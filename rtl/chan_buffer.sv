@@ -2,6 +2,7 @@
 module chan_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         run,
   input  logic [9:0]   start_level,
   input  logic         wr_valid,
@@ -68,21 +69,23 @@ module chan_buffer (
   end
 
   sram_256x64_sp u_bank0 (
-    .clk   (clk),
-    .ce    (mem_ce_q),
-    .we    (wr_en_q),
-    .addr  (mem_addr_q),
-    .wdata (wr_data_q[63:0]),
-    .rdata (mem_rdata[63:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem_ce_q),
+    .we      (wr_en_q),
+    .addr    (mem_addr_q),
+    .wdata   (wr_data_q[63:0]),
+    .rdata   (mem_rdata[63:0])
   );
 
   sram_256x64_sp u_bank1 (
-    .clk   (clk),
-    .ce    (mem_ce_q),
-    .we    (wr_en_q),
-    .addr  (mem_addr_q),
-    .wdata (wr_data_q[127:64]),
-    .rdata (mem_rdata[127:64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (mem_ce_q),
+    .we      (wr_en_q),
+    .addr    (mem_addr_q),
+    .wdata   (wr_data_q[127:64]),
+    .rdata   (mem_rdata[127:64])
   );
 
   // POINTERS AND FILL

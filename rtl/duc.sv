@@ -289,6 +289,7 @@ module duc (
   chan_buffer u_buf0 (
     .clk         (core_clk),
     .rst         (unit_rst[LEAF_BUFFER]),
+    .scan_en     (scan_en),
     .run         (chan_run[0]),
     .start_level (chan_start[9:0]),
     .wr_valid    (buf_wr_valid[0]),

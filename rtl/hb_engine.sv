@@ -422,43 +422,47 @@ module hb_engine (
   end
 
   sram_64x64_2p u_line0 (
-    .clk   (clk),
-    .ren   (ren_q),
-    .raddr (raddr_q),
-    .rdata (rdata[0]),
-    .wen   (wen_q[0]),
-    .waddr (waddr_q[0]),
-    .wdata (wdata_q[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (ren_q),
+    .raddr   (raddr_q),
+    .rdata   (rdata[0]),
+    .wen     (wen_q[0]),
+    .waddr   (waddr_q[0]),
+    .wdata   (wdata_q[0])
   );
 
   sram_64x64_2p u_line1 (
-    .clk   (clk),
-    .ren   (ren_q),
-    .raddr (raddr_q),
-    .rdata (rdata[1]),
-    .wen   (wen_q[1]),
-    .waddr (waddr_q[1]),
-    .wdata (wdata_q[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (ren_q),
+    .raddr   (raddr_q),
+    .rdata   (rdata[1]),
+    .wen     (wen_q[1]),
+    .waddr   (waddr_q[1]),
+    .wdata   (wdata_q[1])
   );
 
   sram_64x64_2p u_line2 (
-    .clk   (clk),
-    .ren   (ren_q),
-    .raddr (raddr_q),
-    .rdata (rdata[2]),
-    .wen   (wen_q[2]),
-    .waddr (waddr_q[2]),
-    .wdata (wdata_q[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (ren_q),
+    .raddr   (raddr_q),
+    .rdata   (rdata[2]),
+    .wen     (wen_q[2]),
+    .waddr   (waddr_q[2]),
+    .wdata   (wdata_q[2])
   );
 
   sram_64x64_2p u_line3 (
-    .clk   (clk),
-    .ren   (ren_q),
-    .raddr (raddr_q),
-    .rdata (rdata[3]),
-    .wen   (wen_q[3]),
-    .waddr (waddr_q[3]),
-    .wdata (wdata_q[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ren     (ren_q),
+    .raddr   (raddr_q),
+    .rdata   (rdata[3]),
+    .wen     (wen_q[3]),
+    .waddr   (waddr_q[3]),
+    .wdata   (wdata_q[3])
   );
 
 endmodule

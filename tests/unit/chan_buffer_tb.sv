@@ -18,6 +18,7 @@ module chan_buffer_tb;
   chan_buffer dut (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (1'b0),
     .run         (run),
     .start_level (start_level),
     .wr_valid    (wr_valid),

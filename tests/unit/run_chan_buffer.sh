@@ -11,6 +11,8 @@ sources=(
   "$root/tests/unit/chan_buffer_tb.sv"
   "$design"
   "$root/rtl/sram_256x64_sp.sv"
+  "$root/rtl/clock_gate.sv"
+  "$root/tb/models/ICGx1_ASAP7_75t_L.v"
   "$root/tb/models/fakeram_256x64.sv"
 )
 
