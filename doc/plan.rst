@@ -89,11 +89,11 @@ Units
    * - ``sram_256x64_sp``
      - ``u_bank0``, ``u_bank1`` in each ``chan_buffer``
      - core
-     - wrapper of ``fakeram_256x64``
+     - wrapper of ``fakeram_256x64`` behind a clock gate on ``ce``
    * - ``sram_64x64_2p``
      - ``u_line0`` .. ``u_line3`` in ``hb_engine``
      - core
-     - wrapper of ``fakeregfile_64x64``
+     - wrapper of ``fakeregfile_64x64``, each port's clock gated by its enable
    * - ``clock_gate``
      -
      -
@@ -133,11 +133,11 @@ Wrappers
 
    module clock_gate (input logic clk, input logic enable, input logic test_enable, output logic gclk);
 
-   module sram_256x64_sp (input logic clk, input logic ce, input logic we,
+   module sram_256x64_sp (input logic clk, input logic scan_en, input logic ce, input logic we,
      input logic [7:0] addr, input logic [63:0] wdata, output logic [63:0] rdata);
    // read data valid in the cycle after ce with we = 0; write-only cycle leaves rdata undefined
 
-   module sram_64x64_2p (input logic clk, input logic ren, input logic [5:0] raddr,
+   module sram_64x64_2p (input logic clk, input logic scan_en, input logic ren, input logic [5:0] raddr,
      output logic [63:0] rdata, input logic wen, input logic [5:0] waddr, input logic [63:0] wdata);
    // read data in the cycle after ren; a read of the address written in the same cycle returns the old word
 
@@ -464,8 +464,34 @@ Rails are on M1 and M2, straps on M5 and M6 with macro grids over the SRAMs
 (whose supply pins are M4 bars), and a mesh on M7, M8 and M9. The M9 straps
 are the block's supply pins. The static IR drop is modelled with VDD and VSS
 bumps alternating on a 50 um grid from (25, 25) um, one source point per
-bump on the M9 strap of its net, and held to 3% of 0.63 V (18.9 mV) per rail
-at SS with 1.5 mW per 256x64 macro and 1.0 mW per 64x64 macro added.
+bump on the M9 strap of its net nearest the bump's centre, and held to 3% of
+0.63 V (18.9 mV) per rail at SS with 1.5 mW per 256x64 macro and 1.0 mW per
+64x64 macro added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+   * - M1, M2
+     - rails, 0.018 um, on every row edge
+   * - M5
+     - 0.12 um pairs every 5.4 um, every 1.35 um over the SRAMs
+   * - M6
+     - 0.288 um pairs every 5.4 um
+   * - M7
+     - 0.544 um pairs every 5.4 um
+   * - M8, M9
+     - 2.0 um pairs every 6.4 um, 1.2 um apart
+
+A feed point is a small square on a 0.4 ohm-per-square layer, so most of the
+drop lies in the spreading through M8 and M9 around it. With ideal M8 and
+M9, the same load dropped 0.9% (runs/power_grid.rst). Those layers carry no
+signals and get straps of the widest legal width at their wide-metal
+spacing. The SRAM macros draw their Liberty energy on every clock edge, so
+each macro clock (each port of a 64x64 macro) runs through a clock gate on
+its enable. The gate's test enable is ``scan_en``, so the macros see every
+edge during shift.
 
 Scan
 ----
