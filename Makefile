@@ -143,9 +143,12 @@ SIGNOFF_OUT := build/signoff-full
 # make signoff SIGNOFF_ARGS=--record writes runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
 FINAL_VIEWS := DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final_SS.spef SPEF_FF=$(BUILD)/6_final_FF.spef
-OWN_REPORTS := $(SIGNOFF_OUT)/own
+OWN_REPORTS := build/signoff-own
 
+# signoff refuses an output folder that holds files of others, so the own
+# checks write theirs next to it.
 signoff: $(BUILD)/6_final.gds views
+	rm -rf $(OWN_REPORTS)
 	mkdir -p $(OWN_REPORTS)
 	status=0; \
 	signoff run signoff/duc.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
