@@ -1,0 +1,18 @@
+name,figure,value
+duc,bench_cycles,8000
+duc,bench_samples_per_kcycle,1000
+duc,bench_steady_end_ns,10907
+duc,bench_steady_start_ns,3376
+duc,cell_area_um2,15644
+duc,core_area_um2,38198.2
+duc,die_area_um2,39064.6
+duc,excepted_endpoints,780
+duc,exceptions,16
+duc,hold_slack_ns,0.007069
+duc,max_delays_ns,0.7
+duc,period_ns,0.941176
+duc,power_mw,101.9
+duc,setup_slack_ns,0.027444
+duc,synth_cells,86335
+duc,timed_endpoints,76362
+duc,wire_length_um,605543

@@ -1,0 +1,102 @@
+Whole signoff runs
+==================
+
+First whole run
+---------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone with an empty
+``build/``, at the design of commit 1732a4c (RTL freeze bfaff34, the first
+supply grid). Two edits reached the clone before its signoff step, neither
+of them an input of a flow stage: the core reset crossing's source name
+(e01d5cf), and the Makefile's own-report folder (9ead651). The first
+signoff step stopped at once, because the own reports had been put inside
+signoff's ``--out`` folder. With the Makefile fixed, the same command rebuilt
+nothing and ran signoff and the own checks.
+
+Stage times on eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - peak memory
+   * - synthesis
+     - 118 s
+     - 0.6 GB
+   * - floorplan
+     - 15 s
+     - 0.7 GB
+   * - placement
+     - 880 s
+     - 1.2 GB
+   * - clock tree
+     - 377 s
+     - 2.3 GB
+   * - global route and repair
+     - 341 s
+     - 3.1 GB
+   * - detailed route
+     - 1,840 s
+     - 17.9 GB
+   * - extraction
+     - 40 s
+     - 0.8 GB
+   * - hold ECO, whole reroute
+     - 1,938 s
+     - 19.9 GB
+   * - final
+     - 187 s
+     - 3.8 GB
+   * - GDS
+     - 13 s
+     - 0.8 GB
+   * - timing views, SS and FF
+     - 75 s, 80 s
+     - 2.4 GB
+
+The ECO added 160 hold buffers, destroyed every signal wire and routed the
+block again with the updated guides, which ended with no violations. The
+routed database matched the one built earlier in the working tree cell for
+cell and to the picosecond, since the thread count is fixed.
+
+Every check that the final database and the GDS had waited for passed but
+ir. The verdict was nonetheless FAIL, because the pending list still held a
+row for each of those checks, and signoff fails a row under which nothing
+fails::
+
+   FAIL  slack        42 of 43 items passed, 631 s
+           fail pending/*: nothing fails under the pending row duc:slack: remove the row
+           fail drop/VDD: 15.741 % (at most 3), 99.2 mV at u_hb.u_line3.u_macro (118.14, 15.024)
+           fail drop/VSS: 10.014 % (at most 3), 63.1 mV at u_hb.u_line3.u_macro (118.14, 15.024)
+   SIGNOFF FAIL duc (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, ...; open: ir
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst mode and corner
+     - +27.4 ps
+   * - hold slack, worst mode and corner
+     - +7.1 ps
+   * - power at SS, workload
+     - 101.9 mW
+   * - IR drop
+     - 15.74% VDD, 10.01% VSS (limit 3%)
+   * - cells after the flow
+     - 98,713 (18,166 buffers), 1.9% SLVT
+   * - synthesized cells (size check)
+     - 86,335
+   * - die area
+     - 39,065 um2
+   * - signal wire
+     - 605,543 um
+
+The own checks all passed on the same build: core tree 324.1 ps insertion
+and 61.1 ps skew at SS, lane trees at most 158.6 ps and 8.8 ps, Gray buses
+at most 56.1 ps of spread and 149.7 ps of delay at SS, SLVT 1.9%, the
+floorplan targets, scan shift through all 16 chains of the final netlist,
+the X check and the lane-to-buffer latency. The IR drop led to the grid and
+macro clock changes of runs/power_grid.rst. This run wrote the first
+``runs/signoff.csv``.
