@@ -47,7 +47,11 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
-repair_design
+
+# The whole block is routed again after the repair, which moved a few
+# repaired slews 3 ps over the 320 ps limit at SS. The repair keeps 10%
+# below the limits for that reason.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -hold -hold_margin $hold_margin
