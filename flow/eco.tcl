@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # The whole block is routed again after the repair, which moved a few
-# repaired slews 3 ps over the 320 ps limit at SS. The repair keeps 10%
+# repaired slews 2 ps over the 320 ps limit at SS. The repair keeps 10%
 # below the limits for that reason.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -max_passes 10
