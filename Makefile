@@ -22,7 +22,7 @@ CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_2
 
 export BUILD_DIR := $(BUILD)
 
-.PHONY: synth floorplan place cts route eco final gds views signoff check-floorplan FORCE
+.PHONY: synth floorplan place cts route eco final gds views image signoff check-floorplan FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -131,6 +131,13 @@ $(BUILD)/duc_%.lib: $(BUILD)/views.inputs
 	CORNER=$* $(call RUN,6_views_$*) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 || (tail -20 $(LOGS)/6_views_$*.log; exit 1)
 
 $(BUILD)/duc.lef: $(BUILD)/duc_SS.lib
+
+# PICTURE
+# The routed block by its M3 and M4 wires, the macros and the M9 mesh.
+image: $(BUILD)/6_final.png
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.def flow/layout_image.py
+	IMAGE_CELLS=0 IMAGE_LAYERS="M3:9e9e9e:0,M4:1a73e8:0,M9:a142f4:1" python3 flow/layout_image.py $< $@ $(GDS_LEFS)
 
 # CHECKS
 check-floorplan: $(BUILD)/3_place.odb
