@@ -100,3 +100,53 @@ floorplan targets, scan shift through all 16 chains of the final netlist,
 the X check and the lane-to-buffer latency. The IR drop led to the grid and
 macro clock changes of runs/power_grid.rst. This run wrote the first
 ``runs/signoff.csv``.
+
+Second whole run: grid and macro clock gates
+--------------------------------------------
+
+The same command ran in another fresh clone at commit 1ff1c01, with the
+grid and the macro clock gates of runs/power_grid.rst. Only documents and
+the pending list reached the clone before its signoff step, and the first
+signoff step was stopped and started again with ``--record``, which rebuilt
+nothing.
+
+The ECO added 223 hold buffers and routed the block again without
+violations. Every check passed but one::
+
+   FAIL  electrical   11 of 13 items passed, 447 s
+           fail slew/func/SS: 9 pins over; worst u_farrow.gen_fifo[1].u_fifo.gen_pair[14].pair_q[10]$_DFF_P_/D 0.3223 ns (at most 0.32), ...
+   PASS  ir           2 of 2 items passed, 824 s
+   SIGNOFF FAIL duc (not signed off): 26 passed; failed: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - power at SS, workload
+     - 101.9 mW
+     - 60.1 mW
+   * - macro power
+     - 63.5 mW
+     - 22.1 mW
+   * - IR drop, worst rail
+     - 15.74%
+     - 1.76% (11.1 mV)
+   * - setup slack
+     - +27.4 ps
+     - +28.0 ps
+   * - hold slack
+     - +7.1 ps
+     - +8.0 ps
+   * - cells after the flow
+     - 98,713
+     - 98,526
+   * - core tree at SS, insertion and skew
+     - 324.1 ps, 61.1 ps
+     - 308.6 ps, 64.4 ps
+
+The nine pins share one net in the Farrow input FIFO. The ECO's repair had
+brought its slew under the limit with the estimated wires, and the whole
+reroute that follows moved it 2 ps over. The ECO now repairs with 10% margin
+on slew and capacitance (commit 74a115e).
