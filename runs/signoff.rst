@@ -146,7 +146,8 @@ violations. Every check passed but one::
      - 324.1 ps, 61.1 ps
      - 308.6 ps, 64.4 ps
 
-The nine pins share one net in the Farrow input FIFO. The ECO's repair had
-brought its slew under the limit with the estimated wires, and the whole
-reroute that follows moved it 2 ps over. The ECO now repairs with 10% margin
+The nine pins hang on one net, ``fifo_wr_data[10]``, which feeds bit 10 of
+the entries of one Farrow input FIFO. The ECO's repair had brought its slew
+under the limit with the estimated wires, and the whole reroute that
+follows moved it 2 ps over. The ECO now repairs with 10% margin
 on slew and capacitance (commit 74a115e).
