@@ -72,8 +72,10 @@ still open, and the routed database ``5_route.odb`` (0 violations, -5.0 ps of
 hold at FF on two endpoints) is the best one.
 
 The stage now destroys every signal and clock wire after the repair and
-routes the whole block again from the updated guides. That version has not
-run yet.
+routes the whole block again from the updated guides. That version added
+160 hold buffers and routed clean in 33 minutes (19.9 GB), and the final
+stage then measured +27.4 ps of setup at SS and +7.1 ps of hold at FF. The
+whole signoff runs use it (runs/signoff.rst).
 
 Final views without the ECO
 ---------------------------
@@ -104,5 +106,5 @@ found no violation. The clock trees measured on the extracted views:
      - 6 to 8 ps
      - 2.8 to 5.6 ps
 
-No ``signoff`` run has been made on these views yet, so neither the IR drop
-nor the kit's DRC deck has been judged.
+A signoff run on these views, with a scratch configuration, then found the
+IR drop five times over its limit (runs/power_grid.rst).

@@ -108,8 +108,41 @@ routing). The commit is that of the run's inputs.
      - 0
      - 98,300
      - 15,614 um2
+   * - first whole run, hold ECO with whole reroute
+     - e01d5cf
+     - signoff
+     - +27.4 ps
+     - 0
+     - +7.1 ps at FF
+     - 0
+     - 0
+     - 98,713
+     - 15,644 um2
+   * - second whole run, new grid and macro clock gates
+     - 1ff1c01
+     - signoff
+     - +28.0 ps
+     - 0
+     - +8.0 ps at FF
+     - 0
+     - 0
+     - 98,526
+     - 15,632 um2
+   * - third whole run, ECO with 10% electrical margin
+     - 9e7a7f4
+     - signoff
+     - +29.0 ps
+     - 0
+     - +8.7 ps at FF
+     - 0
+     - 0
+     - 98,530
+     - 15,633 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),
 ``placement.rst`` (placement at TAPS = 4), ``cts_insertion.rst`` (the clock
-tree), ``routing.rst`` (routing and the ECO).
+tree), ``routing.rst`` (routing and the ECO), ``power_grid.rst`` (the IR
+drop, the grid and the macro clock gates), ``signoff.rst`` (the whole
+signoff runs). The whole runs give signoff's worst slack over modes and
+corners.

@@ -151,3 +151,49 @@ the entries of one Farrow input FIFO. The ECO's repair had brought its slew
 under the limit with the estimated wires, and the whole reroute that
 follows moved it 2 ps over. The ECO now repairs with 10% margin
 on slew and capacitance (commit 74a115e).
+
+Third whole run: ECO with electrical margin
+-------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clone at commit 9e7a7f4.
+Its stages up to detailed route, whose inputs had the same content as in
+the second run, were copied from that run's build, and make ran the ECO and
+every later stage again. The ECO added 223 hold buffers, repaired the
+electrical misses with 10% margin and routed the block again without
+violations::
+
+   PASS  electrical   13 of 13 items passed, 545 s
+   PASS  slack        42 of 42 items passed, 556 s
+   PASS  ir           2 of 2 items passed, 960 s
+   PASS  drc          3 of 3 items passed, 690 s
+   SIGNOFF PASS duc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst mode and corner
+     - +29.0 ps
+   * - hold slack, worst mode and corner
+     - +8.7 ps
+   * - power at SS, workload (estimate)
+     - 60.1 mW, 22.1 mW of it in the SRAM macros
+   * - IR drop (estimate)
+     - 1.76% VDD (11.1 mV), 1.61% VSS (10.1 mV)
+   * - cells after the flow
+     - 98,530 (17,980 buffers), 1.9% SLVT
+   * - signal wire, vias
+     - 603,826 um, 1,007,640
+   * - coverage
+     - 99.5% of lines, 98.8% of branches
+   * - mutants caught
+     - 28 of 30, 19 of 20 in control
+
+The own checks passed on the same build: core tree 308.9 ps insertion and
+65.0 ps skew at SS, lane trees at most 159.0 ps and 10.6 ps, Gray buses at
+most 58.3 ps of spread and 149.0 ps of delay at SS, SLVT 1.9%, the
+floorplan targets, scan shift through all 16 chains of the final netlist,
+the X check and the lane-to-buffer latency. Lock was N/A because the clone
+had no copy of the locked limits beside it. This run wrote the
+``runs/signoff.csv`` that is committed.
