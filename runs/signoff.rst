@@ -197,3 +197,29 @@ floorplan targets, scan shift through all 16 chains of the final netlist,
 the X check and the lane-to-buffer latency. Lock was N/A because the clone
 had no copy of the locked limits beside it. This run wrote the
 ``runs/signoff.csv`` that is committed.
+
+Open after the third run
+------------------------
+
+The design holds 98,530 cells after the flow against the limits' ceiling of
+96,000. Synthesis gives 86,227, and the flow adds 11,691 hold buffers,
+1,774 clock buffers and 2,738 placement repair buffers. A count of the hold
+buffers' loads on the final database shows where they go:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load of a hold buffer
+     - count
+   * - scan input (SI) of a scan flop
+     - 7,702
+   * - another hold buffer
+     - 2,831
+   * - functional inputs
+     - about 1,300
+
+The scan chains are stitched by location, so most shift paths are a
+flop's output straight into its neighbour's SI, with no logic to hold them
+against the skew between their leaves. The next fix is to stitch each chain
+in the order of the clock tree's leaves, or to give the shift paths one
+delay cell each, and to count the cells again.

@@ -86,9 +86,9 @@ not move. That change had no review beyond its run record.
   figures give. Both the drop and the power are estimates.
 - The signoff drc check ran the deck on 85 of the die's 425 windows.
 - The design holds 98,530 cells after the flow, 2.6% over the 96,000 that
-  the limits give as a ceiling, though 86,227 after synthesis and about
-  85,000 after placement. The clock tree and the hold repair add about
-  13,500 buffers (`placed_cells` in the pending list).
+  the limits give as a ceiling, though 86,227 after synthesis. The flow
+  adds 11,691 hold buffers, most of them on the scan shift paths between
+  neighbouring flops (`placed_cells` in the pending list, runs/signoff.rst).
 - The `lock` check is N/A in a clone that has no copy of the locked limits
   beside it, as in the whole runs of runs/signoff.rst. In the working tree
   it compares them and passes.
