@@ -20,11 +20,14 @@ set dbu [$block getDbUnitsPerMicron]
 swap_scan_flops
 
 # OUTLINE
-set utilization 0.54
-set aspect 1.5
-set row_height 0.27
-set site_width 0.054
+# The outline was frozen with the RTL, at the size that 54% starting
+# utilization and an aspect of 1.5 gave then, so a netlist change no longer
+# moves the die. The report gives the utilization that it yields.
+set core_width 239.382
+set core_height 159.570
 set margin 1.08
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -37,11 +40,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
