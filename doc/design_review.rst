@@ -161,3 +161,126 @@ item marked "not written yet" does not exist yet.
        checked in ``tests/model_selftest.py``. The engine's latency is
        5 cycles (its unit bench, ``tests/unit/run_hb_engine.sh``), which
        gives 50 of the 69 cycles.
+
+Macro clock gates
+-----------------
+
+After RTL freeze every SRAM macro clock was put behind an
+``ICGx1_ASAP7_75t_L`` on its enable (``ce``, or ``ren`` and ``wen``), with
+``scan_en`` as test enable. The clock tree stage hangs each gate on the net
+above the nearest ``core_clk`` leaf and drives the macro pin through a
+``BUFx12`` beside it. We worked five cases through the RTL, the gate's
+Liberty and model, the macro views, and the routed and extracted database
+of the third whole signoff run. Slacks below are from our own OpenSTA
+sessions on that database with the kit's Liberty, and they agree with the
+signoff run's timing report. Figures on macro pins rest on the typical-only
+SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The 60.1 mW and the 1.76% IR drop of the third whole run come from
+       the activity of the whole workload run (11,865 core cycles), whose
+       first 3,376 ns are configuration and buffer fill. In the steady
+       window of the same run a 64x64 macro reads in 39.0% of cycles and
+       writes in 10.1%, against 28.4% and 7.7% over the run, and every
+       group of gated clocks (macros, half-band datapath, Farrow FIFOs)
+       runs 1.35 to 1.36 times its run average. The gates made the macro
+       power follow the workload, so the run average now understates the
+       steady power by an estimated 5 to 8 mW.
+     - low
+     - No design change. The signoff power and IR checks now take the
+       activity over the steady window only (``from_ns`` and ``to_ns`` in
+       the ``[power]`` table of the signoff configuration). Scaling the
+       drop with the estimated steady power gives about 2.0%, within the
+       3% limit (estimate).
+     - Edge counts of each gated clock over the run and over the steady
+       window, in an RTL run of bench ``test=workload`` (seed 1). The
+       power and ir checks of the whole signoff run in
+       ``runs/signoff.rst``.
+   * - G2
+     - Holds: an access in the first or last cycle of an enable burst.
+       The enable flop changes after edge t, the gate's latch takes it
+       while the clock is low, and the gated edge reaches the macro at
+       t + 1 together with the address, data and write enable launched at
+       t. A read's data land at t + 2 (``land_q`` in the channel buffer,
+       the shadow flops in the half-band engine), as the RTL expects.
+     - holds
+     - None needed.
+     - ``tests/unit/run_sram_gate.sh``: bursts of 1 to 4 cycles on both
+       wrappers, about 2,000 reads and 2,000 writes in a first and in a
+       last cycle, gated edges counted against enabled cycles; fails on a
+       wrapper whose gate enable is one cycle late or whose write gate
+       takes ``ren``. Channel buffer and half-band engine unit benches.
+   * - G3
+     - Holds: the gating check at each gate's ``ENA``. All 16 gates are
+       timed in ``func``, with worst setup +534 ps and hold +168 ps at SS,
+       and setup +727 ps and hold +84 ps at FF, because the gate's clock
+       comes from the net above the leaf that clocks the enable flop.
+       Note that OpenSTA with the kit's Liberty drops the gate's rising
+       ``CLK`` to ``GCLK`` arc once ``scan_en`` is held at 1, so every
+       macro check becomes unconstrained in such a session. The signoff
+       run strips the arc condition and timed every macro input in both
+       modes.
+     - holds
+     - None needed. A shift SDC that holds ``scan_en`` high needs the
+       signoff command's Liberty to time the macros.
+     - Signoff timing check in ``func`` and ``shift`` at SS and FF, with
+       all macro inputs and the 16 ``ENA`` pins listed.
+   * - G4
+     - Holds: scan shift. With ``scan_en`` high every macro clock runs in
+       each shift cycle, and the macros read or write at random. The
+       1,472 loads reached from the macro outputs are all ``D`` pins, so
+       no chain or port depends on a macro in shift. The gates' ``SE``
+       pins were not timed in the third whole run, which held ``scan_en``
+       at 1, and a late ``SE`` could only cost a macro edge in shift.
+       ``scan_en`` is now free in ``shift`` and timed to every ``SE`` pin.
+     - holds
+     - None needed.
+     - ``tests/unit/run_sram_gate.sh`` (64 gated edges in 64 shift
+       cycles, stored words kept with the enables low), and the scan shift
+       simulation of the third whole run.
+   * - G5
+     - Holds: arrival of the gated clock. At SS a macro clock pin sees
+       its edge 53 to 95 ps after the flops that drive its inputs (36 to
+       67 ps at FF). The gate itself takes 35 to 44 ps at SS.
+       Hold at the macro inputs is met with +63 ps at SS and +10 ps at FF,
+       and setup from the macro outputs with +422 ps at SS. The hold
+       buffers on macro inputs rose from 1,873 to 2,272 against the last
+       ungated database, while the block's hold buffers fell from 11,910
+       to 11,691.
+     - holds
+     - None needed.
+     - Signoff timing check at SS and FF.
+   * - G6
+     - Holds: read and write of one 64x64 address at one edge. The two
+       ports now have their own gates, and no Liberty check orders
+       ``rclk`` against ``wclk``, so the old-word rule would rest on their
+       skew. The half-band engine never issues that collision in 30,000
+       cycles of full load, mixed rates or every rate.
+     - holds
+     - None needed while the engine keeps reads and writes of one address
+       apart. An RTL change that lets them meet needs a check of the
+       skew between the two gated clocks.
+     - Collision count on each ``sram_64x64_2p`` in the half-band engine
+       unit bench (``full_load``, ``mixed_rates``, ``every_rate``).
+   * - G7
+     - The three channel buffers ``u_buf1`` to ``u_buf3`` left their
+       ``scan_en`` input open in ``duc``, so synthesis tied the test enable
+       of their six macro clock gates low. In shift those macros were
+       clocked by their ``ce`` flops, which shift scan data, instead of on
+       every cycle like the other six, and nothing flagged the open input.
+     - medium
+     - ``scan_en`` connected to all four channel buffers (an RTL change
+       after freeze, on this finding).
+     - ``scripts/check_floorplan.tcl`` fails unless every clock gate's
+       ``SE`` pin reaches ``scan_en`` (it fails on the placed database of
+       the third whole run, with 6 of 178 gates), and
+       ``tests/unit/run_sram_gate.sh`` for the wrappers.

@@ -305,6 +305,7 @@ module duc (
   chan_buffer u_buf1 (
     .clk         (core_clk),
     .rst         (unit_rst[LEAF_BUFFER + 1]),
+    .scan_en     (scan_en),
     .run         (chan_run[1]),
     .start_level (chan_start[19:10]),
     .wr_valid    (buf_wr_valid[1]),
@@ -320,6 +321,7 @@ module duc (
   chan_buffer u_buf2 (
     .clk         (core_clk),
     .rst         (unit_rst[LEAF_BUFFER + 2]),
+    .scan_en     (scan_en),
     .run         (chan_run[2]),
     .start_level (chan_start[29:20]),
     .wr_valid    (buf_wr_valid[2]),
@@ -335,6 +337,7 @@ module duc (
   chan_buffer u_buf3 (
     .clk         (core_clk),
     .rst         (unit_rst[LEAF_BUFFER + 3]),
+    .scan_en     (scan_en),
     .run         (chan_run[3]),
     .start_level (chan_start[39:30]),
     .wr_valid    (buf_wr_valid[3]),

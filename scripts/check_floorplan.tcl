@@ -29,14 +29,11 @@ proc microns {value} {
   return [expr {double($value) / $dbu}]
 }
 
-# FLOW SETTINGS
-set text [read [open flow/floorplan.tcl]]
-if {![regexp {set utilization ([0-9.]+)} $text -> utilization] || $utilization != 0.54} {
-  fail "flow/floorplan.tcl does not size the core at 54% utilization"
-}
-if {![regexp {set aspect ([0-9.]+)} $text -> aspect] || $aspect != 1.5} {
-  fail "flow/floorplan.tcl does not set an aspect of 1.5"
-}
+# FROZEN OUTLINE
+set die_width 241.542
+set die_height 161.730
+set margin 1.08
+
 if {$signal_layers ne {M2 M7}} {
   fail "signals route on [join $signal_layers -], not M2-M7"
 } else {
@@ -58,6 +55,16 @@ foreach inst [$start_block getInsts] {
 }
 set core [$start_block getCoreArea]
 set start_utilization [expr {100 * $used / ([microns [$core dx]] * [microns [$core dy]])}]
+set start_die [$start_block getDieArea]
+if {[near [microns [$start_die dx]] $die_width 0.001] && [near [microns [$start_die dy]] $die_height 0.001]
+    && [near [microns [$core xMin]] $margin 0.001] && [near [microns [$core yMin]] $margin 0.001]
+    && [near [microns [$core dx]] [expr {$die_width - 2 * $margin}] 0.001]
+    && [near [microns [$core dy]] [expr {$die_height - 2 * $margin}] 0.001]} {
+  pass [format "die %.3f x %.3f um, core %.2f um inside it" $die_width $die_height $margin]
+} else {
+  fail [format "die %.3f x %.3f um with the core at (%.3f, %.3f) %.3f x %.3f um, not the frozen %.3f x %.3f um with a %.2f um margin" \
+    [microns [$start_die dx]] [microns [$start_die dy]] [microns [$core xMin]] [microns [$core yMin]] [microns [$core dx]] [microns [$core dy]] $die_width $die_height $margin]
+}
 if {[near $start_utilization 54 1.0]} {
   pass [format "start utilization %.1f%%" $start_utilization]
 } else {
@@ -353,9 +360,9 @@ proc driver_of {net} {
 }
 
 # The clock port behind a clock pin, through buffers and clock gates.
-proc root_of {iterm} {
+proc root_of {iterm {limit 40}} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < $limit && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} {
       return [[lindex [$net getBTerms] 0] getName]
     }
@@ -551,6 +558,25 @@ if {$loose > 5} {
 }
 if {$chain_ok && $loose == 0} {
   pass "16 chains hold all [dict size $chained] scan flops, one clock each, none ending on a first stage"
+}
+
+# CLOCK GATE TEST ENABLES
+# Every clock gate opens in shift, so its SE pin must reach scan_en.
+set gates 0
+set stray {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  if {[root_of [$inst findITerm SE] 1000] ne "scan_en"} {
+    lappend stray [$inst getName]
+  }
+}
+if {[llength $stray]} {
+  fail "[llength $stray] of $gates clock gates take SE from elsewhere than scan_en, first [lindex $stray 0]"
+} else {
+  pass "all $gates clock gates take SE from scan_en"
 }
 
 # VERDICT
