@@ -38,9 +38,6 @@ set_input_delay {*}$outside -min 0 [get_ports dac_frame]
 set_output_delay {*}$outside -max 612 $dac_outputs
 set_output_delay {*}$outside -min 0 $dac_outputs
 
-set_input_delay {*}$outside -max 400 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
-
 # LANE PORTS
 foreach lane {0 1 2 3} {
   set outside [at_mean_arrival lane${lane}_clk]
@@ -80,42 +77,44 @@ set_false_path -hold -from $reset_ports
 # Only the elastic buffers in the lane_rx units cross between the lane and
 # core clocks. Each crossing is bounded at 700 ps from its source to the
 # first stage and has no hold check, because the clocks have no phase
-# relation. The sources are taken by clock, since synthesis may merge a Gray
-# bit with its binary twin and rename it.
+# relation. The sources are taken as every register of the sending clock,
+# since synthesis may merge a Gray bit with its binary twin and rename it,
+# and taking the clock itself would also bound scan_en, which shift times
+# against every clock.
+set core_registers [all_registers -clock [get_clocks core_clk]]
 foreach lane {0 1 2 3} {
   set rx u_lane$lane
-  set lane_clock [get_clocks lane${lane}_clk]
-  set core_clock [get_clocks core_clk]
+  set lane_registers [all_registers -clock [get_clocks lane${lane}_clk]]
 
   # Gray write pointer into the core.
-  set_max_delay -ignore_clock_latency 700 -from $lane_clock -to [get_cells $rx.u_wr_sync.stage_q*]
+  set_max_delay -ignore_clock_latency 700 -from $lane_registers -to [get_cells $rx.u_wr_sync.stage_q*]
   # Gray write pointer, no hold between unrelated clocks.
-  set_false_path -hold -from $lane_clock -to [get_cells $rx.u_wr_sync.stage_q*]
+  set_false_path -hold -from $lane_registers -to [get_cells $rx.u_wr_sync.stage_q*]
 
   # Gray read pointer into the lane.
-  set_max_delay -ignore_clock_latency 700 -from $core_clock -to [get_cells $rx.u_rd_sync.stage_q*]
+  set_max_delay -ignore_clock_latency 700 -from $core_registers -to [get_cells $rx.u_rd_sync.stage_q*]
   # Gray read pointer, no hold between unrelated clocks.
-  set_false_path -hold -from $core_clock -to [get_cells $rx.u_rd_sync.stage_q*]
+  set_false_path -hold -from $core_registers -to [get_cells $rx.u_rd_sync.stage_q*]
 
   # Lane reset flag into the core.
-  set_max_delay -ignore_clock_latency 700 -from $lane_clock -to [get_cells $rx.u_rst_flag_sync.stage_q*]
+  set_max_delay -ignore_clock_latency 700 -from $lane_registers -to [get_cells $rx.u_rst_flag_sync.stage_q*]
   # Lane reset flag, no hold between unrelated clocks.
-  set_false_path -hold -from $lane_clock -to [get_cells $rx.u_rst_flag_sync.stage_q*]
+  set_false_path -hold -from $lane_registers -to [get_cells $rx.u_rst_flag_sync.stage_q*]
 
   # Core reset flag into the lane.
-  set_max_delay -ignore_clock_latency 700 -from $core_clock -to [get_cells $rx.u_core_rst_sync.stage_q*]
+  set_max_delay -ignore_clock_latency 700 -from $core_registers -to [get_cells $rx.u_core_rst_sync.stage_q*]
   # Core reset flag, no hold between unrelated clocks.
-  set_false_path -hold -from $core_clock -to [get_cells $rx.u_core_rst_sync.stage_q*]
+  set_false_path -hold -from $core_registers -to [get_cells $rx.u_core_rst_sync.stage_q*]
 
   # Lane clock toggle into the core watchdog.
-  set_max_delay -ignore_clock_latency 700 -from $lane_clock -to [get_cells $rx.u_toggle_sync.stage_q*]
+  set_max_delay -ignore_clock_latency 700 -from $lane_registers -to [get_cells $rx.u_toggle_sync.stage_q*]
   # Lane clock toggle, no hold between unrelated clocks.
-  set_false_path -hold -from $lane_clock -to [get_cells $rx.u_toggle_sync.stage_q*]
+  set_false_path -hold -from $lane_registers -to [get_cells $rx.u_toggle_sync.stage_q*]
 
   # The word store reaches the core only through the head multiplexer, which
   # selects a word once the synchronized write pointer shows it, two core
   # cycles or more after the word was written.
-  set_max_delay -ignore_clock_latency 700 -from [get_cells $rx.g_word*] -to $core_clock
+  set_max_delay -ignore_clock_latency 700 -from [get_cells $rx.g_word*] -to [get_clocks core_clk]
   # Word store, no hold between unrelated clocks.
-  set_false_path -hold -from [get_cells $rx.g_word*] -to $core_clock
+  set_false_path -hold -from [get_cells $rx.g_word*] -to [get_clocks core_clk]
 }

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/scan.tcl
 source flow/timing.tcl
 set_thread_count $threads
 
@@ -170,12 +171,18 @@ foreach port {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
 detailed_placement
 global_connect
 
+# SCAN CHAINS
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+restitch_scan_chains $build_dir/reports/4_cts.scan_chains.tsv
+
 # REPAIR
 # The SDC is read again now that the tree exists, so that the port budgets
 # count from the registers' mean arrival.
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+repair_design
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

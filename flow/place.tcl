@@ -8,12 +8,9 @@ read_libraries {ss}
 read_sdc constraints/duc_func.sdc
 
 # Held at 0, scan_en carries no slew, so repair would leave the SE pin of
-# every flop on one port buffer. It is set free here for the electrical
-# repair and taken out of timing repair, which otherwise strings buffers
-# along it. Its value is fixed in both signoff modes, and the shift paths
-# through SI are timed with it free or held.
+# every flop on one port buffer. It is set free here, without a clock in
+# func, so that its fanout is buffered like any other net.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 
 set_parasitic_model
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -40,6 +37,9 @@ write_db $build_dir/3_1_global.odb
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_tie_fanout [join $tie_low /]
 repair_tie_fanout [join $tie_high /]
+
+# SCAN ENABLE TREE
+build_enable_tree
 
 # REPAIR
 estimate_parasitics -placement

@@ -5,15 +5,14 @@ set repair_corners {ss ff}
 set hold_margin 10
 set setup_margin 10
 
-# Reads a mode's constraints as repair needs them. scan_en is held in both
-# signoff modes, which would leave the SE pins with no slew and the SI paths
-# untimed, so the flow sets it free and takes it out of timing repair. The
-# shift paths through SI then get hold repair in the func timing, which uses
-# the same tree.
+# Reads a mode's constraints as repair needs them. func holds scan_en at 0,
+# which leaves the SE pins with no slew and the shift paths through SI
+# untimed, so the flow sets it free. func gives scan_en no clock, so its
+# fanout is repaired for slew and load like any other net and its timing is
+# left to shift, where it has a 400 ps budget against every shift clock.
 proc read_constraints {mode} {
   read_sdc constraints/duc_$mode.sdc
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
 }
 
 # Writes the slack of every corner, the cell count, the SLVT share and the

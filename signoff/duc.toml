@@ -30,6 +30,13 @@ input_ns = [0.0, 0.4]
 name = "scan_out*"
 output_ns = [0.0, 0.4]
 
+# scan_en is held low in func and free in shift, where it is timed against
+# every shift clock.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
 [[timing.port]]
 name = "lane*_data*"
 modes = ["shift"]
@@ -114,10 +121,14 @@ from = ["core_rst_n", "lane*_rst_n"]
 reason = "outside reset pins, asserted asynchronously and released through their reset_sync chains"
 
 # POWER
-# One source point a bump, on the M9 strap of its net nearest the bump's
+# The activity is taken over the workload's steady window, after
+# configuration and buffer fill, since the gated macro clocks make the run
+# average about a quarter lower. One source point a bump, on the M9 strap of its net nearest the bump's
 # centre. The bumps stand on a 50 um grid from (25, 25) um, VDD and VSS
 # alternating. The points are copied from reports/bumps.txt of the floorplan
 # stage.
 [power]
+from_ns = "bench_steady_start_ns"
+to_ns = "bench_steady_end_ns"
 sources.VDD = [["M9", 27.68, 25.0], ["M9", 123.68, 25.0], ["M9", 226.08, 25.0], ["M9", 72.48, 75.0], ["M9", 174.88, 75.0], ["M9", 27.68, 125.0], ["M9", 123.68, 125.0], ["M9", 226.08, 125.0]]
 sources.VSS = [["M9", 75.68, 25.0], ["M9", 178.08, 25.0], ["M9", 24.48, 75.0], ["M9", 126.88, 75.0], ["M9", 222.88, 75.0], ["M9", 75.68, 125.0], ["M9", 178.08, 125.0]]
