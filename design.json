@@ -100,7 +100,8 @@
       "+test=lane_faults +seed=6",
       "+test=registers +seed=7",
       "+test=buffer +seed=8",
-      "+test=skew +seed=9"
+      "+test=skew +seed=9",
+      "+test=farrow_carry +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -522,6 +522,8 @@ module duc_tb;
   int           packet_channel = 0;
   bit           packet_junk = 1'b0;
   bit           frame_dead = 1'b0;
+  bit           pattern_on [4];                 // I samples from pattern_level instead of random
+  int           last_payload_index [4];         // link word of the latest payload word of each channel
 
   bit           source_on [4];
   longint       accum [4];
@@ -666,12 +668,27 @@ module duc_tb;
     link_word = {random_word(), random_word(), lane1, lane0};
   endfunction
 
+  // Deterministic I samples, sample n of a channel's sequence since its
+  // restart. tests/cases/farrow_carry_search.py computes the same values.
+  function automatic logic [15:0] pattern_level(int n);
+    int unsigned hash;
+    int level;
+    hash = n * 32'h9E37_79B1 + 32'h85EB_CA77;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h2C1B_3C6D;
+    hash = hash ^ (hash >> 12);
+    level = int'(hash % 32001) - 16000;
+    return level[15:0];
+  endfunction
+
   function automatic void make_payload();
     logic [31:0] sample;
     int channel;
     channel = packet_channel;
     for (int lane = 0; lane < 4; lane++) begin
       sample = {random_level(), random_level()};
+      if (pattern_on[channel] && !packet_junk)
+        sample[31:16] = pattern_level(sent[channel] + lane);
       if (marker_lanes[channel][lane] && !packet_junk)
         sample = MARKER;
       link_word[32*lane +: 32] = sample;
@@ -767,6 +784,8 @@ module duc_tb;
         fail("bench packet crosses a marker");
     end else if (packet_left > 0) begin
       make_payload();
+      if (!packet_junk)
+        last_payload_index[packet_channel] = index;
     end else if (frame_dead) begin
       make_junk();
     end else if (index < quiet_until) begin
@@ -1019,6 +1038,8 @@ module duc_tb;
       certain_left[c] = NEVER;
       junk_on[c] = 1'b0;
       marker_lanes[c] = 4'h0;
+      pattern_on[c] = 1'b0;
+      last_payload_index[c] = -1;
       sent[c] = 0;
       start_level[c] = 0;
       start_reached_cycle[c] = -1;
@@ -1766,6 +1787,74 @@ module duc_tb;
     end
   endtask
 
+  // The lanes keep sending through the release, from the first lane cycle after
+  // the reset ends. A word sampled within 63 core cycles of the end (taken as
+  // 66 cycles after core_rst_n rises, the earliest end) must be dropped, as the
+  // core still holds its reset flag to the lane, and a word sampled more than
+  // 16 lane cycles after the rise must be taken. Between the two the interface
+  // leaves the first word taken open, so DROPPED_WORDS is given as a range:
+  // the words ahead of hunt marker 64F sampled after the window, and those
+  // sampled after the earliest end of the flag. Marker 64(F-1) arrives during
+  // the reset and must be dropped; it would otherwise align a frame early and
+  // fall below the range. Each lane's first word after the reset ends (the
+  // first sampled after the fourth core edge) carries the marker value too,
+  // in place of its link word or in a gap: a lane that took it would hunt on
+  // it and miss the range or marker F.
+  task automatic core_reset_release_open(input int strobe_delay, output int frame, output longint low,
+                                         output longint high);
+    int  leader;
+    real release_time;
+    real window_end;
+    real flag_end;
+    real sampled;
+    int  first_cycle [4];
+    frame = (generated + 40) / 64 + 1;
+    leader = 0;
+    for (int k = 1; k < 4; k++)
+      if (sample_time(k, lane_cycle_of(k, 64 * frame)) < sample_time(leader, lane_cycle_of(leader, 64 * frame)))
+        leader = k;
+    release_time = sample_time(leader, lane_cycle_of(leader, 64 * frame)) - 24.5 * LANE_PERIOD_NS;
+    for (int k = 0; k < 4; k++) begin
+      lane_block_from[k] = NEVER;
+      lane_block_to[k] = NEVER;
+      if (sample_time(k, lane_cycle_of(k, 64 * (frame - 1))) >= release_time)
+        fail($sformatf("bench releases the core reset before marker %0d reaches lane %0d", frame - 1, k));
+    end
+    while ($realtime < release_time)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_reset_on = 1'b0;
+    core_end_cycle = cycle + 4;
+    strobe_next = cycle + 4 + strobe_delay;
+    strobe_extra = NEVER;
+    window_end = $realtime + real'(CORE_FLAG_LANE_CYCLES) * LANE_PERIOD_NS;
+    flag_end = $realtime + 66.0 * core_period_ns;
+    for (int k = 0; k < 4; k++) begin
+      first_cycle[k] = lane_cycle[k];
+      while (sample_time(k, first_cycle[k]) <= $realtime + 3.5 * core_period_ns)
+        first_cycle[k]++;
+      lane_fake_marker[k] = first_cycle[k];
+    end
+    low = 0;
+    high = 0;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 64 * (frame - 1) + 1; j < 64 * frame; j++) begin
+        sampled = sample_time(k, lane_cycle_of(k, j));
+        if (sampled > window_end)
+          low++;
+        if (sampled > flag_end)
+          high++;
+      end
+      if (sample_time(k, lane_cycle_of(k, 64 * frame)) <= window_end)
+        fail($sformatf("bench: marker %0d reaches lane %0d inside the window", frame, k));
+    end
+    for (int k = 0; k < 4; k++) begin
+      while (lane_cycle[k] <= first_cycle[k])
+        @(negedge core_clk);
+      lane_fake_marker[k] = NEVER;
+    end
+  endtask
+
   task automatic bring_up();
     int frame;
     core_reset_assert();
@@ -1934,6 +2023,60 @@ module duc_tb;
     start_enabled(4'hF);
     wait_producing(4'hF, 8000);
     wait_cycles(1000);
+    core_reset_rounds();
+  endtask
+
+  // Core resets in mid-traffic: each asserts a few cycles after a payload word
+  // of channel 2 reached the lanes, so that the word meets the reset on its
+  // way to the channel buffer, and the lanes send from the first lane cycle
+  // after the reset ends. The reset must leave every buffer empty, the
+  // registers at their reset values, and the channels must start afresh.
+  task automatic core_reset_rounds();
+    int     frame;
+    int     seen;
+    int     word;
+    bit     waiting;
+    longint low;
+    longint high;
+    int     dropped_round_tag;
+    for (int round = 0; round < 4; round++) begin
+      wait_reads(8000);
+      seen = last_payload_index[2];
+      while (last_payload_index[2] == seen)
+        @(negedge core_clk);
+      word = last_payload_index[2];
+      do begin
+        waiting = 1'b0;
+        for (int k = 0; k < 4; k++)
+          if (lane_index[k] < word)
+            waiting = 1'b1;
+        if (waiting)
+          @(negedge core_clk);
+      end while (waiting);
+      wait_cycles(1 + 2 * round);
+      core_reset_assert();
+      wait_cycles(4 + 9 * round);
+      core_reset_release_open(round, frame, low, high);
+      resume_after_loss(frame, REG_STICKY, CHECK_EXACT, 0, 32'hFFFF_FFFF);
+      dropped_round_tag = queue_read(REG_DROPPED, CHECK_RANGE, low[31:0], high[31:0]);
+      void'(queue_read(REG_ALIGN_LOSS, CHECK_EXACT, 0, 32'hFFFF_FFFF));
+      void'(queue_read(REG_STATUS, CHECK_EXACT, status_expected(), 32'hFFFF_FFFF));
+      for (int c = 0; c < 4; c++) begin
+        void'(queue_read(channel_reg(c, CH_LEVEL), CHECK_EXACT, 0, 32'hFFFF_FFFF));
+        void'(queue_read(channel_reg(c, CH_OVERFLOW), CHECK_EXACT, 0, 32'hFFFF_FFFF));
+        queue_read_mirror(channel_reg(c, CH_CTRL));
+        queue_read_mirror(channel_reg(c, CH_START));
+      end
+      wait_reads(8000);
+      if (read_done[dropped_round_tag])
+        $display("core reset round %0d: DROPPED_WORDS %0d, allowed %0d to %0d", round,
+                 read_value[dropped_round_tag], low, high);
+      for (int c = 0; c < 4; c++)
+        configure_nominal(c, (c + round) % 3);
+      start_enabled(4'hF);
+      wait_producing(4'hF, 8000);
+      wait_cycles(600);
+    end
   endtask
 
   task automatic test_lane_reset();
@@ -2173,6 +2316,48 @@ module duc_tb;
     wait_cycles(1000);
   endtask
 
+  // FARROW CARRY
+  // The Horner steps keep a * mu + c_k * 2^16 in carry-save form. These steps
+  // and I samples put the low 16 bits of a * mu in the middle step within 4 of
+  // a carry into bit 16 at one output of each channel (the output number in
+  // carry_output), where that carry also moves y by one and dac_i by 2.
+  // tests/cases/farrow_carry_search.py finds them with the channel model. The
+  // outputs are checked against the bench model like any others.
+  int carry_rate [2][4] = '{'{0, 1, 2, 2}, '{1, 0, 2, 2}};
+  int carry_step [2][4] = '{'{44566, 52907, 35417, 44218}, '{36125, 52073, 45857, 29219}};
+  int carry_output [2][4] = '{'{89, 42, 3, 31}, '{54, 100, 43, 9}};
+
+  task automatic test_farrow_carry();
+    longint deadline;
+    bit     short;
+    for (int c = 0; c < 4; c++)
+      pattern_on[c] = 1'b1;
+    for (int set = 0; set < 2; set++) begin
+      if (set > 0) begin
+        for (int c = 0; c < 4; c++)
+          queue_write(channel_reg(c, CH_CTRL), 0);
+        wait_commands_sent();
+        wait_restarted(4'hF);
+      end
+      for (int c = 0; c < 4; c++)
+        configure(c, carry_rate[set][c], start_for(carry_rate[set][c]), carry_step[set][c], 53125, 80846, 0, 16384);
+      start_enabled(4'hF);
+      wait_producing(4'hF, 8000);
+      deadline = cycle + 8000;
+      do begin
+        @(negedge core_clk);
+        short = 1'b0;
+        for (int c = 0; c < 4; c++)
+          if (output_count[c] < carry_output[set][c] + 64)
+            short = 1'b1;
+      end while (short && cycle < deadline);
+      if (short)
+        fail($sformatf("farrow_carry set %0d: outputs %0d %0d %0d %0d, fewer than needed", set, output_count[0],
+                       output_count[1], output_count[2], output_count[3]));
+    end
+    wait_cycles(300);
+  endtask
+
   task automatic test_skew();
     for (int c = 0; c < 4; c++)
       configure_nominal(c, 2);
@@ -2260,6 +2445,8 @@ module duc_tb;
       test_buffer();
     else if (test_name == "skew")
       test_skew();
+    else if (test_name == "farrow_carry")
+      test_farrow_carry();
     else
       fail($sformatf("unknown test %s", test_name));
     final_checks();
