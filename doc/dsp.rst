@@ -202,13 +202,72 @@ multiplies ``mu**k`` and column t the sample t steps older than the newest.
      - 41186
      - -14185
 
-A complex tone at 0.39 of the channel rate comes out of the whole channel
-model, at TAPS = 4, with a signal-to-noise ratio of 59.1 dB at 30.72 Msps,
-49.7 dB at 61.44 Msps and 53.1 dB at 122.88 Msps, as printed by
-``python3 tests/model_selftest.py``. The self-test holds it to 60 dB, which
-the six-tap design met (70.4, 70.6 and 66.1 dB). The four-tap figures miss
-that bar and stand as a listed miss, because the cell-count rule sets TAPS.
-They remain well inside the EVM budget of 256-QAM (3.5%, about -29 dB).
+The resampler sets the tone signal-to-noise ratio of the channel. Its error
+changes with mu, so a tone at f leaves images at f + k x 245.76 MHz, folded
+into the 265.625 Msps output. The first of them (k = -1) lies 19.865 MHz
+above the tone and the second (k = +1) 19.865 MHz below it. With the
+resampler's images of orders -6 to 6 fitted out of the output, 67 to 71 dB
+remain, mostly the half-band images near -75 dBc and the guard bit's offset
+at -79 dBc. The integer datapath loses at most 0.1 dB against the same
+coefficients in floating point.
+
+The image level follows the tone's frequency in MHz, not its fraction of the
+channel rate. With the band fit it rises from -70 dBc at 6 MHz to a plateau
+of -48 to -50 dBc, all images together, from 25 to 37 MHz (0.10 to 0.15 of
+245.76 Msps), and has a notch near 45 MHz. A tone at 0.39 of 61.44 Msps
+(23.96 MHz) therefore sits on the plateau, while the same fraction of
+122.88 Msps (47.92 MHz) lands next to the notch and hides the worst case of
+that rate by 5 dB. ``python3 tests/model_selftest.py`` takes, for each rate,
+the worst of eight tones from 0.05 to 0.39 of the channel rate and holds it
+to 60 dB. At TAPS = 4 it prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel rate
+     - worst tone
+     - tone SNR
+     - largest resampler image
+     - against the 70 dB image target
+     - against the 45 dB ACLR
+   * - 30.72 Msps
+     - 11.98 MHz
+     - 59.1 dB
+     - -60.9 dBc at 31.85 MHz
+     - 9.1 dB over
+     - 15.9 dB under
+   * - 61.44 Msps
+     - 23.96 MHz
+     - 49.7 dB
+     - -51.3 dBc at 43.83 MHz
+     - 18.7 dB over
+     - 6.3 dB under
+   * - 122.88 Msps
+     - 30.72 MHz
+     - 47.9 dB
+     - -49.4 dBc at 50.59 MHz
+     - 20.6 dB over
+     - 4.4 dB under
+
+The half-band images are held 25 dB under the ACLR, and the four-tap
+resampler's images miss that target by 9 to 21 dB. A wide carrier at 61.44
+or 122.88 Msps keeps most of its image inside its own band, where it counts
+against EVM, but each image is shifted 19.9 MHz and spills that far past the
+carrier edge into the adjacent channel. At 30.72 Msps most of the image falls outside the carrier. We have
+not run a modulated carrier through the model, so the share of the ACLR that
+these images take is not measured. Six taps give 70.4, 70.6 and 65.6 dB
+with the largest image at -70.2 dBc or lower.
+
+We found no set of four-tap coefficients that reaches 60 dB at every rate.
+A fit of only the part of the error that varies with mu, with the fixed
+frequency response weighted down, gives 58.6, 51.4 and 50.0 dB. A fit over
+0 to 0.1 of the input rate gives 69.8 and 71.0 dB at the 0.39 tones of 30.72
+and 61.44 Msps but 37.7 dB at 122.88 Msps, and cubic Lagrange interpolation
+behaves the same way (71.3, 59.8 and 35.9 dB at the 0.39 tones). The 98.3 MHz carrier of the
+122.88 Msps rate needs the whole band to 0.2, and there four taps of a cubic
+leave images near -50 dBc. The miss stands in the pending list, because the
+cell-count rule sets TAPS. The SNR still lies far inside the EVM budget of
+256-QAM (3.5%, about -29 dB).
 
 The software sets ``R = floor(2^32 / (M >> s))``. When ``M >> s`` is exactly
 32768 this gives 131072, which does not fit the 17-bit ``CH_MU_RECIP``. The

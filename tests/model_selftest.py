@@ -18,7 +18,10 @@ import hb_sched  # noqa: E402
 
 HB_MIN_ATTENUATION = 74.0   # dB
 HB_MAX_RIPPLE = 0.002       # dB peak to peak
-TONE_MIN_SNR = 60.0         # dB, tone at 0.39 of the channel rate
+TONE_MIN_SNR = 60.0         # dB, worst tone of TONE_FRACTIONS
+TONE_FRACTIONS = (0.05, 0.1, 0.15, 0.2, 0.25, 0.3, 0.35, 0.39)  # of the channel rate
+FARROW_INPUT_MSPS = 245.76
+OUTPUT_MSPS = 265.625
 
 
 # A failure whose key stands in the pending list is a listed miss: it is
@@ -259,24 +262,52 @@ def check_frames(results, cases):
 
 
 # measured after the first third, once the filters have settled
-def tone_snr(rate, taps, frequency, amplitude=16000, count=600):
+def tone_output(rate, taps, frequency, amplitude=16000, count=600):
     import numpy as np
     fs = duc_model.RATE_MSPS[rate]
     samples = [(round(amplitude * math.cos(2 * math.pi * frequency * n / fs)),
                 round(amplitude * math.sin(2 * math.pi * frequency * n / fs))) for n in range(count)]
     outputs = np.array(duc_model.channel(samples, rate, taps=taps), dtype=float)
-    signal = (outputs[:, 0] + 1j * outputs[:, 1])[len(outputs) // 3:]
-    carrier = np.exp(2j * np.pi * frequency / 265.625 * np.arange(len(signal)))
+    return (outputs[:, 0] + 1j * outputs[:, 1])[len(outputs) // 3:]
+
+
+def tone_snr(rate, taps, frequency, amplitude=16000, count=600):
+    import numpy as np
+    signal = tone_output(rate, taps, frequency, amplitude, count)
+    carrier = np.exp(2j * np.pi * frequency / OUTPUT_MSPS * np.arange(len(signal)))
     scale = np.vdot(carrier, signal) / len(signal)
     noise = signal - scale * carrier
     return 20 * math.log10(abs(scale) / math.sqrt(np.mean(np.abs(noise) ** 2)))
 
 
+# largest resampler image in dBc and where it lands, from a joint fit of the
+# tone and its images at f + k * 245.76 MHz folded into the output rate
+def resampler_image(rate, taps, frequency):
+    import numpy as np
+    signal = tone_output(rate, taps, frequency)
+    orders = (0, -1, 1, -2, 2, -3, 3)
+    folded = [(frequency + k * FARROW_INPUT_MSPS + OUTPUT_MSPS / 2) % OUTPUT_MSPS - OUTPUT_MSPS / 2 for k in orders]
+    basis = np.exp(2j * np.pi * np.outer(np.arange(len(signal)), folded) / OUTPUT_MSPS)
+    amplitudes = np.abs(np.linalg.lstsq(basis, signal, rcond=None)[0])
+    largest = 1 + int(np.argmax(amplitudes[1:]))
+    return 20 * math.log10(amplitudes[largest] / amplitudes[0]), folded[largest]
+
+
+# The resampler's image response has a notch near 0.19 of its input rate,
+# where the 0.39 tone of 122.88 Msps falls, so one tone per rate can miss the
+# worst case. Every rate takes the worst of several tones across its band.
 def check_tones(results, taps):
     for rate in (0, 1, 2):
-        frequency = 0.39 * duc_model.RATE_MSPS[rate]
-        snr = tone_snr(rate, taps, frequency)
-        results.record("tone at %.2f MHz, rate %d" % (frequency, rate), snr >= TONE_MIN_SNR, "SNR %.1f dB" % snr,
+        figures = []
+        for fraction in TONE_FRACTIONS:
+            frequency = fraction * duc_model.RATE_MSPS[rate]
+            figures.append((tone_snr(rate, taps, frequency), frequency))
+        snr, frequency = min(figures)
+        image, where = resampler_image(rate, taps, frequency)
+        results.record("tones to %.2f MHz, rate %d" % (TONE_FRACTIONS[-1] * duc_model.RATE_MSPS[rate], rate),
+                       snr >= TONE_MIN_SNR,
+                       "worst SNR %.1f dB at %.2f MHz, resampler image %.1f dBc at %.2f MHz"
+                       % (snr, frequency, image, where),
                        key="model_tone_snr")
 
 
