@@ -32,7 +32,6 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
-views: $(BUILD)/duc.lef $(BUILD)/duc_SS.lib $(BUILD)/duc_FF.lib
 
 $(BUILD) $(LOGS) $(REPORTS):
 	mkdir -p $@
@@ -52,14 +51,13 @@ $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tc
 $(eval $(call stamp,place,$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(SDC_FILES) $(FLOW_FILES)))
 $(eval $(call stamp,place_report,$(BUILD)/3_place.odb flow/report.tcl flow/layout_image.py $(SDC_FILES) $(FLOW_FILES)))
 $(eval $(call stamp,check_place,$(BUILD)/3_place.odb flow/check_place.tcl $(SDC_FILES) $(FLOW_FILES)))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl $(SDC_FILES) $(REPAIR_FILES)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/scan.tcl $(SDC_FILES) $(REPAIR_FILES)))
 $(eval $(call stamp,grt,$(BUILD)/4_cts.odb flow/global_route.tcl $(SDC_FILES) $(REPAIR_FILES)))
 $(eval $(call stamp,route,$(BUILD)/5_1_grt.odb flow/route.tcl $(SDC_FILES) $(REPAIR_FILES)))
 $(eval $(call stamp,route_extract,$(BUILD)/5_route.odb flow/extract.tcl $(FLOW_FILES)))
 $(eval $(call stamp,eco,$(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco.tcl $(SDC_FILES) $(REPAIR_FILES)))
 $(eval $(call stamp,final,$(BUILD)/5_2_eco.odb flow/final.tcl $(SDC_FILES) $(REPAIR_FILES)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.odb $(BUILD)/6_final.def flow/gds.py))
-$(eval $(call stamp,views,$(BUILD)/6_final.odb flow/views.tcl $(SDC_FILES) $(FLOW_FILES)))
 
 # STAGES
 # Each stage logs its run time next to its log.
@@ -126,18 +124,90 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def: $(BUILD)/final.inputs
 $(BUILD)/6_final.gds: $(BUILD)/gds.inputs
 	$(call RUN,6_gds) python3 flow/gds.py $(BUILD)/6_final.def $@ duc $(KLAYOUT_TECH) $(GDS_LEFS) -- $(CELL_GDS) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 
-# One session a corner, and the abstract with the slow one.
-$(BUILD)/duc_%.lib: $(BUILD)/views.inputs
-	CORNER=$* $(call RUN,6_views_$*) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 || (tail -20 $(LOGS)/6_views_$*.log; exit 1)
+# HAND-OFF
+# Every view that the chip top takes, built from the final database and the
+# files that the final stage writes next to it. Those files and the place
+# stage's chain order have no rule of their own, so they are taken as made
+# with the database.
+HANDOFF := $(BUILD)/handoff
+FINAL_SPEFS := $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,duc.gds duc.v duc_SS.spef duc_FF.spef \
+  duc_func.sdc duc_shift.sdc clock_arrival.tsv duc.lef duc_SS.lib duc_FF.lib \
+  scan_chains.txt gray_report.txt)
+CHECK_VIEWS := $(BUILD)/check_views
 
-$(BUILD)/duc.lef: $(BUILD)/duc_SS.lib
+.PHONY: handoff update-views check-views
+
+handoff: $(HANDOFF)/contents.txt
+
+$(BUILD)/6_final.v $(FINAL_SPEFS) $(REPORTS)/4_cts.scan_chains.tsv: $(BUILD)/6_final.odb ;
+
+$(HANDOFF):
+	mkdir -p $@
+
+$(HANDOFF)/contents.txt: $(HANDOFF_FILES) flow/handoff_contents.sh
+	bash flow/handoff_contents.sh $(HANDOFF) > $@
+
+$(HANDOFF)/duc.gds: $(BUILD)/6_final.gds | $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/duc.v: $(BUILD)/6_final.v | $(HANDOFF)
+	! grep -q -E "(FILLER|TAPCELL)[A-Za-z0-9_]*_ASAP7" $<
+	cp $< $@
+
+$(HANDOFF)/duc_%.spef: $(BUILD)/6_final_%.spef | $(HANDOFF)
+	cp $< $@
+
+# Constraints with every port budget on a named reference pin
+HANDOFF_SDC_INPUTS := $(BUILD)/6_final.odb $(FINAL_SPEFS) flow/handoff_sdc.tcl $(SDC_FILES) $(FLOW_FILES)
+
+$(HANDOFF)/duc_func.sdc $(HANDOFF)/clock_arrival.tsv &: $(HANDOFF_SDC_INPUTS) | $(HANDOFF) $(LOGS)
+	MODE=func OUTPUT=$(HANDOFF)/duc_func.sdc ARRIVALS=$(HANDOFF)/clock_arrival.tsv $(call RUN,6_handoff_func) $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/6_handoff_func.log 2>&1 || (tail -20 $(LOGS)/6_handoff_func.log; exit 1)
+
+$(HANDOFF)/duc_shift.sdc: $(HANDOFF_SDC_INPUTS) | $(HANDOFF) $(LOGS)
+	MODE=shift OUTPUT=$@ $(call RUN,6_handoff_shift) $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/6_handoff_shift.log 2>&1 || (tail -20 $(LOGS)/6_handoff_shift.log; exit 1)
+
+# Abstract, and one timing model a corner, each in a session of its own
+views: $(HANDOFF)/duc.lef $(HANDOFF)/duc_SS.lib $(HANDOFF)/duc_FF.lib
+
+$(HANDOFF)/duc.lef: $(BUILD)/6_final.odb flow/views.tcl $(FLOW_FILES) | $(HANDOFF) $(LOGS)
+	VIEW=lef HANDOFF_DIR=$(HANDOFF) $(call RUN,6_views_lef) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_lef.log 2>&1 || (tail -20 $(LOGS)/6_views_lef.log; exit 1)
+
+$(HANDOFF)/duc_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final_%.spef $(HANDOFF)/duc_func.sdc flow/views.tcl $(FLOW_FILES) | $(LOGS)
+	VIEW=$* HANDOFF_DIR=$(HANDOFF) $(call RUN,6_views_$*) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 || (tail -20 $(LOGS)/6_views_$*.log; exit 1)
+
+# The rebuilt check of signoff holds the copies under views/ equal to the
+# built ones, so they are renewed only here, by hand, and then committed.
+update-views: views
+	mkdir -p views
+	cp $(HANDOFF)/duc.lef $(HANDOFF)/duc_SS.lib $(HANDOFF)/duc_FF.lib views/
+
+$(HANDOFF)/scan_chains.txt: $(BUILD)/6_final.odb $(REPORTS)/4_cts.scan_chains.tsv flow/scan_table.tcl $(FLOW_FILES) | $(HANDOFF) $(LOGS)
+	CHAINS=$(REPORTS)/4_cts.scan_chains.tsv OUTPUT=$@ $(OPENROAD) flow/scan_table.tcl > $(LOGS)/6_scan_table.log 2>&1 || (tail -20 $(LOGS)/6_scan_table.log; exit 1)
+
+# A bus over its limits still gets its report, which says FAIL. The signoff
+# target judges it.
+$(HANDOFF)/gray_report.txt: $(BUILD)/6_final.odb $(FINAL_SPEFS) scripts/gray_report.tcl scripts/clock_tree.tcl $(SDC_FILES) $(FLOW_FILES) | $(HANDOFF) $(LOGS)
+	DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final_SS.spef SPEF_FF=$(BUILD)/6_final_FF.spef REPORT=$@ $(OPENROAD) scripts/gray_report.tcl > $(LOGS)/6_gray_report.log 2>&1 || grep -q "^gray_report: FAIL" $@ || (tail -20 $(LOGS)/6_gray_report.log; exit 1)
+
+# The views read as the chip top reads them, one timing model at a time
+check-views: $(HANDOFF)/duc.lef $(HANDOFF)/duc_SS.lib $(HANDOFF)/duc_FF.lib $(HANDOFF)/duc.v
+	mkdir -p $(CHECK_VIEWS)
+	for corner in SS FF; do \
+	  HANDOFF_DIR=$(HANDOFF) CORNER=$$corner WORK_DIR=$(CHECK_VIEWS) $(OPENROAD) scripts/check_views.tcl > $(CHECK_VIEWS)/$$corner.log 2>&1 || { grep -E "^FAIL|Error" $(CHECK_VIEWS)/$$corner.log; tail -1 $(CHECK_VIEWS)/$$corner.log; exit 1; }; \
+	  tail -1 $(CHECK_VIEWS)/$$corner.log; \
+	done
 
 # PICTURE
-# The routed block by its M3 and M4 wires, the macros and the M9 mesh.
-image: $(BUILD)/6_final.png
+# The routed block with its cells coloured by unit, the SRAM macros and the
+# pins. The copy in doc/ is the one that the README shows.
+image: doc/layout.png
 
-$(BUILD)/6_final.png: $(BUILD)/6_final.def flow/layout_image.py
-	IMAGE_CELLS=0 IMAGE_LAYERS="M3:9e9e9e:0,M4:1a73e8:0,M9:a142f4:1" python3 flow/layout_image.py $< $@ $(GDS_LEFS)
+$(BUILD)/6_final.png: $(BUILD)/6_final.def flow/unit_picture.py
+	python3 flow/unit_picture.py $< $@ $(GDS_LEFS)
+
+doc/layout.png: $(BUILD)/6_final.png
+	cp $< $@
 
 # CHECKS
 check-floorplan: $(BUILD)/3_place.odb
@@ -154,7 +224,7 @@ OWN_REPORTS := build/signoff-own
 
 # signoff refuses an output folder that holds files of others, so the own
 # checks write theirs next to it.
-signoff: $(BUILD)/6_final.gds views
+signoff: $(BUILD)/6_final.gds views handoff
 	rm -rf $(OWN_REPORTS)
 	mkdir -p $(OWN_REPORTS)
 	status=0; \
@@ -162,10 +232,12 @@ signoff: $(BUILD)/6_final.gds views
 	$(FINAL_VIEWS) REPORT=$(OWN_REPORTS)/clock_report.txt $(OPENROAD) scripts/clock_report.tcl > $(OWN_REPORTS)/clock_report.log 2>&1 || { echo "clock_report: FAIL"; status=1; }; \
 	$(FINAL_VIEWS) REPORT=$(OWN_REPORTS)/gray_report.txt $(OPENROAD) scripts/gray_report.tcl > $(OWN_REPORTS)/gray_report.log 2>&1 || { echo "gray_report: FAIL"; status=1; }; \
 	DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_vt.tcl > $(OWN_REPORTS)/check_vt.log 2>&1 || { echo "check_vt: FAIL"; status=1; }; \
-	bash scripts/scan_shift.sh $(BUILD)/6_final.odb > $(OWN_REPORTS)/scan_shift.log 2>&1 || { echo "scan_shift: FAIL"; status=1; }; \
+	bash scripts/scan_shift.sh $(BUILD)/6_final.odb $(REPORTS)/4_cts.scan_chains.tsv > $(OWN_REPORTS)/scan_shift.log 2>&1 || { echo "scan_shift: FAIL"; status=1; }; \
 	bash scripts/check_latency.sh > $(OWN_REPORTS)/check_latency.log 2>&1 || { echo "check_latency: FAIL"; status=1; }; \
 	bash scripts/check_xprop.sh > $(OWN_REPORTS)/check_xprop.log 2>&1 || { echo "check_xprop: FAIL"; status=1; }; \
 	$(OPENROAD) scripts/check_floorplan.tcl > $(OWN_REPORTS)/check_floorplan.log 2>&1 || { echo "check_floorplan: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory check-views > $(OWN_REPORTS)/check_views.log 2>&1 || { echo "check_views: FAIL"; status=1; }; \
+	DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/hold_buffers.tcl > $(OWN_REPORTS)/hold_buffers.log 2>&1 || { echo "hold_buffers: FAIL"; status=1; }; \
 	for log in $(OWN_REPORTS)/*.log; do tail -1 $$log; done; \
 	exit $$status
 

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+# A file that is missing, empty or not listed fails the list.
+folder=$1
+
+entries=(
+  "duc.gds|layout, streamed from the final DEF with the kit's layer map|gds stage (flow/gds.py)"
+  "duc.v|scan-inserted netlist, without filler and tap cells|final stage (flow/final.tcl)"
+  "duc_SS.spef|parasitics of the final database for the SS corner|final stage (flow/final.tcl)"
+  "duc_FF.spef|parasitics of the final database for the FF corner, the same extraction|final stage (flow/final.tcl)"
+  "duc_func.sdc|func constraints with every port budget on a named reference pin|hand-off (flow/handoff_sdc.tcl)"
+  "duc_shift.sdc|shift constraints with every port budget on a named reference pin|hand-off (flow/handoff_sdc.tcl)"
+  "clock_arrival.tsv|mean clock arrival at the registers and the reference pin of each clock, SS and FF|hand-off (flow/handoff_sdc.tcl)"
+  "duc.lef|abstract|views (flow/views.tcl)"
+  "duc_SS.lib|timing model at SS, func mode, ideal port drivers|views (flow/views.tcl)"
+  "duc_FF.lib|timing model at FF, func mode, ideal port drivers|views (flow/views.tcl)"
+  "scan_chains.txt|scan chains with clock, ports, length, first and last flop|hand-off (flow/scan_table.tcl)"
+  "gray_report.txt|spread and delay of every Gray pointer bus at SS and FF|hand-off (scripts/gray_report.tcl)"
+)
+
+listed=(contents.txt)
+printf "%-18s %-88s %s\n" file contents "written by"
+for entry in "${entries[@]}"; do
+  IFS='|' read -r name what stage <<< "$entry"
+  if [[ ! -s $folder/$name ]]; then
+    echo "handoff_contents: $folder/$name is missing or empty" >&2
+    exit 1
+  fi
+  listed+=("$name")
+  printf "%-18s %-88s %s\n" "$name" "$what" "$stage"
+done
+
+for path in "$folder"/*; do
+  name=$(basename "$path")
+  if [[ ! " ${listed[*]} " == *" $name "* ]]; then
+    echo "handoff_contents: $folder/$name is not listed" >&2
+    exit 1
+  fi
+done
