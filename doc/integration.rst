@@ -1,102 +1,483 @@
 Ruddock-DUC integration notes
 =============================
 
-These notes are for the chip team that places ``duc`` four times on the
-front-end chip, one per antenna pair. The ports, registers and behaviour are
-in the interface note, and the derivations in the plan and the DSP notes.
+``duc`` is the four-channel fractional-rate digital upconverter that the
+front-end chip places four times, one instance per antenna pair. Each
+instance takes its four SerDes lanes and the register read-back on its west
+edge and sends one complex sample per core cycle to the JESD204C transport
+layer on its east edge. It is one flat block with five asynchronous clocks
+and two modes, ``func`` and scan ``shift``. The ports, registers and
+behaviour are specified in *Ruddock-DUC interface*, and the floorplan and
+clocking in *Ruddock-DUC plan*.
+
+Measured figures are gathered in the last section, each with its run.
 
 Views
 -----
 
-``make signoff`` builds every view from a clean checkout into ``build/duc/``.
+``make handoff`` collects the views of the final database in
+``build/duc/handoff/``, together with a list file that names every file in
+the folder.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - state
+     - contents
    * - GDS
-     - ``build/duc/6_final.gds``
-     - ``make gds``, streamed from the final DEF with the kit's layer map
-   * - scan-inserted netlist
-     - ``build/duc/6_final.v``
-     - ``make final``, without filler and tap cells
-   * - placed and routed database
-     - ``build/duc/6_final.odb``, ``build/duc/6_final.def``
-     - ``make final``
-   * - constraints
-     - ``constraints/duc_func.sdc``, ``constraints/duc_shift.sdc``
-     - committed
-   * - abstract and timing model
-     - ``build/duc/duc.lef``, ``build/duc/duc_SS.lib``, ``build/duc/duc_FF.lib``
-     - ``make views``, one corner per session from the final database
-   * - parasitics
-     - ``build/duc/6_final_SS.spef``, ``build/duc/6_final_FF.spef``
-     - ``make final``
-
-The SRAM macros have no layout in the kit, so their cells are empty in the
-GDS and the chip streams the real macros in their place. Their timing rests
-on a typical view that every corner reads, so each figure that involves them
-is an estimate. The kit has one set of extraction rules, and the two SPEF
-files hold the same extraction. The timing models are written with ideal
-port drivers, so the top adds its own.
+     - the block on the kit's layer map, the SRAM cells empty
+   * - LEF
+     - abstract: outline, signal and supply pins, obstructions
+   * - Liberty, SS and FF
+     - timing model of the ports, one file per corner, with the clock trees
+       as clock tree path arcs
+   * - netlist
+     - the scan-inserted netlist of the final database, without filler and
+       tap cells
+   * - scan chain table
+     - chain, position from ``scan_in``, instance and clock of every scan flop
+   * - SPEF, SS and FF
+     - parasitics extracted from the final database
+   * - SDC, ``func`` and ``shift``
+     - the block's constraints, one file per mode, with the reference
+       register of every port budget resolved
    * - Gray bus report
-     - ``build/duc/reports/gray_report.txt``
-     - ``scripts/gray_report.tcl``
+     - every Gray pointer bus, each bit's delay and each bus's spread at SS
+       and FF
+   * - list file
+     - the files of the folder
+
+The kit's SRAM macros have no layout, so their cells are empty in the GDS
+and the chip streams the real macros in their place. The Liberty views were
+written with ideal port drivers, so the top adds its own.
+
+Placing an instance
+-------------------
+
+The outline is 241.542 x 161.730 um (39,065 um2), and the rows lie inside a
+1.08 um margin on every side. The block routes its signals on M2 to M7. M8
+and M9 carry only the supply grid, and the M9 straps are the supply pins.
+The abstract obstructs M1 to M9 over the block, so the top routes nothing
+across an instance and reaches it only at its pins.
+
+- Orientation. The block was built and checked in orientation N only, with
+  the lanes facing the PCS on the west and the converter bus facing the
+  transport layer on the east. The IR drop figure also rests on bump
+  positions given in the block's own coordinates (see Power).
+- Halo. A placement halo of 1.08 um round each instance keeps the top's
+  rows as far from the block as the block keeps its own rows from its
+  macros. Beyond that, the top needs room on the west, east and south edges
+  for the wires to the pins.
+
+The signal pins stand on three edges, and the supply pins cover the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, from north to south or west to east
+     - position (um)
+   * - west
+     - M4
+     - lane 0, lane 1, read-back (``rb_*``), lane 2, lane 3; each lane band
+       with its data, ``laneN_valid``, ``laneN_rst_n`` and ``laneN_clk``
+     - y 137.4 to 153.7, 105.0 to 121.4, 72.9 to 88.8, 40.4 to 56.7,
+       8.0 to 24.3
+   * - east
+     - M4
+     - ``dac_i``, ``dac_channel``, ``dac_valid``, ``core_clk``,
+       ``core_rst_n``, ``dac_frame``, ``dac_q``
+     - y 72.0 to 89.7, ``core_clk`` at 80.6
+   * - south
+     - M5
+     - ``scan_in[c]`` and ``scan_out[c]`` side by side, chains 0 to 3 under
+       the ingress strip and chains 4 to 15 east of the delay-line column;
+       ``scan_en`` between ``scan_in[10]`` and ``scan_out[10]``
+     - x 2.1 to 22.1 and 124.4 to 239.5
+   * - top
+     - M9
+     - ``VDD`` (39 straps) and ``VSS`` (38 straps), 2.0 um wide, a VDD and
+       VSS pair 1.2 um apart every 6.4 um
+     - full height, y 1.07 to 160.66
 
 Clocks
 ------
 
-``core_clk`` enters on the east edge and the four lane clocks on the west
-edge, each next to its own lane pins. The five clocks are asynchronous to
-each other. Inside the block the core tree is held to 350 ps of insertion
-and the lane trees to 300 ps, each with at most 80 ps of skew.
+.. list-table::
+   :header-rows: 1
 
-Port budgets count from the mean clock arrival at the port registers, as the
-SDC states with ``at_mean_arrival``. The chip must balance ``core_clk`` to the
-``dac_*`` and ``rb_*`` registers, not to the clock pin, and each interface's
-port registers stay within 30 ps of their mean. The budgets outside the
-block are 612 ps for the converter bus and ``dac_frame``, 424 ps for the
-read-back port and 2.0 ns for the lane inputs.
+   * - clock
+     - pin
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - east edge, middle of the converter bus
+     - 1.0625 GHz (941.176 ps)
+     - 250 MHz
+   * - ``lane0_clk`` .. ``lane3_clk``
+     - west edge, in its lane band
+     - 195.3125 MHz (5120 ps)
+     - 250 MHz
+
+The five clocks are asynchronous to each other in both modes. Inside the
+block the core tree is held to 350 ps of insertion and each lane tree to
+300 ps, each with at most 80 ps of skew.
+
+The top balances each clock to the block's registers, not to its clock pin.
+An edge at the pin reaches the registers after the block's insertion delay,
+and the port budgets count from the mean of those arrivals. The clock trees
+table at the end gives the insertion and the mean for each clock at SS and
+FF. The Liberty views carry the same trees as min and max clock tree paths
+on each clock pin, so a top-level timing run with these views sees the
+insertion without further data.
+
+Port budgets
+------------
+
+Every input and output delay in the SDC counts from the mean clock arrival
+at the block's registers. ``at_mean_arrival`` sets each delay against the
+clock pin of the register nearest that mean, at every corner, and the port
+registers of each interface stay within 30 ps of it. The budgets below are
+the time outside the block. The time left inside is derived in
+*Ruddock-DUC signal processing*, section Port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - outside the block, max and min
+   * - converter bus
+     - ``dac_*`` out, ``dac_frame`` in
+     - ``core_clk``
+     - 612 ps, 0 ps
+   * - read-back
+     - ``rb_data``, ``rb_valid`` out, ``rb_ready`` in
+     - ``core_clk``
+     - 424 ps, 0 ps
+   * - lane inputs
+     - ``laneN_data``, ``laneN_valid``
+     - ``laneN_clk``
+     - 2000 ps, 0 ps
+   * - scan chains, both modes
+     - ``scan_in[c]``, ``scan_out[c]``
+     - the chain's clock
+     - 400 ps, 0 ps
+   * - scan enable, ``shift`` only
+     - ``scan_en``
+     - every shift clock
+     - 400 ps, 0 ps
+
+The committed SDC finds each reference register with ``at_mean_arrival``,
+a procedure of the ``signoff`` command. The hand-off SDC names the register's
+clock pin instead, so it reads without that command. A top that times the
+block through its Liberty views does not need the SDC.
+
+The reset ports are asynchronous. The wire from each reset port to its
+synchronizer is bounded at 700 ps, and removal is not checked, because the
+synchronizer releases the reset on a later clock edge.
 
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and
-released on its own clock. A lane reset alone drops alignment and restarts
-every channel, and the core's registers keep their values. A core reset
-returns every register to its reset value. The exact release edges are in the
-interface note, section Resets.
+Each clock domain has its own active-low reset, asserted asynchronously and
+released inside the block on its own clock. No port accepts a transfer while
+the logic behind it is in reset. The release edges are given in
+*Ruddock-DUC interface*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset asserted alone
+     - effect
+   * - ``core_rst_n``
+     - Every register returns to its reset value, every channel stops and
+       alignment is lost. ``rb_valid`` falls at once, without a clock edge,
+       and the response FIFO empties. The converter bus shows
+       ``dac_valid`` = 0 until the first ``dac_frame`` strobe after the
+       release. Each lane drops its words until it has seen the reset end,
+       which takes at most 16 lane cycles after ``core_rst_n`` rises while
+       the lane clocks run.
+   * - ``laneN_rst_n``
+     - Lane N's elastic buffer empties and takes no words, also with the lane
+       clock stopped. The core drops alignment, flushes all four lanes,
+       restarts every channel and acquires again once the reset has ended and
+       markers arrive. The core's registers keep their values.
+
+After either reset the first packet is taken from the frame after the second
+marker, and it may carry a register read or write.
 
 Scan
 ----
 
-The block has sixteen chains, stitched by location after placement.
-Chains 0 to 3 hold one lane domain each, and chains 4 to 15 the core domain,
-so no chain crosses a clock and no lockup latch is needed. ``scan_en`` drives
-the test enable of every clock gate. The scan flops have only an inverting
-output, so each chain inverts at every flop. The reset synchronizer flops
-assert asynchronously and stay out of the chains. The chain order is in
-``build/duc/reports/scan_chains.tsv``.
+The block has 16 scan chains, stitched by location after placement. No chain
+crosses a clock, so the chains need no lockup latches.
 
-Both modes hold ``scan_en`` constant, so neither constraint file times it,
-and the flow leaves it out of timing repair. The chip must time ``scan_en``
-from its own source to every scan flop and clock gate, with as many shift
-cycles as its tester allows for the change.
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain, third whole run
+   * - 0 to 3
+     - ``lane0_clk`` to ``lane3_clk``, one chain each
+     - 551
+   * - 4 to 15
+     - ``core_clk``
+     - 1358 (chains 4, 8 and 12) or 1359
+
+- Shift runs every clock at 250 MHz. The scan chain table gives the order of
+  each chain from its ``scan_in``.
+- The scan flops have only an inverting output, so the data inverts at every
+  flop. A chain of even length returns its data uninverted.
+- The reset synchronizer flops assert asynchronously and stay out of the
+  chains.
+- ``scan_en`` drives the scan enable of every scan flop and the test enable
+  of every clock gate, including the SRAM clock gates, so every macro sees
+  every shift edge.
+- In ``func`` the SDC holds ``scan_en`` low, and the chip must hold it low in
+  functional operation. In ``shift`` it is timed as an input of every shift
+  clock, with 400 ps outside the block. Because ``scan_en`` is free in
+  ``shift``, that mode also times the functional paths at 250 MHz, which
+  covers a capture cycle at the shift frequency.
+
+The third whole run still held ``scan_en`` constant in both modes, so its
+timing in ``shift`` has no figure yet.
 
 Power
 -----
 
-The block's supply pins are its M9 straps. Signals route on M2 to M7. The
-static IR drop is held to 3% of 0.63 V per rail with VDD and VSS bumps
-alternating on a 50 um pitch over the block and 1.5 mW per 256x64 macro and
-1.0 mW per 64x64 macro. The chip's own drop from the bumps to the M9 straps
-comes on top of this and must be budgeted at the chip level.
+The supply pins are the M9 straps of the pin table above. The static IR drop
+was computed with 15 bumps over each instance, VDD and VSS alternating on a
+50 um grid from (25, 25) um of the block's origin. Each bump feeds the grid at
+one point, the centre of its net's M9 strap nearest the bump. The floorplan
+reports these points, and the sign-off takes them as its supply sources:
 
-Size
-----
+.. list-table::
+   :header-rows: 1
 
-TAPS, the taps per Farrow branch, is 4. The first synthesis showed that the
-design is near 85,000 placed cells at any TAPS, against the estimate of
-48,000, and four comes nearest. The core is about 239 x 160 um.
+   * - y (um)
+     - VDD feed points, x (um)
+     - VSS feed points, x (um)
+   * - 25
+     - 27.68, 123.68, 226.08
+     - 75.68, 178.08
+   * - 75
+     - 72.48, 174.88
+     - 24.48, 126.88, 222.88
+   * - 125
+     - 27.68, 123.68, 226.08
+     - 75.68, 178.08
+
+The chip must place each instance so that the chip's bumps stand at these
+positions over it, or the drop figure does not apply. The drop is held to 3% of
+0.63 V (18.9 mV) per rail at SS. The drops of the chip and the block add, so
+if the chip holds the whole path from bump to cell to the same 3%, the top's
+share is what the block leaves. The power and IR table at the end gives the
+block's drop and that share.
+
+SRAM views
+----------
+
+The kit's ``fakeram_256x64`` and ``fakeregfile_64x64`` have a typical
+Liberty view only, which every corner reads with a 10% derate instead of 5%,
+and no layout. These figures rest on them and are estimates:
+
+- the timing of every path that starts or ends at a macro, at SS and FF,
+- the macros' power, and with it the block's power,
+- the IR drop, which takes the macros' power from these views and adds the
+  specification's 1.5 mW per 256x64 macro and 1.0 mW per 64x64 macro.
+
+DRC and LVS took the macros as black boxes by their LEF pins. With the real
+macros' views the chip must time and power the block again.
+
+What was not checked
+--------------------
+
+- The DRC deck ran on 85 of the die's 425 windows. Its 126,053 markers lie in
+  17 rules that stock blocks break too, and were not judged.
+- The kit has no LVS deck. The LVS check traced the GDS's metal and vias to
+  the cells' pins and extracted no devices.
+- The kit has no antenna rules, so antennas were not checked.
+- The kit has one set of extraction rules, so the SS and FF SPEF files hold
+  the same extraction. The fast corner differs from the slow one only by the
+  cell libraries.
+- Crosstalk, dynamic IR drop and electromigration were not analysed.
+- Only orientation N was built and checked.
+- The abstract's obstructions end at y = 160.934 um, 0.8 um short of the
+  north edge. The top should block routing over the whole outline.
+- The area in the Liberty views (22,049 um2) is that of the cells and
+  macros. The LEF gives the outline.
+- ``scan_en`` in ``shift`` has no timing figure from a whole run yet.
+
+Figures of the third whole run
+------------------------------
+
+The figures below are from the third whole run (*Whole signoff runs*,
+section Third whole run), at commit 9e7a7f4, on the routed database with
+extracted parasitics. That run gave SIGNOFF PASS, with setup slack +29.0 ps
+(``func``, SS) and hold slack +8.7 ps (FF).
+
+Clock trees, from ``scripts/clock_report.tcl`` (``func``, propagated, with
+the SDC's port drivers). The mean is the arrival that the port budgets count
+from. Limits: insertion 350 ps on ``core_clk`` and 300 ps on the lane clocks,
+skew 80 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - SS min / mean / max (ps)
+     - SS skew (ps)
+     - FF min / mean / max (ps)
+     - FF skew (ps)
+   * - ``core_clk``
+     - 16,320
+     - 243.9 / 272.1 / 308.9
+     - 65.0
+     - 158.0 / 180.5 / 208.5
+     - 50.6
+   * - ``lane0_clk``
+     - 553
+     - 148.8 / 152.8 / 156.7
+     - 7.8
+     - 92.4 / 95.3 / 103.0
+     - 10.6
+   * - ``lane1_clk``
+     - 553
+     - 151.2 / 154.5 / 158.1
+     - 6.9
+     - 94.3 / 96.7 / 101.7
+     - 7.4
+   * - ``lane2_clk``
+     - 553
+     - 150.6 / 155.6 / 159.0
+     - 8.4
+     - 95.0 / 97.5 / 100.1
+     - 5.1
+   * - ``lane3_clk``
+     - 553
+     - 149.5 / 153.1 / 157.1
+     - 7.6
+     - 92.9 / 95.7 / 101.2
+     - 8.3
+
+Port registers, from the sign-off clocks check: the largest distance of a
+port register's clock arrival from its clock's mean. Limit 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - SS
+     - FF
+   * - ``core_clk``
+     - 105
+     - 26.4 ps
+     - 27.9 ps
+   * - each lane clock
+     - 537
+     - at most 5.0 ps
+     - at most 6.7 ps
+
+Power and IR drop at SS, on the workload run of the testbench. All figures
+are estimates, since they rest on the SRAM views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - VDD
+     - VSS
+   * - power of one instance
+     - 60.1 mW, of which 22.1 mW in the SRAM macros
+     -
+   * - worst static drop (limit 3%, 18.9 mV)
+     - 1.76% (11.1 mV) at (81.49, 117.45) um
+     - 1.61% (10.1 mV) at (118.14, 146.54) um
+   * - share left to the top
+     - 1.24% (7.8 mV)
+     - 1.39% (8.8 mV)
+
+Gray pointer buses
+~~~~~~~~~~~~~~~~~~
+
+Each lane has a write pointer from its lane clock into the core and a read
+pointer from the core into the lane, five Gray-coded bits each. The table is
+the report of ``scripts/gray_report.tcl`` on the routed and extracted
+database of the third whole run, in ``func`` with propagated clocks. The
+delay runs from the source flop's clock pin to the D pin of the first
+synchronizer stage, without clock latency or setup, and the spread is the
+longest less the shortest of the five bits. Limits at both corners: delay
+700 ps, spread 120 ps. Every bus passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - from, to
+     - bits
+     - SS delay (ps)
+     - SS spread (ps)
+     - FF delay (ps)
+     - FF spread (ps)
+   * - lane 0 write pointer
+     - ``lane0_clk``, ``core_clk``
+     - 5
+     - 110.3
+     - 17.1
+     - 58.4
+     - 10.2
+   * - lane 0 read pointer
+     - ``core_clk``, ``lane0_clk``
+     - 5
+     - 134.7
+     - 24.0
+     - 69.5
+     - 12.7
+   * - lane 1 write pointer
+     - ``lane1_clk``, ``core_clk``
+     - 5
+     - 140.5
+     - 46.1
+     - 73.7
+     - 21.3
+   * - lane 1 read pointer
+     - ``core_clk``, ``lane1_clk``
+     - 5
+     - 135.4
+     - 38.2
+     - 72.8
+     - 18.9
+   * - lane 2 write pointer
+     - ``lane2_clk``, ``core_clk``
+     - 5
+     - 149.0
+     - 58.3
+     - 77.8
+     - 31.0
+   * - lane 2 read pointer
+     - ``core_clk``, ``lane2_clk``
+     - 5
+     - 146.2
+     - 45.5
+     - 75.0
+     - 19.1
+   * - lane 3 write pointer
+     - ``lane3_clk``, ``core_clk``
+     - 5
+     - 141.6
+     - 51.1
+     - 73.8
+     - 27.1
+   * - lane 3 read pointer
+     - ``core_clk``, ``lane3_clk``
+     - 5
+     - 141.0
+     - 43.1
+     - 75.5
+     - 21.6
