@@ -51,8 +51,8 @@ if {[info exists ::env(ARRIVALS)]} {
 }
 
 # FLATTEN
-# The committed files are copied in reading order. The sign-off helper gives
-# way to a table of the resolved reference pins, and each at_mean_arrival
+# The committed files are copied in reading order. The sign-off tool's
+# procedure file gives way to a table of the resolved reference pins, and each at_mean_arrival
 # call to the words it returned.
 proc flatten {file} {
   global reference_pins

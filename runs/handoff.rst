@@ -15,14 +15,14 @@ Stand-alone constraints
 -----------------------
 
 The committed SDC places every port budget on the mean clock arrival
-through ``at_mean_arrival``, which the sign-off tool's own helper file
-defines. The chip team has no such file, so ``flow/handoff_sdc.tcl`` reads
+through ``at_mean_arrival``, which a procedure file of the sign-off tool's
+install defines. The chip team has no such file, so ``flow/handoff_sdc.tcl`` reads
 the committed SDC of each mode on the final database with both SPEF files
-and ``::clock_tree_built`` set, and copies it with the helper replaced by a
+and ``::clock_tree_built`` set, and copies it with that file replaced by a
 table of the reference pins that it chose. Clocks, uncertainty, derates,
 case analysis and exceptions stay as committed, with their comments.
 
-With both corners loaded, the helper takes the register nearest the mean
+With both corners loaded, ``at_mean_arrival`` takes the register nearest the mean
 at SS and FF together. Sign-off reads one corner a session, so its choice
 can differ by a register. The pins chosen on the third run's database:
 
