@@ -30,7 +30,7 @@ Clocks and resets
      - each lane's CDR, west edge
 
 The five clocks are mutually asynchronous. In the ``shift`` mode all five run
-at 250 MHz with ``scan_en`` at 1.
+at 250 MHz and ``scan_en`` is timed as an input of each.
 
 Each domain has a ``reset_sync`` whose flops assert asynchronously and release
 on the clock: three stages in the core domain, two in each lane domain. Its
@@ -409,12 +409,15 @@ Fixed latencies
 Floorplan
 ---------
 
-The outline follows from the synthesized netlist with its scan flops:
-standard-cell area plus macro area over 0.54, as a 1.5:1 rectangle with the
-long side west to east. At TAPS = 4 the cells take 14,059 um2 and the macros
-6,554 um2, which gives a core of 239.4 x 159.6 um inside a 1.08 um margin.
-``flow/floorplan.tcl`` computes every position below from the LEF sizes, so a
-new netlist moves them with the outline.
+The outline was set at RTL freeze from the synthesized netlist with its
+scan flops: standard-cell area plus macro area over 0.54, as a 1.5:1
+rectangle with the long side west to east. At TAPS = 4 the cells took
+14,059 um2 and the macros 6,554 um2, which gave a core of 239.382 x
+159.570 um inside a 1.08 um margin, a die of 241.542 x 161.730 um
+(39,065 um2). The outline is now fixed at those figures, and the floorplan
+report gives the starting utilization that a netlist yields, which must stay
+within one point of 54%. ``flow/floorplan.tcl`` computes every position
+below from the outline and the LEF sizes.
 
 .. list-table::
    :header-rows: 1
@@ -503,6 +506,29 @@ the core domain, so no chain crosses a clock. No chain ends on a
 synchronizer's first stage. The SDFH cells have only an inverting output, so
 every flop inverts the shifted data. ``scan_en`` also drives every clock
 gate's test enable.
+
+A shift path has no logic between two flops, so it holds only when the
+capturing flop is clocked no later than the launching one. The clock tree
+stage therefore stitches the chains again once the tree is built:
+
+- The flops of each domain are grouped by the clock leaf that drives them,
+  and the leaves are taken from west to east and cut into chains of equal
+  length (551 flops on each lane chain, 1,358 or 1,359 on each core chain).
+- Within a chain the leaves go in bands of 10 ps of clock arrival, latest
+  band first, and each band runs up or down the chain's strip. Consecutive
+  flops share a leaf, or the shift runs from a later band to an earlier one.
+- The port buffers stay, and the chain order is written to
+  ``reports/4_cts.scan_chains.tsv``, which the scan shift check and the
+  hand-off chain table read.
+
+``scan_en`` reaches about 18,700 SE pins and clock gate test enables. Timing
+repair strings such a net into a chain of buffers, so the placement stage
+builds its tree instead: the sinks are halved along the longer side of their
+box until a group fits one buffer (16 pins on a BUFx4f, then 12 inputs on a
+BUFx8, BUFx12f and BUFx16f), and the tree's nets are kept from repair. In
+``func`` the enable is held at 0. In ``shift`` it is free and timed against
+every shift clock with 400 ps outside the block, so the flow's func timing
+leaves it unclocked and repairs its fanout for slew and load only.
 
 Port budgets
 ------------
