@@ -138,11 +138,33 @@ routing). The commit is that of the run's inputs.
      - 0
      - 98,530
      - 15,633 um2
+   * - chains stitched again by clock leaf, on the third run's placement
+     - first version of 87e8a4c (leaves by location), 9e7a7f4 RTL
+     - clock tree
+     - +10.5 ps
+     - 0
+     - +9.7 ps at FF
+     - not routed
+     - not routed
+     - 89,781
+     - 14,994 um2
+   * - leaves in bands of arrival and the scan_en tree, placed again
+     - 87e8a4c flow, 9e7a7f4 RTL
+     - global route
+     - +10.2 ps
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - not routed
+     - 89,530
+     - 14,724 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),
 ``placement.rst`` (placement at TAPS = 4), ``cts_insertion.rst`` (the clock
 tree), ``routing.rst`` (routing and the ECO), ``power_grid.rst`` (the IR
-drop, the grid and the macro clock gates), ``signoff.rst`` (the whole
-signoff runs). The whole runs give signoff's worst slack over modes and
-corners.
+drop, the grid and the macro clock gates), ``scan_hold.rst`` (the chains
+stitched again after the tree and the ``scan_en`` tree), ``tone_snr.rst``
+(the model's tone SNR), ``handoff.rst`` (the hand-off views and SDC),
+``signoff.rst`` (the whole signoff runs). The whole runs give signoff's
+worst slack over modes and corners.
