@@ -51,7 +51,7 @@ $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tc
 $(eval $(call stamp,place,$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(SDC_FILES) $(FLOW_FILES)))
 $(eval $(call stamp,place_report,$(BUILD)/3_place.odb flow/report.tcl flow/layout_image.py $(SDC_FILES) $(FLOW_FILES)))
 $(eval $(call stamp,check_place,$(BUILD)/3_place.odb flow/check_place.tcl $(SDC_FILES) $(FLOW_FILES)))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/scan.tcl $(SDC_FILES) $(REPAIR_FILES)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb flow/cts.tcl flow/cts_shift.tcl flow/scan.tcl $(SDC_FILES) $(REPAIR_FILES)))
 $(eval $(call stamp,grt,$(BUILD)/4_cts.odb flow/global_route.tcl $(SDC_FILES) $(REPAIR_FILES)))
 $(eval $(call stamp,route,$(BUILD)/5_1_grt.odb flow/route.tcl $(SDC_FILES) $(REPAIR_FILES)))
 $(eval $(call stamp,route_extract,$(BUILD)/5_route.odb flow/extract.tcl $(FLOW_FILES)))
@@ -90,6 +90,8 @@ $(REPORTS)/3_place_%.summary.txt: $(BUILD)/place_report.inputs
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.inputs | $(BUILD)/3_place.checked
 	$(call RUN,4_cts) $(OPENROAD) flow/cts.tcl > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+	$(call RUN,4_cts_shift) $(OPENROAD) flow/cts_shift.tcl > $(LOGS)/4_cts_shift.log 2>&1 || (tail -20 $(LOGS)/4_cts_shift.log; rm -f $@; exit 1)
+	@grep "^cts:" $(LOGS)/4_cts_shift.log
 	@cat $(REPORTS)/4_cts.summary.txt
 
 # The clock targets are judged by the signoff target. Here a miss only shows

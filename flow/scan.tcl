@@ -499,7 +499,8 @@ proc restitch_scan_chains {report} {
 # loading the next, which took over 6 ns to the far SE pins. The tree is
 # built here instead, by halving each group of sinks along its longer side
 # until it fits one buffer, level by level, and its nets are kept from
-# repair. The port buffer stays at the root.
+# repair. The port buffer stays at the root. A net must not share its name
+# with an instance, or a SPEF reader takes its nodes for pins.
 set enable_levels {
   {16 BUFx4f_ASAP7_75t_L}
   {12 BUFx8_ASAP7_75t_L}
@@ -598,7 +599,7 @@ proc build_enable_tree {} {
     set parents {}
     foreach group [split_groups $items $size] {
       set buffer [odb::dbInst_create $block $master scan_en_tree_${level}_$count]
-      set net [odb::dbNet_create $block scan_en_tree_${level}_$count]
+      set net [odb::dbNet_create $block scan_en_${level}_$count]
       [$buffer findITerm Y] connect $net
       set x 0
       set y 0

@@ -4,6 +4,7 @@
 set repair_corners {ss ff}
 set hold_margin 10
 set setup_margin 10
+set shift_hold_margin 30
 
 # Reads a mode's constraints as repair needs them. func holds scan_en at 0,
 # which leaves the SE pins with no slew and the shift paths through SI
