@@ -223,3 +223,39 @@ flop's output straight into its neighbour's SI, with no logic to hold them
 against the skew between their leaves. The next fix is to stitch each chain
 in the order of the clock tree's leaves, or to give the shift paths one
 delay cell each, and to count the cells again.
+
+Fourth whole run: chains by leaf, scan_en timed
+-----------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone at commit
+8d1594f, placed beside the locked limits, with an empty ``build/``. It had
+the frozen outline, the chains stitched again after the tree, the
+``scan_en`` tree, ``scan_en`` free in ``shift``, the steady power window
+and ``scan_en`` on all four channel buffers. The flow met its own targets
+(setup +28.5 ps at SS, hold +7.2 ps at FF, 0 router violations, 90,006 cells
+after the flow), and lock was judged and passed. Nine checks failed::
+
+   FAIL  parasitics   0 of 3 items passed, 838 s
+           fail SS: 1276 of 90903 loaded nets have no or partial parasitics (unrouted or open?): scan_en_tree_0_1063, ...
+   FAIL  slack        40 of 42 items passed, 842 s
+           fail hold/shift/FF: -0.009121 ns (at least 0), scan_en to chan_step[89]$_DFF_P_/SE; 425 of 56777 endpoints miss, by 1.027 ns in all
+   SIGNOFF FAIL duc (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack
+
+Every failure had one cause. The tree builder named each net after the
+buffer that drives it, so the SPEF reader took the net's nodes for pins of
+that instance (STA-1652, ``pin scan_en_tree_0_560:48 not found``), and
+Yosys refused the final netlist (``Cannot add cell `\scan_en_tree_0_0'
+because a signal with the same name was already created``), which stopped
+gate simulation, equivalence, structure, crossings, power and IR. Without
+parasitics on the tree, its wires had no delay, and ``scan_en`` reached a
+core flop 9 ps too early for the lane-clock launch in ``shift``. Renamed
+and extracted again in our own session, the same routed database gives
++39.2 ps of hold through ``scan_en`` at FF, against +57.8 ps at the
+clock tree stage's estimate.
+
+The nets now take names of their own (commit fc75527), and the clock tree
+stage puts buffers ahead of the tree until ``scan_en`` has 30 ps of shift
+hold at the estimate. It needed none on this design. Stage times on eight
+threads: placement 676 s, clock tree 252 s, global route 281 s, detailed
+route 1,788 s (19.0 GB), ECO 2,053 s (20.8 GB), final 201 s, hand-off views
+and SDC 7 minutes.
