@@ -158,6 +158,16 @@ routing). The commit is that of the run's inputs.
      - not routed
      - 89,530
      - 14,724 um2
+   * - fourth whole run, chains by leaf, scan_en tree and timing
+     - 8d1594f
+     - signoff (failed)
+     - +28.5 ps
+     - 0
+     - -9.1 ps in shift at FF, the tree without parasitics
+     - 0
+     - 0
+     - 90,006
+     - 14,773 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),
