@@ -59,6 +59,17 @@ modes = ["shift"]
 input_ns = [0.0, 0.424]
 output_ns = [0.0, 0.424]
 
+# HAND-OFF VIEWS
+# The committed abstract and timing models, renewed by make update-views,
+# must equal those of every new build.
+[[rebuilt]]
+committed = "views/duc.lef"
+built = "build/duc/handoff/duc.lef"
+
+[[rebuilt]]
+committed = "views/duc_*.lib"
+built = "build/duc/handoff/duc_*.lib"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
@@ -128,7 +139,7 @@ reason = "outside reset pins, asserted asynchronously and released through their
 # alternating. The points are copied from reports/bumps.txt of the floorplan
 # stage.
 [power]
-from_ns = "bench_steady_start_ns"
-to_ns = "bench_steady_end_ns"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 sources.VDD = [["M9", 27.68, 25.0], ["M9", 123.68, 25.0], ["M9", 226.08, 25.0], ["M9", 72.48, 75.0], ["M9", 174.88, 75.0], ["M9", 27.68, 125.0], ["M9", 123.68, 125.0], ["M9", 226.08, 125.0]]
 sources.VSS = [["M9", 75.68, 25.0], ["M9", 178.08, 25.0], ["M9", 24.48, 75.0], ["M9", 126.88, 75.0], ["M9", 222.88, 75.0], ["M9", 75.68, 125.0], ["M9", 178.08, 125.0]]
