@@ -4,12 +4,13 @@ Hand-off views
 The chip places ``duc`` four times and takes its views from one folder,
 ``build/duc/handoff/``, which ``make handoff`` builds from the final
 database and the files that the final stage writes next to it. ``make
-signoff`` builds it too. The scripts were proven on the final database of
-the third whole run (commit 9e7a7f4), copied to a private tree, with only
-the hand-off targets run there (``make -o build/duc/6_final.odb -o
-build/duc/6_final.gds handoff``). The committed ``views/duc.lef``,
-``views/duc_SS.lib`` and ``views/duc_FF.lib`` come from that database and
-must be renewed with ``make update-views`` from the next whole run.
+signoff`` builds it too. The scripts were first proven on the final
+database of the third whole run (commit 9e7a7f4) in a private tree. The
+figures below are from the fifth whole run (commit fc75527), whose clone
+built every view, and the release run built the same files byte for byte.
+The committed ``views/duc.lef``, ``views/duc_SS.lib`` and
+``views/duc_FF.lib`` are that run's, copied by ``make update-views``, and
+the rebuilt check holds them to every new build.
 
 Stand-alone constraints
 -----------------------
@@ -24,7 +25,7 @@ case analysis and exceptions stay as committed, with their comments.
 
 With both corners loaded, ``at_mean_arrival`` takes the register nearest the mean
 at SS and FF together. Sign-off reads one corner a session, so its choice
-can differ by a register. The pins chosen on the third run's database:
+can differ by a register. The pins chosen on the fifth run's database:
 
 .. list-table::
    :header-rows: 1
@@ -36,23 +37,23 @@ can differ by a register. The pins chosen on the third run's database:
      - mean arrival FF
      - pin FF
    * - core_clk
-     - ``u_regs.u_rb_fifo.entry_q[2][4]$_DFFE_PP_/CLK``
-     - 272.1 ps
-     - 271.9 ps
-     - 180.5 ps
-     - 180.5 ps
+     - ``u_buf0.queue_q[498]$_DFFE_PP_/CLK``
+     - 283.9 ps
+     - 283.9 ps
+     - 188.6 ps
+     - 188.7 ps
    * - lane0_clk
-     - ``u_lane0.g_word[9].word_q[4]$_DFF_P_/CLK``
-     - 152.8 ps
-     - 152.8 ps
-     - 95.3 ps
-     - 95.3 ps
+     - ``u_lane0.g_word[8].word_q[11]$_DFF_P_/CLK``
+     - 151.5 ps
+     - 151.4 ps
+     - 94.5 ps
+     - 94.5 ps
    * - lane1_clk
-     - ``u_lane1.g_word[7].word_q[29]$_DFF_P_/CLK``
-     - 154.5 ps
-     - 154.6 ps
-     - 96.7 ps
-     - 96.6 ps
+     - ``u_lane1.g_word[12].word_q[24]$_DFF_P_/CLK``
+     - 154.8 ps
+     - 154.8 ps
+     - 96.8 ps
+     - 96.8 ps
 
 The other two lanes are alike, and ``clock_arrival.tsv`` in the hand-off
 holds all five.
@@ -75,89 +76,84 @@ inputs or to outputs:
      - output hold
    * - func SS
      - committed
-     - 29.03
-     - 15.58
-     - 80.53
-     - 146.40
-     - 15.58
-     - 97.34
+     - 28.47
+     - 17.13
+     - 54.30
+     - 149.55
+     - 17.13
+     - 94.38
    * - func SS
      - hand-off
-     - 29.03
-     - 15.47
-     - 80.80
-     - 146.13
-     - 15.47
-     - 97.31
+     - 28.47
+     - 17.14
+     - 54.47
+     - 149.38
+     - 17.14
+     - 94.22
    * - func FF
      - committed
-     - 192.36
-     - 8.68
-     - 192.36
-     - 219.18
-     - 9.01
-     - 41.95
+     - 191.06
+     - 7.23
+     - 191.06
+     - 225.23
+     - 8.97
+     - 46.01
    * - func FF
      - hand-off
-     - 192.26
-     - 8.68
-     - 192.26
-     - 219.28
-     - 9.01
-     - 41.87
+     - 191.01
+     - 7.23
+     - 191.01
+     - 225.27
+     - 8.91
+     - 45.97
    * - shift SS
      - committed
-     - -3125.90
-     - -108.10
-     - -3125.90
-     - 3205.23
-     - -108.10
-     - 97.34
+     - 356.62
+     - 17.13
+     - 546.45
+     - 3197.26
+     - 17.13
+     - 94.38
    * - shift SS
      - hand-off
-     - -3125.63
-     - -108.14
-     - -3125.63
-     - 3204.95
-     - -108.14
-     - 97.31
+     - 356.62
+     - 17.14
+     - 546.45
+     - 3197.17
+     - 17.14
+     - 94.22
    * - shift FF
      - committed
-     - -1685.10
-     - -75.32
-     - -1685.10
-     - 3278.01
-     - -75.32
-     - 41.95
+     - 529.76
+     - 7.23
+     - 623.51
+     - 3284.05
+     - 8.97
+     - 46.01
    * - shift FF
      - hand-off
-     - -1685.20
-     - -75.31
-     - -1685.20
-     - 3278.11
-     - -75.31
-     - 41.87
+     - 529.76
+     - 7.23
+     - 623.51
+     - 3284.10
+     - 8.91
+     - 45.97
 
 The register-to-register figures are equal. Port paths differ by at most
-0.27 ps, which is the distance of the shared reference pin from the
+0.17 ps, which is the distance of the shared reference pin from the
 one-corner choice. This is within the 0.5 ps that the rebuilt check allows
-on the Liberty figures, so we keep one SDC per mode.
-
-The shift rows use the new ``constraints/duc_shift.sdc``, in which
-``scan_en`` is free and has a 400 ps input budget against every shift
-clock. The third run's database was repaired with ``scan_en`` held, so its
-paths from ``scan_en`` miss by 3.1 ns at SS and its hold misses by 108 ps.
-These are not hand-off faults. They show what the next whole run must
-repair.
+on the Liberty figures, so we keep one SDC per mode. The shift rows time
+``scan_en`` against every shift clock with its 400 ps budget.
 
 Timing models
 -------------
 
 ``flow/views.tcl`` writes each model in a session with one corner, from the
 hand-off ``func`` SDC with its ``set_driving_cell`` line left out, because
-``write_timing_model`` counts the port driver into every arc. Against the
-third run's models, clock to ``dac_valid`` at the smallest load fell from
-378.8 to 352.6 ps at SS and from 239.1 to 226.8 ps at FF. The abstract is
+``write_timing_model`` counts the port driver into every arc. On the third
+run's database, against models written with the driver, clock to
+``dac_valid`` at the smallest load fell from 378.8 to 352.6 ps at SS and
+from 239.1 to 226.8 ps at FF. The abstract is
 unchanged apart from its first line. ``scan_en`` has no arc in the models,
 because ``func`` holds it at 0.
 
@@ -173,7 +169,8 @@ model carries its own clock tree delay. The check fails on a view that
 can't be read, a pin missing from any view, a ``check_setup`` warning, a
 port without a constrained setup and hold path, or a negative slack.
 
-Worst slack at the top, in ps (third run's database):
+Worst slack at the top, in ps, from the fifth run's views (``make
+check-views`` of that run):
 
 .. list-table::
    :header-rows: 1
@@ -184,30 +181,35 @@ Worst slack at the top, in ps (third run's database):
      - setup FF
      - hold FF
    * - ``dac_*`` outputs
-     - 191.7
-     - 145.4
-     - 252.8
-     - 80.6
+     - 198.5
+     - 136.7
+     - 256.7
+     - 73.5
    * - ``dac_frame``
-     - 162.6
-     - 167.0
-     - 245.9
-     - 80.2
+     - 170.7
+     - 161.5
+     - 239.4
+     - 80.6
    * - ``rb_*``
-     - 171.8
-     - 136.0
-     - 326.7
-     - 71.3
+     - 142.0
+     - 142.3
+     - 314.1
+     - 74.0
    * - ``lane*_data``, ``lane*_valid``
-     - 2608.7
-     - 51.7
-     - 2777.6
-     - 29.9
+     - 2600.3
+     - 53.1
+     - 2775.7
+     - 30.2
    * - ``scan_in``, ``scan_out``
-     - 253.4
-     - 71.4
-     - 370.7
-     - 35.4
+     - 231.1
+     - 72.1
+     - 363.7
+     - 34.4
+   * - resets (``set_max_delay``)
+     - 797.1
+     - 
+     - 770.3
+     - 
 
 Both corners passed with 245 signal pins in each view. These figures come
 from the models at ideal top clocks and are not the block's sign-off
