@@ -92,4 +92,52 @@ Global route of the last version: no overflow, 773,850 um of wire against
 hold at FF. ``shift`` on that database (our own OpenSTA session, placement
 parasitics): setup +320.5 ps at SS, hold +16.7 ps at SS and +9.1 ps at FF.
 
-The whole run that followed is in ``runs/signoff.rst``.
+Whole run
+---------
+
+The fifth whole run (commit fc75527, runs/signoff.rst) took the chains and
+the tree through routing and the ECO. ``scripts/hold_buffers.tcl`` on its
+final database, against the third run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load of a hold buffer
+     - third whole run
+     - fifth whole run
+   * - scan input (SI)
+     - 7,705
+     - 417
+   * - another hold buffer
+     - 2,831
+     - 1,368
+   * - other buffers
+     - 273
+     - 296
+   * - macro inputs
+     - 440
+     - 432
+   * - flop data pins
+     - 346
+     - 368
+   * - other cells
+     - 662
+     - 677
+   * - hold buffers in all
+     - 11,691
+     - 3,166
+   * - cells after the flow
+     - 98,530
+     - 90,006
+
+Hold slack at FF stayed at +7.2 ps (+8.7 ps in the third run) and setup at
+SS at +28.5 ps (+29.0 ps). Power is not comparable between the two runs,
+since the fifth takes the activity over the workload's steady window only
+(69.6 mW, against 60.1 mW as a run average in the third). The 417 buffers on
+scan inputs sit where a chain passes from one leaf to another within the
+same 10 ps band, and the functional hold buffers are as before.
+
+In ``shift`` the same run gives ``scan_en`` +2,770.7 ps of setup at SS
+(to a lane clock gate's SE) and +79.7 ps of hold at SS and +39.2 ps at FF
+(to a Farrow FIFO flop's SE), in our own sessions with the committed SDC
+and the final SPEF. The delay stage ahead of the tree added no buffer.
