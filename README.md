@@ -10,88 +10,111 @@ complex sample per core cycle, channels interleaved, to the JESD204C transport
 layer. It is one flat level with five asynchronous clocks and two modes
 (`func`, and scan `shift` at 250 MHz).
 
-![routed layout](doc/layout.png)
+![placed cells by unit](doc/layout.png)
 
-The picture is the final database of the third whole run (runs/signoff.rst),
-drawn by `make image`: M3 wires in grey, M4 wires and the macros in blue,
-and the M9 supply straps in outline. The eight 256x64 buffer macros stand in
-pairs at the north and south edges of the west half, the four 64x64
-delay-line macros in a column east of them, and the resampler fills the
-east half.
+The final database of the fifth whole run (runs/signoff.rst), drawn by `make image`.
+Placed cells are coloured by unit, the 12 SRAM macros are outlined, and the
+pins are ticks on their edges: lanes and read-back on the west, the
+converter bus on the east, scan ports on the south. Registers keep their
+unit's name in the flat netlist, and every other cell takes the unit of its
+nearest named cells through the signal nets, so the clock trees stay grey.
 
 ## Status
 
-**SIGNOFF PASS** in the third whole run, at commit 9e7a7f4: 27 checks
-passed, and lock, frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge (each with its reason in the report). The one open item is
-a miss of the project's own: the model's tone-SNR bar at TAPS = 4
+The fifth whole run (`make signoff SIGNOFF_ARGS=--record` in a fresh clone
+at commit fc75527, beside the locked limits, with an empty `build/`) passed
+26 checks, lock among them, and every own check. Its power and ir checks
+stopped on a misnamed power window in the signoff configuration, which was
+fixed (commit cd753f3) and then passed alone on the same build
+(`signoff run --only power,ir --record`). The signoff step of that clone and
+the release run are being run again at commit 5fe8c02, so this design is not
+yet signed off. The one open item is the model's tone-SNR bar at TAPS = 4
 (`model_tone_snr` in `signoff/pending`).
 
-Figures are from the third whole `make signoff SIGNOFF_ARGS=--record` run,
-at commit 9e7a7f4 (runs/signoff.rst), unless the table names another run.
-Figures that rest on the SRAM macros' typical-only views (every path and
-the power of the macros) are estimates.
+Figures are from the fifth whole run (`make signoff`, runs/signoff.rst), at commit
+fc75527, unless the table names another run. Figures that rest on the
+SRAM macros' typical-only views (every path that touches a macro, and the
+power and drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941.176 ps | setup slack +29.0 ps, worst mode and corner | third whole run |
-| hold | met at every corner | +8.7 ps at FF | third whole run |
-| routing | no violations, signals on M2 to M7 | 0 router violations, no global-route overflow, signals on M2 to M7 | third whole run |
-| DRC and LVS | no class of error beyond a stock block's | pass (85 of 425 windows), pass | third whole run |
-| static IR drop | 3% per rail at SS | 1.76% VDD (11.1 mV), 1.61% VSS (10.1 mV), estimate | third whole run |
-| power at SS | | 60.1 mW, of which 22.1 mW in the SRAM macros, estimate | third whole run |
-| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 65.0 ps skew and 308.9 ps insertion at SS; lanes at most 10.6 ps skew and 159.0 ps insertion | `scripts/clock_report.tcl` |
-| port registers | within 30 ps of their mean | met (signoff clocks check) | third whole run |
-| Gray bus spread and delay | 120 ps, 700 ps | at most 58.3 ps spread and 149.0 ps delay at SS, on the routed and extracted database | `scripts/gray_report.tcl` |
+| core clock, SS 0.63 V 100 C | 941.176 ps | setup slack +28.5 ps, worst mode and corner | fifth whole run |
+| hold | met at every corner | +7.2 ps at FF | fifth whole run |
+| scan shift, 250 MHz | met, `scan_en` with 400 ps outside the block | setup +356.6 ps at SS, hold +7.2 ps at FF; through `scan_en` +2,770.7 ps setup, +39.2 ps hold at FF | fifth whole run; `scan_en` paths in runs/scan_hold.rst |
+| routing | no violations, signals on M2 to M7 | 0 router violations, no global-route overflow, signals on M2 to M7 | fifth whole run |
+| DRC and LVS | no class of error beyond a stock block's | pass (deck on 85 of 425 windows), pass | fifth whole run |
+| static IR drop | 3% per rail at SS | 2.32% VDD (14.6 mV), 1.86% VSS (11.7 mV), estimate | fifth whole run |
+| power at SS | | 69.6 mW over the workload's steady window, of which 23.8 mW in the SRAM macros, estimate | fifth whole run |
+| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 60.1 ps skew and 322.0 ps insertion at SS; lanes at most 9.0 ps skew and 159.2 ps insertion (fourth whole run, same layout) | `scripts/clock_report.tcl`, fifth whole run |
+| port registers | signoff's clocks check (5% of the period or 30 ps of the mean) | met: core port registers at most 34.9 ps from their mean at SS (limit 47.1 ps), lanes at most 4.6 ps (fourth whole run) | fifth whole run |
+| Gray bus spread and delay | 120 ps, 700 ps | at most 55.6 ps spread and 145.4 ps delay at SS (fourth whole run, same layout) | `scripts/gray_report.tcl`, fifth whole run |
 | throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` |
 | lane to buffer latency | at most 10 core cycles | 3 | `scripts/check_latency.sh` |
-| placed cells | about 48,000 (estimate), TAPS 4 to 8 | 86,227 synthesized, 98,530 after the flow at TAPS = 4 | runs/first_synthesis.rst |
-| utilization at start | 54% | 53.9% at floorplan, 58.5% after routing | third whole run |
-| die outline | 1.5:1, long side west to east | 241.542 x 161.730 um, 39,065 um2 | third whole run |
-| SLVT share | at most 25% of cells | 1.9% | `scripts/check_vt.tcl` |
-| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | third whole run, and CI |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | third whole run, and CI |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | third whole run |
+| size | about 48,000 placed cells (estimate), TAPS 4 to 8; the limits' 96,000 | 86,442 synthesized, 90,006 after the flow at TAPS = 4, 3,166 of them hold buffers | fifth whole run |
+| utilization at start | 54% | 54.0% at floorplan, 56.2% after routing | fifth whole run |
+| die outline | 1.5:1, long side west to east, at most 39,065 um2 | 241.542 x 161.730 um, 39,065 um2 | fifth whole run |
+| SLVT share | at most 25% of cells | 2.1% | `scripts/check_vt.tcl` |
+| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | fifth whole run, and CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | fifth whole run, and CI |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built by `make handoff`, read by `make check-views` at SS and FF | fifth whole run and release run |
+| sign-off | SIGNOFF PASS | not yet: 26 passed and power, ir passed alone after the fix | fifth whole run |
 
-The project's own checks passed on the same build: clock insertion and
-skew, the Gray buses, the SLVT share, the floorplan and scan targets, the
-scan shift through all 16 chains of the final netlist, the four-state X
-check and the lane-to-buffer latency. What is open is listed in
-`signoff/pending`, one row per miss with its figure.
+The project's own checks passed on the same build: clock insertion and skew, the Gray buses, the SLVT share, the floorplan and scan targets (with the frozen outline and every clock gate on `scan_en`), the scan shift through all 16 chains of the final netlist in their clock tree order, the four-state X check, the lane-to-buffer latency and the reading of the hand-off views at SS and FF.
+
+What is open is listed in `signoff/pending`, one row per miss with its
+figure.
+
+
 
 ### RTL freeze
 
-The RTL was frozen at commit bfaff34. The die outline that the 54% starting
-utilization gives is 241.542 x 161.730 um, a die area of 39,065 um2 (core
-239.382 x 159.570 um). One change followed, with its reason from a report:
-the first whole run missed the IR drop limit by five times, mostly on the
-SRAM macros' idle clock edges, so each macro clock now runs through a clock
-gate on its enable (commit 1ff1c01, runs/power_grid.rst). The outline did
-not move. That change had no review beyond its run record.
+The RTL was frozen at commit bfaff34, with a die of 241.542 x 161.730 um
+(39,065 um2, core 239.382 x 159.570 um) from the 54% starting utilization.
+The floorplan now takes that outline as figures, and the floorplan check
+fails if the die differs or the starting utilization leaves 54% by more
+than one point. Two RTL changes followed, each with its reason from a
+report, and neither moved the outline:
+
+- every SRAM macro clock runs through a clock gate on its enable (commit
+  1ff1c01), because the first whole run missed the IR drop limit by five
+  times, mostly on the macros' idle clock edges (runs/power_grid.rst);
+- channel buffers 1 to 3 take `scan_en` (commit c656d77), whose open input
+  had tied the test enables of six macro clock gates low (finding G7 of the
+  review of the macro clock gates in doc/design_review.rst).
 
 ### Known weaknesses
 
-- Three mutants survive. A carry-save bit in the Farrow branch tree changes
-  an output by 2 LSB so rarely that no run reaches it, the reset leaf of one
-  channel buffer is also cleared by the channel's run state, and one lane's
-  core-reset synchronizer reset value only moves the first word that lane
-  takes after a core reset within the window that the interface allows.
-- TAPS = 4 gives a tone SNR of 49.7 dB at 61.44 Msps against the model's
-  60 dB bar (`model_tone_snr` in the pending list).
+- Two mutants survive (29 of 30 caught, 19 of 20 in control). Lane 3's
+  core-reset synchronizer reset value moves the first word that the lane
+  takes after a core reset by one lane cycle, inside the window that the
+  interface leaves open, so no check written from the specification can see
+  it. A reset leaf of channel buffer 2 is also cleared through the channel's
+  run flag by another leaf of the same tree on the same edge, and the extra
+  cycle only touches data that is written again before it is read, so no
+  input sequence can tell it from the design.
+- The bench run `test=farrow_carry` reaches its carry-save bit only with the
+  present coefficients and sample pattern. A coefficient change leaves it
+  passing without reaching the bit, until `tests/cases/farrow_carry_search.py`
+  is run again and the bench's steps are renewed.
+- TAPS = 4 gives a worst tone SNR of 59.1, 49.7 and 47.9 dB at 30.72, 61.44
+  and 122.88 Msps against the model's 60 dB bar, limited by the four-tap
+  resampler's images (`model_tone_snr` in the pending list,
+  runs/tone_snr.rst).
 - The guard bit drops the least significant bit of every input sample.
-- `scan_en` has no timing in either sign-off mode: it is constant in both, and
-  the flow false-paths it. Its delay in shift is unchecked.
 - The IR drop model feeds each bump at one point, and the power of the SRAM
   macros is what their Liberty views and the specification's per-macro
   figures give. Both the drop and the power are estimates.
 - The signoff drc check ran the deck on 85 of the die's 425 windows.
-- The design holds 98,530 cells after the flow, 2.6% over the 96,000 that
-  the limits give as a ceiling, though 86,227 after synthesis. The flow
-  adds 11,691 hold buffers, most of them on the scan shift paths between
-  neighbouring flops (`placed_cells` in the pending list, runs/signoff.rst).
-- The `lock` check is N/A in a clone that has no copy of the locked limits
-  beside it, as in the whole runs of runs/signoff.rst. In the working tree
-  it compares them and passes.
+- The LEF abstract's obstructions end at y = 160.934 um, 0.8 um short of the
+  north edge, where the block has no shapes. The Liberty models hold
+  `scan_en` low and have no arc from it, and `make check-views` times the
+  top in `func` only.
+- The hand-off SDC names one reference register for each clock at SS and FF
+  together, where signoff picks one a corner. Its slack agrees within
+  0.17 ps (runs/handoff.rst).
+- The chains still cost 417 hold buffers on scan inputs, where a chain
+  passes from one clock leaf to another within the same 10 ps band.
+- `make ci` took about 27 minutes in a fresh clone, over the 20-minute aim.
 
 ## Layout of the repository
 
@@ -101,9 +124,10 @@ not move. That change had no review beyond its run record.
 | `tb/` | the top-level testbench `duc_tb` and simulation models of the two SRAM macros and the clock gate cell |
 | `model/` | coefficient generator, bit-accurate channel model, half-band scheduler cycle model |
 | `constraints/` | SDC for `func` and `shift`, in ps and fF |
-| `flow/` | Tcl flow: synthesis, floorplan and grid, scan, placement, clock tree, routing, reports |
-| `scripts/` | the project's own checks (Gray buses, clocks, Vt share, scan shift, latency, X propagation, floorplan), and the IR grid experiment |
+| `flow/` | Tcl flow: synthesis, floorplan and grid, scan, placement, clock tree, routing, ECO, final, hand-off views, picture |
+| `scripts/` | the project's own checks (Gray buses, clocks, Vt share, scan shift, latency, X propagation, floorplan, hand-off views), the hold buffer report and the IR grid experiment |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
+| `views/` | the LEF abstract and the Liberty models at SS and FF, written by `make update-views` |
 | `doc/` | the plan, the interface, DSP derivations, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | unit testbenches, cases and the bench script |
@@ -121,8 +145,11 @@ command, which is the project's sign-off.
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the model self-test, the latency and X checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan and placement into `build/duc/` |
-| `make signoff` | every stage to GDS, the whole `signoff` run (into `build/signoff-full`) and the project's own checks (into `build/signoff-own`); `SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv` |
-| `make image` | the picture of the routed block, `build/duc/6_final.png` |
+| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff` run (into `build/signoff-full`) and the project's own checks (into `build/signoff-own`); `SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` judges the release bars |
+| `make handoff` | every view of the chip top into `build/duc/handoff/`, with `contents.txt` naming each file and the stage that wrote it |
+| `make check-views` | reads the LEF, each Liberty model and the netlist as the chip top does, and times the block's ports against their budgets |
+| `make update-views` | copies the LEF and Liberty of the hand-off into `views/`, which the rebuilt check holds to every new build |
+| `make image` | the picture of the routed block by unit, `doc/layout.png` |
 | `bash tests/bench.sh` | the bench runs in Verilator, as `signoff` runs them |
 | `python3 model/gen_coeffs.py --taps 4` | rewrites the coefficient package |
 
@@ -134,5 +161,6 @@ of its inputs changes.
 - Flat timing across a hierarchy does not apply: `duc` is a single flat level.
 - TAPS is 4. The first synthesis showed that no TAPS value comes near the
   48,000-cell estimate, and four comes nearest (runs/first_synthesis.rst).
+  The planned size is now the measured synthesized count, 86,442 cells.
 - The SRAM macros have a typical view only. Figures that rest on them are
   estimates, and the constraints derate them by 10%.
