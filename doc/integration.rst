@@ -17,7 +17,9 @@ Views
 
 ``make handoff`` collects the views of the final database in
 ``build/duc/handoff/``, together with a list file that names every file in
-the folder.
+the folder and the stage that wrote it. The LEF and the two Liberty models of
+release 1.0 are also committed under ``views/``, and the sign-off holds
+them equal to every new build.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,8 @@ the folder.
      - the scan-inserted netlist of the final database, without filler and
        tap cells
    * - scan chain table
-     - chain, position from ``scan_in``, instance and clock of every scan flop
+     - chain, clock, ``scan_in`` and ``scan_out`` ports, length, first and
+       last flop of each of the 16 chains
    * - SPEF, SS and FF
      - parasitics extracted from the final database
    * - SDC, ``func`` and ``shift``
@@ -220,7 +223,7 @@ crosses a clock, so the chains need no lockup latches.
 
    * - chains
      - clock
-     - flops per chain, third whole run
+     - flops per chain, release run
    * - 0 to 3
      - ``lane0_clk`` to ``lane3_clk``, one chain each
      - 551
@@ -243,8 +246,8 @@ crosses a clock, so the chains need no lockup latches.
   ``shift``, that mode also times the functional paths at 250 MHz, which
   covers a capture cycle at the shift frequency.
 
-The third whole run still held ``scan_en`` constant in both modes, so its
-timing in ``shift`` has no figure yet.
+The release run times ``scan_en`` in ``shift`` (figures at the end of this
+page).
 
 Power
 -----
@@ -310,15 +313,15 @@ What was not checked
   north edge. The top should block routing over the whole outline.
 - The area in the Liberty views (22,049 um2) is that of the cells and
   macros. The LEF gives the outline.
-- ``scan_en`` in ``shift`` has no timing figure from a whole run yet.
 
-Figures of the third whole run
-------------------------------
+Figures of release 1.0
+----------------------
 
-The figures below are from the third whole run (*Whole signoff runs*,
-section Third whole run), at commit 9e7a7f4, on the routed database with
-extracted parasitics. That run gave SIGNOFF PASS, with setup slack +29.0 ps
-(``func``, SS) and hold slack +8.7 ps (FF).
+The figures below are from the release run (``make signoff
+SIGNOFF_ARGS=--release`` in a fresh clone at commit 5fe8c02, runs/signoff.rst),
+on the routed database with extracted parasitics. The fifth whole run built
+the same database byte for byte. The release run gave SIGNOFF PASS, with
+setup slack +28.5 ps (``func``, SS) and hold slack +7.2 ps (FF).
 
 Clock trees, from ``scripts/clock_report.tcl`` (``func``, propagated, with
 the SDC's port drivers). The mean is the arrival that the port budgets count
@@ -336,37 +339,38 @@ skew 80 ps.
      - FF skew (ps)
    * - ``core_clk``
      - 16,320
-     - 243.9 / 272.1 / 308.9
-     - 65.0
-     - 158.0 / 180.5 / 208.5
-     - 50.6
+     - 261.9 / 283.9 / 322.0
+     - 60.1
+     - 172.0 / 188.6 / 214.2
+     - 42.2
    * - ``lane0_clk``
      - 553
-     - 148.8 / 152.8 / 156.7
-     - 7.8
-     - 92.4 / 95.3 / 103.0
-     - 10.6
+     - 147.8 / 151.5 / 154.6
+     - 6.8
+     - 91.6 / 94.5 / 100.4
+     - 8.9
    * - ``lane1_clk``
      - 553
-     - 151.2 / 154.5 / 158.1
-     - 6.9
-     - 94.3 / 96.7 / 101.7
-     - 7.4
+     - 150.6 / 154.8 / 157.6
+     - 7.0
+     - 93.5 / 96.8 / 101.8
+     - 8.4
    * - ``lane2_clk``
      - 553
-     - 150.6 / 155.6 / 159.0
-     - 8.4
-     - 95.0 / 97.5 / 100.1
-     - 5.1
+     - 150.7 / 155.3 / 159.2
+     - 8.5
+     - 94.7 / 97.4 / 100.4
+     - 5.6
    * - ``lane3_clk``
      - 553
-     - 149.5 / 153.1 / 157.1
-     - 7.6
-     - 92.9 / 95.7 / 101.2
-     - 8.3
+     - 149.8 / 152.9 / 156.8
+     - 7.0
+     - 92.9 / 95.4 / 101.9
+     - 9.0
 
 Port registers, from the sign-off clocks check: the largest distance of a
-port register's clock arrival from its clock's mean. Limit 30 ps.
+port register's clock arrival from its clock's mean, against 5% of the
+clock's period (47.1 ps on ``core_clk``, 256 ps on the lane clocks).
 
 .. list-table::
    :header-rows: 1
@@ -377,15 +381,20 @@ port register's clock arrival from its clock's mean. Limit 30 ps.
      - FF
    * - ``core_clk``
      - 105
-     - 26.4 ps
-     - 27.9 ps
+     - 34.9 ps
+     - 23.2 ps
    * - each lane clock
-     - 537
-     - at most 5.0 ps
-     - at most 6.7 ps
+     - 537 or 538
+     - at most 4.6 ps
+     - at most 6.6 ps
 
-Power and IR drop at SS, on the workload run of the testbench. All figures
-are estimates, since they rest on the SRAM views.
+``scan_en`` in ``shift``, from our own OpenSTA sessions on the same database
+with the committed SDC: setup +2,770.7 ps at SS, hold +79.7 ps at SS and
++39.2 ps at FF, the worst of its 18,681 SE and test-enable pins.
+
+Power and IR drop at SS, on the steady window of the testbench's workload
+run (3,376 to 10,907 ns). All figures are estimates, since they rest on the
+SRAM views.
 
 .. list-table::
    :header-rows: 1
@@ -394,14 +403,14 @@ are estimates, since they rest on the SRAM views.
      - VDD
      - VSS
    * - power of one instance
-     - 60.1 mW, of which 22.1 mW in the SRAM macros
+     - 69.6 mW, of which 23.8 mW in the SRAM macros
      -
    * - worst static drop (limit 3%, 18.9 mV)
-     - 1.76% (11.1 mV) at (81.49, 117.45) um
-     - 1.61% (10.1 mV) at (118.14, 146.54) um
+     - 2.32% (14.6 mV) at (80.30, 117.45) um
+     - 1.86% (11.7 mV) at (118.14, 146.54) um
    * - share left to the top
-     - 1.24% (7.8 mV)
-     - 1.39% (8.8 mV)
+     - 0.68% (4.3 mV)
+     - 1.14% (7.2 mV)
 
 Gray pointer buses
 ~~~~~~~~~~~~~~~~~~
@@ -409,7 +418,7 @@ Gray pointer buses
 Each lane has a write pointer from its lane clock into the core and a read
 pointer from the core into the lane, five Gray-coded bits each. The table is
 the report of ``scripts/gray_report.tcl`` on the routed and extracted
-database of the third whole run, in ``func`` with propagated clocks. The
+database of the release run, in ``func`` with propagated clocks. The
 delay runs from the source flop's clock pin to the D pin of the first
 synchronizer stage, without clock latency or setup, and the spread is the
 longest less the shortest of the five bits. Limits at both corners: delay
@@ -428,56 +437,56 @@ longest less the shortest of the five bits. Limits at both corners: delay
    * - lane 0 write pointer
      - ``lane0_clk``, ``core_clk``
      - 5
-     - 110.3
-     - 17.1
-     - 58.4
-     - 10.2
+     - 108.1
+     - 19.4
+     - 57.8
+     - 11.7
    * - lane 0 read pointer
      - ``core_clk``, ``lane0_clk``
      - 5
-     - 134.7
-     - 24.0
-     - 69.5
-     - 12.7
+     - 142.8
+     - 34.5
+     - 73.5
+     - 17.4
    * - lane 1 write pointer
      - ``lane1_clk``, ``core_clk``
      - 5
-     - 140.5
-     - 46.1
-     - 73.7
-     - 21.3
+     - 138.3
+     - 46.6
+     - 72.8
+     - 24.9
    * - lane 1 read pointer
      - ``core_clk``, ``lane1_clk``
      - 5
-     - 135.4
-     - 38.2
-     - 72.8
-     - 18.9
+     - 139.6
+     - 43.3
+     - 74.8
+     - 21.8
    * - lane 2 write pointer
      - ``lane2_clk``, ``core_clk``
      - 5
-     - 149.0
-     - 58.3
-     - 77.8
-     - 31.0
+     - 142.5
+     - 53.0
+     - 74.3
+     - 27.6
    * - lane 2 read pointer
      - ``core_clk``, ``lane2_clk``
      - 5
-     - 146.2
-     - 45.5
-     - 75.0
-     - 19.1
+     - 134.1
+     - 36.3
+     - 69.2
+     - 15.0
    * - lane 3 write pointer
      - ``lane3_clk``, ``core_clk``
      - 5
-     - 141.6
-     - 51.1
-     - 73.8
-     - 27.1
+     - 145.4
+     - 55.6
+     - 75.5
+     - 28.6
    * - lane 3 read pointer
      - ``core_clk``, ``lane3_clk``
      - 5
-     - 141.0
-     - 43.1
-     - 75.5
-     - 21.6
+     - 136.0
+     - 40.0
+     - 69.8
+     - 16.8

@@ -168,6 +168,16 @@ routing). The commit is that of the run's inputs.
      - 0
      - 90,006
      - 14,773 um2
+   * - fifth whole run and release run
+     - fc75527, signoff at 5fe8c02
+     - signoff, SIGNOFF PASS
+     - +28.5 ps
+     - 0
+     - +7.2 ps at FF
+     - 0
+     - 0
+     - 90,006
+     - 14,773 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),

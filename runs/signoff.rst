@@ -259,3 +259,83 @@ hold at the estimate. It needed none on this design. Stage times on eight
 threads: placement 676 s, clock tree 252 s, global route 281 s, detailed
 route 1,788 s (19.0 GB), ECO 2,053 s (20.8 GB), final 201 s, hand-off views
 and SDC 7 minutes.
+
+Fifth whole run and release run
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone at commit
+fc75527, beside the locked limits, with an empty ``build/``. A second clone
+at the same commit built every stage alongside it with eight threads each
+(detailed routing peaked at 19.1 GB and the ECO at 20.6 GB a run), and the
+two final DEF files and every hand-off file came out byte for byte equal.
+In the first clone 26 checks passed, lock among them, and every own check
+passed, but power and ir stopped at once::
+
+   power.from_ns must be a time within the run's 11167 ns, or the name of a FIGURE that the run prints
+
+The power window named the signoff figures (``bench_steady_start_ns``)
+instead of the bench's own (``steady_start_ns``). With that fixed (commit
+cd753f3), ``signoff run --only power,ir --record`` passed on the same build
+and completed ``runs/signoff.csv`` (commit 5fe8c02). The clone was then
+fast-forwarded to 5fe8c02, which changed no input of a flow stage, and
+``make signoff SIGNOFF_ARGS=--record`` ran again. It rebuilt nothing and
+gave::
+
+   SIGNOFF PASS duc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The second clone was fast-forwarded to 5fe8c02 before its signoff step, and
+``make signoff SIGNOFF_ARGS=--release`` gave::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed in both clones: clock insertion and skew, the Gray
+buses, the SLVT share, the floorplan and scan targets, the scan shift
+through all 16 chains in their clock tree order, the X check, the
+lane-to-buffer latency and the reading of the hand-off views at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third whole run
+     - fifth whole run and release run
+   * - setup slack, worst mode and corner
+     - +29.0 ps
+     - +28.5 ps
+   * - hold slack, worst mode and corner
+     - +8.7 ps
+     - +7.2 ps
+   * - ``scan_en`` in ``shift`` (own sessions)
+     - not timed
+     - +2,770.7 ps setup at SS, +39.2 ps hold at FF
+   * - cells after the flow
+     - 98,530
+     - 90,006
+   * - hold buffers
+     - 11,691
+     - 3,166
+   * - synthesized cells (size check)
+     - 86,227
+     - 86,442
+   * - power at SS (estimate)
+     - 60.1 mW, run average
+     - 69.6 mW, steady window
+   * - IR drop (estimate)
+     - 1.76% VDD, 1.61% VSS
+     - 2.32% VDD, 1.86% VSS
+   * - signal wire, vias
+     - 603,826 um, 1,007,640
+     - 608,163 um, 974,318
+   * - core tree at SS, insertion and skew
+     - 308.9 ps, 65.0 ps
+     - 322.0 ps, 60.1 ps
+   * - mutants caught
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The IR drop rose because the power now counts the steady window only. The
+core tree's insertion rose by 13 ps with the chains stitched again, within
+the 350 ps target.
