@@ -21,20 +21,21 @@ nearest named cells through the signal nets, so the clock trees stay grey.
 
 ## Status
 
-The fifth whole run (`make signoff SIGNOFF_ARGS=--record` in a fresh clone
-at commit fc75527, beside the locked limits, with an empty `build/`) passed
-26 checks, lock among them, and every own check. Its power and ir checks
-stopped on a misnamed power window in the signoff configuration, which was
-fixed (commit cd753f3) and then passed alone on the same build
-(`signoff run --only power,ir --record`). The signoff step of that clone and
-the release run are being run again at commit 5fe8c02, so this design is not
-yet signed off. The one open item is the model's tone-SNR bar at TAPS = 4
-(`model_tone_snr` in `signoff/pending`).
+**SIGNOFF PASS.** The fifth whole run (`make signoff SIGNOFF_ARGS=--record`)
+and the release run (`make signoff SIGNOFF_ARGS=--release`) each built the
+layout in a fresh clone at commit fc75527, beside the locked limits, with an
+empty `build/`. The first signoff step of the fifth run stopped in power and
+ir on a misnamed power window in the signoff configuration. With that fixed,
+both clones were fast-forwarded to commit 5fe8c02, which changed no input of
+a flow stage, and both gave SIGNOFF PASS, with lock and rebuilt judged, and
+record in the release run. Every own check passed on both builds. The one
+open item is the model's tone-SNR bar at TAPS = 4 (`model_tone_snr` in
+`signoff/pending`), a bar of the project's own.
 
-Figures are from the fifth whole run (`make signoff`, runs/signoff.rst), at commit
-fc75527, unless the table names another run. Figures that rest on the
-SRAM macros' typical-only views (every path that touches a macro, and the
-power and drop) are estimates.
+Figures are from the fifth whole run and the release run, which built the
+same database byte for byte (runs/signoff.rst), unless the table names
+another source. Figures that rest on the SRAM macros' typical-only views (every
+path that touches a macro, and the power and drop) are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,9 +46,9 @@ power and drop) are estimates.
 | DRC and LVS | no class of error beyond a stock block's | pass (deck on 85 of 425 windows), pass | fifth whole run |
 | static IR drop | 3% per rail at SS | 2.32% VDD (14.6 mV), 1.86% VSS (11.7 mV), estimate | fifth whole run |
 | power at SS | | 69.6 mW over the workload's steady window, of which 23.8 mW in the SRAM macros, estimate | fifth whole run |
-| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 60.1 ps skew and 322.0 ps insertion at SS; lanes at most 9.0 ps skew and 159.2 ps insertion (fourth whole run, same layout) | `scripts/clock_report.tcl`, fifth whole run |
-| port registers | signoff's clocks check (5% of the period or 30 ps of the mean) | met: core port registers at most 34.9 ps from their mean at SS (limit 47.1 ps), lanes at most 4.6 ps (fourth whole run) | fifth whole run |
-| Gray bus spread and delay | 120 ps, 700 ps | at most 55.6 ps spread and 145.4 ps delay at SS (fourth whole run, same layout) | `scripts/gray_report.tcl`, fifth whole run |
+| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 60.1 ps skew and 322.0 ps insertion at SS; lanes at most 9.0 ps skew and 159.2 ps insertion | `scripts/clock_report.tcl`, release run |
+| port registers | signoff's clocks check, within 5% of the period of their mean | core port registers at most 34.9 ps from their mean at SS (limit 47.1 ps), lanes at most 6.6 ps | fifth whole run |
+| Gray bus spread and delay | 120 ps, 700 ps | at most 55.6 ps spread and 145.4 ps delay at SS, all eight buses (doc/integration.rst) | `scripts/gray_report.tcl`, release run |
 | throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` |
 | lane to buffer latency | at most 10 core cycles | 3 | `scripts/check_latency.sh` |
 | size | about 48,000 placed cells (estimate), TAPS 4 to 8; the limits' 96,000 | 86,442 synthesized, 90,006 after the flow at TAPS = 4, 3,166 of them hold buffers | fifth whole run |
@@ -57,13 +58,33 @@ power and drop) are estimates.
 | coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | fifth whole run, and CI |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | fifth whole run, and CI |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built by `make handoff`, read by `make check-views` at SS and FF | fifth whole run and release run |
-| sign-off | SIGNOFF PASS | not yet: 26 passed and power, ir passed alone after the fix | fifth whole run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | fifth whole run and release run |
 
 The project's own checks passed on the same build: clock insertion and skew, the Gray buses, the SLVT share, the floorplan and scan targets (with the frozen outline and every clock gate on `scan_en`), the scan shift through all 16 chains of the final netlist in their clock tree order, the four-state X check, the lane-to-buffer latency and the reading of the hand-off views at SS and FF.
 
 What is open is listed in `signoff/pending`, one row per miss with its
 figure.
 
+## Release 1.0
+
+Release 1.0 is commit 5fe8c02. At that commit `make signoff
+SIGNOFF_ARGS=--release` ran in a fresh clone with an empty `build/`, beside
+the locked limits, and gave `SIGNOFF PASS duc: 30 passed; not applicable:
+frozen, antenna, levels, faults`. Its flow stages were built at fc75527, and
+the clone was fast-forwarded to 5fe8c02, which changed no input of a flow
+stage, before the signoff step. The own checks passed on the same build, and
+`make handoff` built every view into `build/duc/handoff/`: GDS, LEF, Liberty
+at SS and FF, the scan-inserted netlist, the scan chain table, SPEF at SS and
+FF, stand-alone SDC for `func` and `shift`, and the Gray bus report. The LEF
+and Liberty are committed under `views/`. The chip team's page is
+doc/integration.rst.
+
+Listed misses at the release:
+
+- `model_tone_snr`: worst tone SNR 59.1, 49.7 and 47.9 dB at 30.72, 61.44
+  and 122.88 Msps against the model's 60 dB bar. The four-tap resampler's
+  images (-60.9, -51.3 and -49.4 dBc) set it, and TAPS = 4 is set by the
+  cell-count rule (runs/tone_snr.rst).
 
 
 ### RTL freeze
