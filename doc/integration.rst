@@ -309,7 +309,7 @@ What was not checked
   cell libraries.
 - Crosstalk, dynamic IR drop and electromigration were not analysed.
 - Only orientation N was built and checked.
-- The abstract's obstructions end at y = 160.934 um, 0.8 um short of the
+- The abstract's obstructions end at y = 161.159 um, 0.57 um short of the
   north edge. The top should block routing over the whole outline.
 - The area in the Liberty views (22,049 um2) is that of the cells and
   macros. The LEF gives the outline.

@@ -60,7 +60,12 @@ path that touches a macro, and the power and drop) are estimates.
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built by `make handoff`, read by `make check-views` at SS and FF | fifth whole run and release run |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | fifth whole run and release run |
 
-The project's own checks passed on the same build: clock insertion and skew, the Gray buses, the SLVT share, the floorplan and scan targets (with the frozen outline and every clock gate on `scan_en`), the scan shift through all 16 chains of the final netlist in their clock tree order, the four-state X check, the lane-to-buffer latency and the reading of the hand-off views at SS and FF.
+The project's own checks passed on the same builds: clock insertion and
+skew, the Gray buses, the SLVT share, the floorplan and scan targets (with
+the frozen outline and every clock gate on `scan_en`), the scan shift
+through all 16 chains of the final netlist in their clock tree order, the
+four-state X check, the lane-to-buffer latency and the reading of the
+hand-off views at SS and FF.
 
 What is open is listed in `signoff/pending`, one row per miss with its
 figure.
@@ -85,7 +90,6 @@ Listed misses at the release:
   and 122.88 Msps against the model's 60 dB bar. The four-tap resampler's
   images (-60.9, -51.3 and -49.4 dBc) set it, and TAPS = 4 is set by the
   cell-count rule (runs/tone_snr.rst).
-
 
 ### RTL freeze
 
@@ -126,8 +130,8 @@ report, and neither moved the outline:
   macros is what their Liberty views and the specification's per-macro
   figures give. Both the drop and the power are estimates.
 - The signoff drc check ran the deck on 85 of the die's 425 windows.
-- The LEF abstract's obstructions end at y = 160.934 um, 0.8 um short of the
-  north edge, where the block has no shapes. The Liberty models hold
+- The LEF abstract's obstructions end at y = 161.159 um, 0.57 um short of
+  the north edge, where the block has no shapes. The Liberty models hold
   `scan_en` low and have no arc from it, and `make check-views` times the
   top in `func` only.
 - The hand-off SDC names one reference register for each clock at SS and FF
