@@ -311,7 +311,7 @@ What was not checked
 - Only orientation N was built and checked.
 - The abstract's obstructions end at y = 161.159 um, 0.57 um short of the
   north edge. The top should block routing over the whole outline.
-- The area in the Liberty views (22,049 um2) is that of the cells and
+- The area in the Liberty views (21,197 um2) is that of the cells and
   macros. The LEF gives the outline.
 
 Figures of release 1.0
