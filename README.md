@@ -139,7 +139,7 @@ report, and neither moved the outline:
   0.17 ps (runs/handoff.rst).
 - The chains still cost 417 hold buffers on scan inputs, where a chain
   passes from one clock leaf to another within the same 10 ps band.
-- `make ci` took about 27 minutes in a fresh clone, over the 20-minute aim.
+- `make ci` took 27 and 33 minutes in two fresh clones, over the 20-minute aim.
 
 ## Layout of the repository
 
