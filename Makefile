@@ -193,7 +193,7 @@ $(HANDOFF)/gray_report.txt: $(BUILD)/6_final.odb $(FINAL_SPEFS) scripts/gray_rep
 	DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final_SS.spef SPEF_FF=$(BUILD)/6_final_FF.spef REPORT=$@ $(OPENROAD) scripts/gray_report.tcl > $(LOGS)/6_gray_report.log 2>&1 || grep -q "^gray_report: FAIL" $@ || (tail -20 $(LOGS)/6_gray_report.log; exit 1)
 
 # The views read as the chip top reads them, one timing model at a time
-check-views: $(HANDOFF)/duc.lef $(HANDOFF)/duc_SS.lib $(HANDOFF)/duc_FF.lib $(HANDOFF)/duc.v
+check-views:
 	mkdir -p $(CHECK_VIEWS)
 	for corner in SS FF; do \
 	  HANDOFF_DIR=$(HANDOFF) CORNER=$$corner WORK_DIR=$(CHECK_VIEWS) $(OPENROAD) scripts/check_views.tcl > $(CHECK_VIEWS)/$$corner.log 2>&1 || { grep -E "^FAIL|Error" $(CHECK_VIEWS)/$$corner.log; tail -1 $(CHECK_VIEWS)/$$corner.log; exit 1; }; \
@@ -211,18 +211,49 @@ $(BUILD)/6_final.png: $(BUILD)/6_final.def flow/unit_picture.py
 doc/layout.png: $(BUILD)/6_final.png
 	cp $< $@
 
-# CHECKS
-check-floorplan: $(BUILD)/3_place.odb
+# OWN CHECKS
+# Each check reads what is already built and builds nothing, so that it also
+# runs on a copy of the project whose file dates differ. Reports go to
+# OWN_REPORTS, and each check prints its verdict as its last line.
+SIGNOFF_OUT := build/signoff-full
+OWN_REPORTS := build/signoff-own
+FINAL_VIEWS := DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final_SS.spef SPEF_FF=$(BUILD)/6_final_FF.spef
+OWN_CHECKS := check-clocks check-gray check-vt check-scan check-latency check-xprop check-floorplan check-views check-model
+
+.PHONY: $(OWN_CHECKS)
+
+$(OWN_REPORTS):
+	mkdir -p $@
+
+check-clocks: | $(OWN_REPORTS)
+	$(FINAL_VIEWS) REPORT=$(OWN_REPORTS)/clock_report.txt $(OPENROAD) scripts/clock_report.tcl
+
+check-gray: | $(OWN_REPORTS)
+	$(FINAL_VIEWS) REPORT=$(OWN_REPORTS)/gray_report.txt $(OPENROAD) scripts/gray_report.tcl
+
+check-vt:
+	DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
+
+check-scan:
+	bash scripts/scan_shift.sh $(BUILD)/6_final.odb $(REPORTS)/4_cts.scan_chains.tsv
+
+check-latency:
+	bash scripts/check_latency.sh
+
+check-xprop:
+	bash scripts/check_xprop.sh
+
+check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-model:
+	python3 tests/model_selftest.py --pending signoff/pending --workdir build/checks/model
 
 # SIGNOFF
 # Every check runs, and the target fails at the end if any of them failed.
 # Each miss stands in signoff/pending until it is closed.
-SIGNOFF_OUT := build/signoff-full
 # make signoff SIGNOFF_ARGS=--record writes runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
-FINAL_VIEWS := DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final_SS.spef SPEF_FF=$(BUILD)/6_final_FF.spef
-OWN_REPORTS := build/signoff-own
 
 # signoff refuses an output folder that holds files of others, so the own
 # checks write theirs next to it.
@@ -231,14 +262,9 @@ signoff: $(BUILD)/6_final.gds views handoff
 	mkdir -p $(OWN_REPORTS)
 	status=0; \
 	signoff run signoff/duc.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(FINAL_VIEWS) REPORT=$(OWN_REPORTS)/clock_report.txt $(OPENROAD) scripts/clock_report.tcl > $(OWN_REPORTS)/clock_report.log 2>&1 || { echo "clock_report: FAIL"; status=1; }; \
-	$(FINAL_VIEWS) REPORT=$(OWN_REPORTS)/gray_report.txt $(OPENROAD) scripts/gray_report.tcl > $(OWN_REPORTS)/gray_report.log 2>&1 || { echo "gray_report: FAIL"; status=1; }; \
-	DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_vt.tcl > $(OWN_REPORTS)/check_vt.log 2>&1 || { echo "check_vt: FAIL"; status=1; }; \
-	bash scripts/scan_shift.sh $(BUILD)/6_final.odb $(REPORTS)/4_cts.scan_chains.tsv > $(OWN_REPORTS)/scan_shift.log 2>&1 || { echo "scan_shift: FAIL"; status=1; }; \
-	bash scripts/check_latency.sh > $(OWN_REPORTS)/check_latency.log 2>&1 || { echo "check_latency: FAIL"; status=1; }; \
-	bash scripts/check_xprop.sh > $(OWN_REPORTS)/check_xprop.log 2>&1 || { echo "check_xprop: FAIL"; status=1; }; \
-	$(OPENROAD) scripts/check_floorplan.tcl > $(OWN_REPORTS)/check_floorplan.log 2>&1 || { echo "check_floorplan: FAIL"; status=1; }; \
-	$(MAKE) --no-print-directory check-views > $(OWN_REPORTS)/check_views.log 2>&1 || { echo "check_views: FAIL"; status=1; }; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(OWN_REPORTS)/$$check.log 2>&1 || { echo "$$check: FAIL"; status=1; }; \
+	done; \
 	DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/hold_buffers.tcl > $(OWN_REPORTS)/hold_buffers.log 2>&1 || { echo "hold_buffers: FAIL"; status=1; }; \
 	for log in $(OWN_REPORTS)/*.log; do tail -1 $$log; done; \
 	exit $$status
