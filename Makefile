@@ -133,8 +133,11 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.inputs
 # with the database.
 HANDOFF := $(BUILD)/handoff
 FINAL_SPEFS := $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef
+MODES := func shift
+CORNERS := SS FF
+MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),duc_$(mode)_$(corner).lib))
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,duc.gds duc.v duc_SS.spef duc_FF.spef \
-  duc_func.sdc duc_shift.sdc clock_arrival.tsv duc.lef duc_SS.lib duc_FF.lib \
+  duc_func.sdc duc_shift.sdc clock_arrival.tsv duc.lef $(MODELS) \
   scan_chains.txt gray_report.txt)
 CHECK_VIEWS := $(BUILD)/check_views
 
@@ -169,20 +172,23 @@ $(HANDOFF)/duc_func.sdc $(HANDOFF)/clock_arrival.tsv &: $(HANDOFF_SDC_INPUTS) | 
 $(HANDOFF)/duc_shift.sdc: $(HANDOFF_SDC_INPUTS) | $(HANDOFF) $(LOGS)
 	MODE=shift OUTPUT=$@ $(call RUN,6_handoff_shift) $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/6_handoff_shift.log 2>&1 || (tail -20 $(LOGS)/6_handoff_shift.log; exit 1)
 
-# Abstract, and one timing model a corner, each in a session of its own
-views: $(HANDOFF)/duc.lef $(HANDOFF)/duc_SS.lib $(HANDOFF)/duc_FF.lib
+# Abstract, and one timing model a mode and corner, each in a session of its own
+views: $(HANDOFF)/duc.lef $(addprefix $(HANDOFF)/,$(MODELS))
 
-$(HANDOFF)/duc.lef: $(BUILD)/6_final.odb flow/views.tcl $(FLOW_FILES) | $(HANDOFF) $(LOGS)
+$(HANDOFF)/duc.lef: $(BUILD)/6_final.odb flow/views.tcl flow/abstract_obstructions.py $(FLOW_FILES) | $(HANDOFF) $(LOGS)
 	VIEW=lef HANDOFF_DIR=$(HANDOFF) $(call RUN,6_views_lef) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_lef.log 2>&1 || (tail -20 $(LOGS)/6_views_lef.log; exit 1)
 
-$(HANDOFF)/duc_%.lib: $(BUILD)/6_final.odb $(BUILD)/6_final_%.spef $(HANDOFF)/duc_func.sdc flow/views.tcl $(FLOW_FILES) | $(LOGS)
-	VIEW=$* HANDOFF_DIR=$(HANDOFF) $(call RUN,6_views_$*) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$*.log 2>&1 || (tail -20 $(LOGS)/6_views_$*.log; exit 1)
+define timing_model
+$(HANDOFF)/duc_$(1)_$(2).lib: $(BUILD)/6_final.odb $(BUILD)/6_final_$(2).spef $(HANDOFF)/duc_$(1).sdc flow/views.tcl $(FLOW_FILES) | $(LOGS)
+	VIEW=$(2) MODE=$(1) HANDOFF_DIR=$(HANDOFF) $$(call RUN,6_views_$(1)_$(2)) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$(1)_$(2).log 2>&1 || (tail -20 $(LOGS)/6_views_$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 
 # The rebuilt check of signoff holds the copies under views/ equal to the
 # built ones, so they are renewed only here, by hand, and then committed.
 update-views: views
 	mkdir -p views
-	cp $(HANDOFF)/duc.lef $(HANDOFF)/duc_SS.lib $(HANDOFF)/duc_FF.lib views/
+	cp $(HANDOFF)/duc.lef $(addprefix $(HANDOFF)/,$(MODELS)) views/
 
 $(HANDOFF)/scan_chains.txt: $(BUILD)/6_final.odb $(REPORTS)/4_cts.scan_chains.tsv flow/scan_table.tcl $(FLOW_FILES) | $(HANDOFF) $(LOGS)
 	CHAINS=$(REPORTS)/4_cts.scan_chains.tsv OUTPUT=$@ $(OPENROAD) flow/scan_table.tcl > $(LOGS)/6_scan_table.log 2>&1 || (tail -20 $(LOGS)/6_scan_table.log; exit 1)
@@ -192,13 +198,20 @@ $(HANDOFF)/scan_chains.txt: $(BUILD)/6_final.odb $(REPORTS)/4_cts.scan_chains.ts
 $(HANDOFF)/gray_report.txt: $(BUILD)/6_final.odb $(FINAL_SPEFS) scripts/gray_report.tcl scripts/clock_tree.tcl $(SDC_FILES) $(FLOW_FILES) | $(HANDOFF) $(LOGS)
 	DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final_SS.spef SPEF_FF=$(BUILD)/6_final_FF.spef REPORT=$@ $(OPENROAD) scripts/gray_report.tcl > $(LOGS)/6_gray_report.log 2>&1 || grep -q "^gray_report: FAIL" $@ || (tail -20 $(LOGS)/6_gray_report.log; exit 1)
 
-# The views read as the chip top reads them, one timing model at a time
+# The views read as the chip top reads them, one timing model at a time,
+# in both modes at both corners
 check-views:
 	mkdir -p $(CHECK_VIEWS)
-	for corner in SS FF; do \
-	  HANDOFF_DIR=$(HANDOFF) CORNER=$$corner WORK_DIR=$(CHECK_VIEWS) $(OPENROAD) scripts/check_views.tcl > $(CHECK_VIEWS)/$$corner.log 2>&1 || { grep -E "^FAIL|Error" $(CHECK_VIEWS)/$$corner.log; tail -1 $(CHECK_VIEWS)/$$corner.log; exit 1; }; \
-	  tail -1 $(CHECK_VIEWS)/$$corner.log; \
-	done
+	status=0; \
+	for mode in $(MODES); do \
+	  for corner in $(CORNERS); do \
+	    log=$(CHECK_VIEWS)/$${mode}_$$corner.log; \
+	    HANDOFF_DIR=$(HANDOFF) MODE=$$mode CORNER=$$corner WORK_DIR=$(CHECK_VIEWS) $(OPENROAD) scripts/check_views.tcl > $$log 2>&1 || { grep -E "^FAIL|Error" $$log; status=1; }; \
+	    tail -1 $$log; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check_views: FAIL"; else echo "check_views: PASS"; fi; \
+	exit $$status
 
 # PICTURE
 # The routed block with its cells coloured by unit, the SRAM macros and the

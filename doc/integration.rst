@@ -17,9 +17,9 @@ Views
 
 ``make handoff`` collects the views of the final database in
 ``build/duc/handoff/``, together with a list file that names every file in
-the folder and the stage that wrote it. The LEF and the two Liberty models of
-release 1.0 are also committed under ``views/``, and the sign-off holds
-them equal to every new build.
+the folder and the stage that wrote it. The LEF and the four Liberty models
+are also committed under ``views/``, and the sign-off holds them equal to
+every new build.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +30,9 @@ them equal to every new build.
      - the block on the kit's layer map, the SRAM cells empty
    * - LEF
      - abstract: outline, signal and supply pins, obstructions
-   * - Liberty, SS and FF
-     - timing model of the ports, one file per corner, with the clock trees
-       as clock tree path arcs
+   * - Liberty, ``func`` and ``shift`` at SS and FF
+     - timing model of the ports, one file per mode and corner, with the
+       clock trees as clock tree path arcs
    * - netlist
      - the scan-inserted netlist of the final database, without filler and
        tap cells
@@ -54,14 +54,55 @@ The kit's SRAM macros have no layout, so their cells are empty in the GDS
 and the chip streams the real macros in their place. The Liberty views were
 written with ideal port drivers, so the top adds its own.
 
+Each mode and corner has its own set of files. A top-level timing run takes
+the Liberty model of the mode and corner, or the netlist with the SDC and
+SPEF of the same row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - Liberty
+     - SDC
+     - SPEF
+   * - ``func``
+     - SS
+     - ``duc_func_SS.lib``
+     - ``duc_func.sdc``
+     - ``duc_SS.spef``
+   * - ``func``
+     - FF
+     - ``duc_func_FF.lib``
+     - ``duc_func.sdc``
+     - ``duc_FF.spef``
+   * - ``shift``
+     - SS
+     - ``duc_shift_SS.lib``
+     - ``duc_shift.sdc``
+     - ``duc_SS.spef``
+   * - ``shift``
+     - FF
+     - ``duc_shift_FF.lib``
+     - ``duc_shift.sdc``
+     - ``duc_FF.spef``
+
+The ``func`` models hold ``scan_en`` low, so they have no arc from it, and
+the scan ports keep only the arcs that ``func`` leaves. The ``shift`` models
+carry setup and hold of ``scan_en`` against every shift clock, setup and
+hold of each ``scan_in[c]`` against its chain's clock, and the
+clock-to-output of each ``scan_out[c]``. Each model was written from the
+final database with its mode's hand-off SDC and the SPEF of its corner.
+
 Placing an instance
 -------------------
 
 The outline is 241.542 x 161.730 um (39,065 um2), and the rows lie inside a
 1.08 um margin on every side. The block routes its signals on M2 to M7. M8
 and M9 carry only the supply grid, and the M9 straps are the supply pins.
-The abstract obstructs M1 to M9 over the block, so the top routes nothing
-across an instance and reaches it only at its pins.
+The abstract obstructs M1 to M9 over the whole outline, open only at the
+pin shapes, so the top routes nothing across an instance and reaches it only
+at its pins.
 
 - Orientation. The block was built and checked in orientation N only, with
   the lanes facing the PCS on the west and the converter bus facing the
@@ -309,8 +350,6 @@ What was not checked
   cell libraries.
 - Crosstalk, dynamic IR drop and electromigration were not analysed.
 - Only orientation N was built and checked.
-- The abstract's obstructions end at y = 161.159 um, 0.57 um short of the
-  north edge. The top should block routing over the whole outline.
 - The area in the Liberty views (21,197 um2) is that of the cells and
   macros. The LEF gives the outline.
 

@@ -13,8 +13,10 @@ entries=(
   "duc_shift.sdc|shift constraints with every port budget on a named reference pin|hand-off (flow/handoff_sdc.tcl)"
   "clock_arrival.tsv|mean clock arrival at the registers and the reference pin of each clock, SS and FF|hand-off (flow/handoff_sdc.tcl)"
   "duc.lef|abstract|views (flow/views.tcl)"
-  "duc_SS.lib|timing model at SS, func mode, ideal port drivers|views (flow/views.tcl)"
-  "duc_FF.lib|timing model at FF, func mode, ideal port drivers|views (flow/views.tcl)"
+  "duc_func_SS.lib|timing model at SS in func, ideal port drivers|views (flow/views.tcl)"
+  "duc_func_FF.lib|timing model at FF in func, ideal port drivers|views (flow/views.tcl)"
+  "duc_shift_SS.lib|timing model at SS in shift, with scan_en and the chains, ideal port drivers|views (flow/views.tcl)"
+  "duc_shift_FF.lib|timing model at FF in shift, with scan_en and the chains, ideal port drivers|views (flow/views.tcl)"
   "scan_chains.txt|scan chains with clock, ports, length, first and last flop|hand-off (flow/scan_table.tcl)"
   "gray_report.txt|spread and delay of every Gray pointer bus at SS and FF|hand-off (scripts/gray_report.tcl)"
 )

@@ -4,9 +4,10 @@ if {[info exists ::env(THREADS)]} {
 }
 set_thread_count $threads
 
-# VIEW is lef for the abstract, or the corner of a timing model (SS or FF).
-# With several corners loaded, the fast model took the slow clock-to-output,
-# so each model is written in a session of its own.
+# VIEW is lef for the abstract, or the corner of a timing model (SS or FF)
+# with MODE naming its constraints (func or shift). With several corners
+# loaded, the fast model took the slow clock-to-output, so each model is
+# written in a session of its own.
 set view $::env(VIEW)
 set handoff_dir $::env(HANDOFF_DIR)
 
@@ -27,25 +28,34 @@ proc read_text {file} {
 read_db $build_dir/6_final.odb
 
 # ABSTRACT
+# write_abstract_lef obstructs the bounding box of the shapes on each layer,
+# which stops 0.57 um short of the north edge, where the top row ends. The
+# obstructions are drawn again over the whole outline, open only at the pins.
 if {$view eq "lef"} {
   set scratch $build_dir/duc.abstract.lef
   write_abstract_lef -bloat_occupied_layers $scratch
-  write_with_header $handoff_dir/duc.lef "# Written by make views (flow/views.tcl) from the final database of duc." [read_text $scratch]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set text [exec python3 flow/abstract_obstructions.py $scratch $dbu {*}$outline]
+  write_with_header $handoff_dir/duc.lef "# Written by make views (flow/views.tcl) from the final database of duc." $text
   file delete $scratch
   exit
 }
 
 # TIMING MODEL
-# The model is written from the hand-off func constraints without the port
-# driving cell, which write_timing_model would count into every arc. The
-# chip adds its own drivers.
+# The model is written from the hand-off constraints of its mode without the
+# port driving cell, which write_timing_model would count into every arc.
+# The chip adds its own drivers.
 set corner $view
+set mode $::env(MODE)
 read_libraries [list [string tolower $corner]]
 set_parasitic_model
 
 set sdc_lines {}
 set dropped 0
-foreach line [split [read_text $handoff_dir/duc_func.sdc] \n] {
+foreach line [split [read_text $handoff_dir/duc_$mode.sdc] \n] {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
     incr dropped
     continue
@@ -53,9 +63,9 @@ foreach line [split [read_text $handoff_dir/duc_func.sdc] \n] {
   lappend sdc_lines $line
 }
 if {$dropped == 0} {
-  error "views: no set_driving_cell found in $handoff_dir/duc_func.sdc"
+  error "views: no set_driving_cell found in $handoff_dir/duc_$mode.sdc"
 }
-set ideal_sdc $build_dir/duc_func_ideal_$corner.sdc
+set ideal_sdc $build_dir/duc_${mode}_ideal_$corner.sdc
 set handle [open $ideal_sdc w]
 puts $handle [join $sdc_lines \n]
 close $handle
@@ -63,7 +73,8 @@ close $handle
 read_sdc $ideal_sdc
 read_spef $build_dir/6_final_$corner.spef
 
-set scratch $build_dir/duc_$corner.model.lib
-write_timing_model -library_name duc_$corner -cell_name duc $scratch
-write_with_header $handoff_dir/duc_$corner.lib "/* Written by make views (flow/views.tcl) from the final database of duc, $corner corner. */" [read_text $scratch]
+set library duc_${mode}_$corner
+set scratch $build_dir/$library.model.lib
+write_timing_model -library_name $library -cell_name duc $scratch
+write_with_header $handoff_dir/$library.lib "/* Written by make views (flow/views.tcl) from the final database of duc, $mode mode, $corner corner. */" [read_text $scratch]
 file delete $scratch $ideal_sdc

@@ -1,16 +1,18 @@
 source flow/setup.tcl
 
-# HANDOFF_DIR holds the views and CORNER names the timing model to read
-# (SS or FF). LEF or LIBERTY replace one view, to try a damaged one. The
-# top netlist and SDC go to WORK_DIR.
+# HANDOFF_DIR holds the views, MODE (func or shift) and CORNER (SS or FF)
+# name the timing model to read. LEF or LIBERTY replace one view, to try a
+# damaged one. The top netlist and SDC go to WORK_DIR.
 set handoff_dir $::env(HANDOFF_DIR)
+set mode $::env(MODE)
 set corner $::env(CORNER)
+set library duc_${mode}_$corner
 set work_dir $::env(WORK_DIR)
 set lef_file $handoff_dir/duc.lef
 if {[info exists ::env(LEF)]} {
   set lef_file $::env(LEF)
 }
-set lib_file $handoff_dir/duc_$corner.lib
+set lib_file $handoff_dir/$library.lib
 if {[info exists ::env(LIBERTY)]} {
   set lib_file $::env(LIBERTY)
 }
@@ -36,10 +38,85 @@ set master [[ord::get_db] findMaster duc]
 if {$master eq "NULL"} {
   error "check_views: $lef_file has no macro duc"
 }
-set lib_cell [get_lib_cells -quiet duc_$corner/duc]
+set lib_cell [get_lib_cells -quiet $library/duc]
 if {$lib_cell eq ""} {
-  error "check_views: $lib_file has no cell duc in library duc_$corner"
+  error "check_views: $lib_file has no cell duc in library $library"
 }
+
+# OBSTRUCTIONS
+# On every routing layer up to the highest one that the abstract uses, pins
+# and obstructions together must cover the outline, so that the top routes
+# nothing inside the block.
+proc box_list {boxes} {
+  lmap box $boxes {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}
+}
+
+proc first_gap {shapes width height} {
+  set edges [lsort -integer -unique [concat 0 $width [lmap shape $shapes {
+    expr {min(max([lindex $shape 0], 0), $width)}
+  }] [lmap shape $shapes {
+    expr {min(max([lindex $shape 2], 0), $width)}
+  }]]]
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set spans {}
+    foreach shape $shapes {
+      lassign $shape x1 y1 x2 y2
+      if {$x1 <= $left && $x2 >= $right} {
+        lappend spans [list $y1 $y2]
+      }
+    }
+    set bottom 0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y1 y2
+      if {$y1 > $bottom} {
+        break
+      }
+      set bottom [expr {max($bottom, $y2)}]
+    }
+    if {$bottom < $height} {
+      return [list $left $bottom $right]
+    }
+  }
+  return {}
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set width [$master getWidth]
+set height [$master getHeight]
+set shapes [dict create]
+foreach box [$master getObstructions] {
+  dict lappend shapes [[$box getTechLayer] getName] [lindex [box_list [list $box]] 0]
+}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      dict lappend shapes [[$box getTechLayer] getName] [lindex [box_list [list $box]] 0]
+    }
+  }
+}
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing_layers [$layer getName]
+  }
+}
+set highest -1
+foreach name [dict keys $shapes] {
+  set highest [expr {max($highest, [lsearch -exact $routing_layers $name])}]
+}
+if {$highest < 0} {
+  lappend failures "abstract: no pin or obstruction on a routing layer"
+}
+foreach name [lrange $routing_layers 0 $highest] {
+  set layer_shapes [expr {[dict exists $shapes $name] ? [dict get $shapes $name] : {}}]
+  set gap [first_gap $layer_shapes $width $height]
+  if {$gap ne ""} {
+    lassign $gap left bottom right
+    lappend failures [format "abstract: %s open inside the outline at x %.3f to %.3f um, from y %.3f um" \
+      $name [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] [expr {double($bottom) / $dbu}]]
+  }
+}
+puts "check_views: obstructions and pins checked on [expr {$highest + 1}] routing layers"
 
 # PINS
 # Signal pins of the abstract, the timing model and the netlist, by bit.
@@ -137,18 +214,23 @@ link_design duc_top
 # TOP CONSTRAINTS
 # The chip's registers sit on ideal clocks. The model moves its own arcs by
 # its clock tree delay, which the chip balances its tree against.
+# Scan shift runs every clock at 250 MHz and leaves scan_en free.
+set periods [dict create func {941.176 5120} shift {4000 4000}]
+lassign [dict get $periods $mode] core_period lane_period
 set lines {}
-lappend lines "create_clock -name core_clk -period 941.176 \[get_ports core_clk\]"
+lappend lines "create_clock -name core_clk -period $core_period \[get_ports core_clk\]"
 lappend lines "foreach lane {0 1 2 3} {"
-lappend lines "  create_clock -name lane\${lane}_clk -period 5120 \[get_ports lane\${lane}_clk\]"
+lappend lines "  create_clock -name lane\${lane}_clk -period $lane_period \[get_ports lane\${lane}_clk\]"
 lappend lines "}"
 lappend lines "set_clock_uncertainty -setup 28 \[get_clocks core_clk\]"
 lappend lines "set_clock_uncertainty -setup 150 \[get_clocks lane*_clk\]"
 lappend lines "set_clock_uncertainty -hold 8 \[all_clocks\]"
 lappend lines "set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \[all_inputs\]"
 lappend lines "set_load 10 \[all_outputs\]"
-lappend lines "# Functional operation holds the scan enable low."
-lappend lines "set_case_analysis 0 \[get_ports scan_en\]"
+if {$mode eq "func"} {
+  lappend lines "# Functional operation holds the scan enable low."
+  lappend lines "set_case_analysis 0 \[get_ports scan_en\]"
+}
 
 proc budget {clock ports input output} {
   set lines {}
@@ -169,6 +251,12 @@ lappend lines {*}[budget core_clk {dac_i* dac_q* dac_channel* dac_valid} "" 612]
 foreach lane {0 1 2 3} {
   lappend lines {*}[budget lane${lane}_clk "lane${lane}_data* lane${lane}_valid" 2000 ""]
 }
+if {$mode eq "shift"} {
+  foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
+    lappend lines "set_input_delay -clock $clock -max 400 -add_delay \[get_ports scan_en\]"
+    lappend lines "set_input_delay -clock $clock -min 0 -add_delay \[get_ports scan_en\]"
+  }
+}
 for {set chain 0} {$chain < 16} {incr chain} {
   set clock [expr {$chain < 4 ? "lane${chain}_clk" : "core_clk"}]
   lappend lines {*}[budget $clock "scan_in\[$chain\]" 400 ""]
@@ -183,7 +271,7 @@ lappend lines "}"
 lappend lines "set_max_delay -ignore_clock_latency 700 -from \[get_ports {core_rst_n lane*_rst_n}\]"
 lappend lines "# Reset removal is left to the synchronizers."
 lappend lines "set_false_path -hold -from \[get_ports {core_rst_n lane*_rst_n}\]"
-set top_sdc $work_dir/duc_top_$corner.sdc
+set top_sdc $work_dir/duc_top_${mode}_$corner.sdc
 set handle [open $top_sdc w]
 puts $handle [join $lines \n]
 close $handle
@@ -216,7 +304,7 @@ foreach pin [get_pins u_duc/*] {
     continue
   }
   set port_name [get_full_name $port]
-  if {$port_name in $clock_ports || $port_name eq "scan_en"} {
+  if {$port_name in $clock_ports || ($mode eq "func" && $port_name eq "scan_en")} {
     continue
   }
   set group [regsub {\[[0-9]+\]$} $port_name {}]
@@ -240,6 +328,24 @@ foreach pin [get_pins u_duc/*] {
   }
 }
 
+# SCAN ENABLE
+# In shift the enable is timed against every shift clock at setup and hold.
+if {$mode eq "shift"} {
+  foreach delay {max min} {
+    set captured {}
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+      if {[get_property $path slack] ne "INF"} {
+        lappend captured [get_full_name [get_property $path endpoint_clock]]
+      }
+    }
+    foreach clock $clock_ports {
+      if {$clock ni $captured} {
+        lappend failures "port scan_en: no constrained $delay path to $clock"
+      }
+    }
+  }
+}
+
 # REPORT
 puts [format "%-14s %10s %10s" "port group" "setup ps" "hold ps"]
 foreach group [lsort [dict keys $worst]] {
@@ -255,7 +361,7 @@ foreach group [lsort [dict keys $worst]] {
 foreach failure $failures {
   puts "FAIL $failure"
 }
-puts "check_views $corner: [expr {[llength $failures] ? {FAIL} : {PASS}}]"
+puts "check_views $mode $corner: [expr {[llength $failures] ? {FAIL} : {PASS}}]"
 if {[llength $failures]} {
   exit 1
 }

@@ -60,15 +60,45 @@ input_ns = [0.0, 0.424]
 output_ns = [0.0, 0.424]
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models, renewed by make update-views,
-# must equal those of every new build.
+# The committed abstract and the timing models of both modes at both
+# corners, renewed by make update-views, must equal those of every new build.
 [[rebuilt]]
 committed = "views/duc.lef"
 built = "build/duc/handoff/duc.lef"
 
 [[rebuilt]]
-committed = "views/duc_*.lib"
-built = "build/duc/handoff/duc_*.lib"
+committed = "views/duc_func_SS.lib"
+built = "build/duc/handoff/duc_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/duc_func_FF.lib"
+built = "build/duc/handoff/duc_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/duc_shift_SS.lib"
+built = "build/duc/handoff/duc_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/duc_shift_FF.lib"
+built = "build/duc/handoff/duc_shift_FF.lib"
+
+# The reading of the views fails on a shift model without the scan_en arcs,
+# and on an abstract that leaves the north edge open as release 1.0 did.
+[[fault]]
+name = "shift_model_without_scan_en"
+build = "python3 tests/cases/damage_model_arcs.py build/duc/handoff/duc_shift_SS.lib scan_en"
+command = "make check-views"
+says = "FAIL port scan_en: no constrained max path to core_clk"
+release = true
+needs = ["build/duc/handoff/duc.lef", "build/duc/handoff/duc.v", "build/duc/handoff/duc_func_SS.lib", "build/duc/handoff/duc_func_FF.lib", "build/duc/handoff/duc_shift_SS.lib", "build/duc/handoff/duc_shift_FF.lib"]
+
+[[fault]]
+name = "abstract_open_at_north_edge"
+build = "python3 tests/cases/damage_abstract_gap.py build/duc/handoff/duc.lef"
+command = "make check-views"
+says = "FAIL abstract: M2 open inside the outline at x 0.000 to 241.542 um, from y 161.159 um"
+release = true
+needs = ["build/duc/handoff/duc.lef", "build/duc/handoff/duc.v", "build/duc/handoff/duc_func_SS.lib", "build/duc/handoff/duc_func_FF.lib", "build/duc/handoff/duc_shift_SS.lib", "build/duc/handoff/duc_shift_FF.lib"]
 
 # MACROS
 [[macro]]
