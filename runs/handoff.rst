@@ -220,10 +220,87 @@ figures. The damage case ``tests/cases/damage_views.tcl`` removes the
    FAIL pin rb_ready: LEF missing, Liberty input, netlist input
    check_views SS: FAIL
 
+Views of both modes and the whole outline
+-----------------------------------------
+
+The release 1.0 models were written in ``func`` only, so ``scan_en`` had no
+arc and the chip top could not time its scan enable or its chains in shift.
+The abstract's obstructions were the bounding box of the block's shapes on
+each layer, which ends at the top row, 0.571 um short of the north edge:
+
+.. code-block:: text
+
+       LAYER M4 ;
+        RECT  0 0 241.542 161.159 ;
+
+``flow/views.tcl`` now writes one model per mode and corner, each from its
+mode's hand-off SDC and its corner's SPEF, and draws the obstructions again
+over the whole outline with the pin shapes cut out
+(``flow/abstract_obstructions.py``). ``make check-views`` reads the top in
+both modes at both corners, times ``scan_en`` in ``shift`` against each of
+the five clocks at setup and hold, and fails where pins and obstructions
+leave part of the outline open on any routing layer up to the highest one
+in the abstract.
+
+The views were built from the final database of the fifth whole run, which
+the release 1.0 run built byte for byte. The ``func`` models equal the
+release 1.0 models apart from their header and library name. Worst slack at
+the top with ideal clocks, from ``make check-views``, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - shift SS setup
+     - shift SS hold
+     - shift FF setup
+     - shift FF hold
+   * - ``scan_en``
+     - 3007.7
+     - 305.2
+     - 3210.7
+     - 192.1
+   * - ``scan_in``
+     - 3297.5
+     - 72.1
+     - 3378.2
+     - 34.4
+   * - ``scan_out``
+     - 3212.9
+     - 178.7
+     - 3322.8
+     - 91.5
+   * - ``lane*_data``
+     - 1480.3
+     - 53.1
+     - 1663.5
+     - 30.2
+
+The ``func`` slacks are those of the table above. These are model figures
+at ideal top clocks, not the block's sign-off figures. The block's own
+``scan_en`` slack in ``shift`` is in ``scan_hold.rst``.
+
+The check failed on each damaged view, run by hand and again as a
+``[[fault]]`` of signoff. The two faults carry ``release = true`` and are
+judged only by a release run, so they were first run with ``--only faults``
+from a scratch copy of the configuration without that key, where ``faults``
+passed 2 of 2 on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - damaged view
+     - first line printed
+   * - release 1.0 abstract (``views/duc.lef`` at 5fe8c02)
+     - ``FAIL abstract: M1 open inside the outline at x 0.000 to 241.542 um, from y 161.159 um``
+   * - new abstract cut at 161.159 um (``tests/cases/damage_abstract_gap.py``)
+     - the same nine lines, M1 to M9
+   * - ``shift`` SS model without the ``scan_en`` arcs (``tests/cases/damage_model_arcs.py``)
+     - ``FAIL port scan_en: no constrained max path``, then one line for each clock at setup and hold
+
 Not checked
 -----------
 
-- The shift mode at the top, since the models are written in ``func``.
 - Whether the chip's timer treats the model's clock tree delay as
   OpenSTA does.
 - The SDC comparison is a script run by hand, not a make target.
