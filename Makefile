@@ -78,10 +78,16 @@ $(BUILD)/3_place.odb: $(BUILD)/place.inputs
 # matched, legal macros and connected supplies, or it is removed and the
 # stage fails. The clock tree starts only on a checked placement.
 $(BUILD)/3_place.checked: $(BUILD)/check_place.inputs
-	for mode in func shift; do \
-	  MODE=$$mode $(OPENROAD) flow/check_place.tcl > $(LOGS)/3_place_check_$$mode.log 2>&1 || { grep -E "^FAIL|check_place" $(LOGS)/3_place_check_$$mode.log; rm -f $(BUILD)/3_place.odb; exit 1; }; \
-	  tail -1 $(LOGS)/3_place_check_$$mode.log; \
-	done
+	MODE=func $(OPENROAD) flow/check_place.tcl > $(LOGS)/3_place_check_func.log 2>&1 & func_pid=$$!; \
+	MODE=shift $(OPENROAD) flow/check_place.tcl > $(LOGS)/3_place_check_shift.log 2>&1 & shift_pid=$$!; \
+	failed=""; \
+	wait $$func_pid || failed="$$failed func"; \
+	wait $$shift_pid || failed="$$failed shift"; \
+	for mode in $$failed; do \
+	  grep -E "^FAIL" $(LOGS)/3_place_check_$$mode.log || tail -20 $(LOGS)/3_place_check_$$mode.log; \
+	done; \
+	tail -q -n 1 $(LOGS)/3_place_check_func.log $(LOGS)/3_place_check_shift.log; \
+	if [ -n "$$failed" ]; then rm -f $(BUILD)/3_place.odb; exit 1; fi
 	touch $@
 
 $(REPORTS)/3_place_%.summary.txt: $(BUILD)/place_report.inputs
@@ -283,25 +289,55 @@ signoff: $(BUILD)/6_final.gds views handoff
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The function checks need only the sources. The flow runs through placement,
-# where signoff's early run holds the constraints to the limits and the
-# floorplan check holds the layout to the plan.
+# The function checks need only the sources, so they run beside the flow.
+# Once placed, the database goes to check_place, signoff's early run and the
+# floorplan check side by side. Each part logs to build/ci and prints the end
+# of its log, or all of it when it fails.
 CI_OUT := build/ci
+CI_JOBS := 5
 
-.PHONY: ci ci-function ci-model ci-checks ci-layout
+# Cores of the 15, with synthesis on one: function 10, and the model and
+# latency builds 2 each. After placement, the two check_place runs and the
+# floorplan check take one each, and the early run one for each of its six
+# mode and corner sessions.
+CI_FUNCTION_CORES := 10
+CI_EARLY_CORES := 6
+CI_TAIL := 12
 
-ci: ci-function ci-model ci-checks ci-layout
+CI_FUNCTION := signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out $(CI_OUT)/function
+CI_MODEL := python3 tests/model_selftest.py --pending signoff/pending --workdir $(CI_OUT)/model
+CI_CHECKS := bash scripts/check_latency.sh && bash scripts/check_xprop.sh
+CI_EARLY := signoff run signoff/duc.toml --early $(BUILD)/3_place.odb -j $(CI_EARLY_CORES) --out $(CI_OUT)/early
+CI_FLOORPLAN := $(OPENROAD) scripts/check_floorplan.tcl
 
-ci-function:
-	signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+define ci_part
+	( $(2) ) > $(CI_OUT)/$(1).log 2>&1 || { cat $(CI_OUT)/$(1).log; echo "ci: $(1) failed, log in $(CI_OUT)/$(1).log"; exit 1; }
+	@tail -n $(CI_TAIL) $(CI_OUT)/$(1).log
+endef
 
-ci-model:
-	python3 tests/model_selftest.py --pending signoff/pending --workdir $(CI_OUT)/model
+.PHONY: ci ci-parts ci-function ci-model ci-checks ci-early ci-floorplan
 
-ci-checks:
-	bash scripts/check_latency.sh
-	bash scripts/check_xprop.sh
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-parts
 
-ci-layout: place
-	signoff run signoff/duc.toml --early $(BUILD)/3_place.odb --out $(CI_OUT)/early
-	$(MAKE) check-floorplan
+ci-parts: $(BUILD)/3_place.checked ci-early ci-floorplan ci-function ci-model ci-checks
+
+$(CI_OUT):
+	mkdir -p $@
+
+ci-function: | $(CI_OUT)
+	$(call ci_part,function,$(CI_FUNCTION))
+
+ci-model: | $(CI_OUT)
+	$(call ci_part,model,$(CI_MODEL))
+
+ci-checks: | $(CI_OUT)
+	$(call ci_part,checks,$(CI_CHECKS))
+
+# A failing check_place removes the database, so the early run and the
+# floorplan check may fail with it.
+ci-early: $(BUILD)/3_place.odb | $(CI_OUT)
+	$(call ci_part,early,$(CI_EARLY))
+
+ci-floorplan: $(BUILD)/3_place.odb | $(CI_OUT)
+	$(call ci_part,floorplan,$(CI_FLOORPLAN))

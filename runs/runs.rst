@@ -186,5 +186,6 @@ tree), ``routing.rst`` (routing and the ECO), ``power_grid.rst`` (the IR
 drop, the grid and the macro clock gates), ``scan_hold.rst`` (the chains
 stitched again after the tree and the ``scan_en`` tree), ``tone_snr.rst``
 (the model's tone SNR), ``handoff.rst`` (the hand-off views and SDC),
-``signoff.rst`` (the whole signoff runs). The whole runs give signoff's
+``signoff.rst`` (the whole signoff runs), ``ci_time.rst`` (the time of
+``make ci``). The whole runs give signoff's
 worst slack over modes and corners.

@@ -1,0 +1,116 @@
+CI time
+=======
+
+``make ci`` took 32 min 56 s in a fresh clone at commit 4b95ccd, against
+the aim of 20 minutes. Every part ran after the one before it, although the
+function checks need only the sources, and the two check_place runs, the
+early run and the floorplan check need only the placed database. The
+placement reports also ran, and they judge nothing.
+
+Fix
+---
+
+``make ci`` now calls make again with ``-j 5 --output-sync=target``, so the
+parts run side by side and the output of each arrives in one piece:
+
+- the function checks, the model self-test, and the latency and X checks run
+  beside synthesis, floorplan and placement;
+- ``3_place.checked`` starts ``check_place`` in ``func`` and ``shift``
+  together, and still removes ``3_place.odb`` and fails when either mode
+  fails;
+- the early run and the floorplan check start on ``3_place.odb`` beside the
+  two check_place runs;
+- the placement reports are left to ``make place``.
+
+Each check writes its log to ``build/ci/`` and prints its last 12 lines, or
+the whole log when it fails. A failing part fails ``make ci`` once the parts
+already running have ended. The flow stages keep their 8 threads, and the
+signoff runs are given 10 cores (function) and 6 (early), so that the parts
+running at one time stay near the machine's 15 cores.
+
+Timing
+------
+
+We ran ``.ci/run`` under ``time`` in a fresh clone at commit 71e7ff9 with
+the new Makefile copied in, an empty ``build/`` and an empty ``HOME``
+(``env -i`` with ``PATH`` and ``FLOW_HOME`` only)::
+
+   PASS  mutants      2 of 2 items passed, 226 s
+   check_place func: all passed
+   check_place shift: all passed
+   PASS  sdc          26 of 26 items passed, 205 s
+   floorplan check: all passed
+
+   real	16m27.054s
+
+Every check passed with the same verdicts and figures as before. Times
+come from the file dates in each clone's ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - before, 4b95ccd
+     - after, 71e7ff9 with the change
+   * - function checks
+     - 3:19
+     - 3:46, beside synthesis
+   * - model self-test
+     - 0:37 with the latency and X checks
+     - 0:13, beside synthesis
+   * - latency and X checks
+     - (above)
+     - 0:23, beside synthesis
+   * - synthesis
+     - 3:01
+     - 2:34
+   * - floorplan
+     - 0:23
+     - 0:14
+   * - global placement
+     - 13:53
+     - 9:20
+   * - rest of placement
+     - 1:20
+     - 0:53
+   * - check_place, func and shift
+     - 5:14, one after the other
+     - 1:50, side by side
+   * - placement reports
+     - 0:55
+     - not run
+   * - early run
+     - 3:56
+     - 3:26, beside check_place
+   * - floorplan check
+     - 0:17
+     - 0:16, beside check_place
+   * - total
+     - 32:56
+     - 16:27
+
+The longest chain is synthesis, floorplan, placement and the early run
+(2:34, 0:14, 10:13 and 3:26). The place stage did the same work in both
+clones, with the same log and a byte-identical ``3_place.odb``, in 913 s
+before and 613 s after, so about five minutes of the gain comes from a
+lighter machine and not from the schedule. With the stage times of the
+earlier clone the same chain adds up to 22:33. Placement cannot be
+shortened from CI, because ``flow/place.tcl`` and the thread count in
+``flow/setup.tcl`` are stage inputs.
+
+Load
+----
+
+During the timing the 1-minute load average, sampled every 30 s, was 8.6 to
+19.4 (mean 12.8) on 15 cores. Another 8-thread layout run was routing on
+about 7 cores throughout, and checks of other builds took 1 to 5 cores at
+times. The load during the earlier clone was not recorded.
+
+Not checked
+-----------
+
+- The new schedule was timed once.
+- The failure paths (a failing part, and a failing ``check_place`` mode)
+  were run only with stand-in commands in a scratch copy.
+- A failing ``check_place`` removes the database under the early run and
+  the floorplan check, which may then fail as well.
