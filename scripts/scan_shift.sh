@@ -63,9 +63,94 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells \$physical $work/duc_scan.v
+set stitched_file $work/stitched.tsv
+EOF
+cat >> "$work/write_netlist.tcl" << 'EOF'
+
+# STITCHED ORDER
+# Each chain as it is wired, from scan_in through buffers and inverters to
+# the next SI pin, and so on to a scan_out port.
+set block [ord::get_db_block]
+
+proc scan_sinks {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+set handle [open $stitched_file w]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    puts $handle "$chain\t0\tnothing"
+    continue
+  }
+  set net [$port getNet]
+  set seen [dict create]
+  for {set position 0} {1} {incr position} {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] != 1} {
+      puts $handle "$chain\t$position\t[llength $sinks] scan inputs"
+      break
+    }
+    set sink [lindex $sinks 0]
+    puts $handle "$chain\t$position\t$sink"
+    if {[string match scan_out* $sink] || [dict exists $seen $sink]} {
+      break
+    }
+    dict set seen $sink 1
+    set net [[[$block findInst $sink] findITerm QN] getNet]
+  }
+}
+close $handle
 EOF
 timeout 600 openroad -exit -no_init "$work/write_netlist.tcl" > "$work/netlist.log" 2>&1 \
   || { tail -n 20 "$work/netlist.log"; fail "cannot write the netlist of $database"; }
+
+# CHAIN ORDER
+# A shift sees only the length and polarity of a chain, so the netlist's
+# order is compared with the chain list position by position, each chain
+# ending at its own scan_out.
+[ -s "$work/stitched.tsv" ] || fail "no chain order traced in $database"
+tab=$(printf '\t')
+awk -F '\t' 'NR > 1 { print $1 "\t" $2 "\t" $3; count[$1]++ }
+  END { for (chain = 0; chain < 16; chain++) print chain "\t" count[chain] + 0 "\tscan_out[" chain "]" }' "$chain_list" \
+  | sort -t "$tab" -k1,1n -k2,2n > "$work/listed.tsv"
+sort -t "$tab" -k1,1n -k2,2n "$work/stitched.tsv" > "$work/stitched_sorted.tsv"
+order=$(paste "$work/listed.tsv" "$work/stitched_sorted.tsv" | awk -F '\t' '
+  found { next }
+  $1 != $4 || $2 != $5 { printf "chain %s position %s of the list is not where the netlist has chain %s position %s\n", $1, $2, $4, $5; found = 1; next }
+  $3 != $6 { printf "chain %s position %s holds %s in the netlist, not %s\n", $1, $2, $6, $3; found = 1 }')
+if [ -n "$order" ]; then
+  echo "scan_shift: $order"
+  order_failed=1
+else
+  echo "scan_shift: all 16 chains of $database in the order of $chain_list"
+  order_failed=0
+fi
 
 # CELL MODELS
 # Yosys turns each cell's Liberty function into a model. It leaves out the
@@ -95,4 +180,5 @@ cat "$work/run.log"
 
 verdict=$(grep -E '^(PASS|FAIL)$' "$work/run.log" | tail -n 1 || true)
 [ "$verdict" = PASS ] || fail "the chains of $database do not match $chain_list"
+[ $order_failed -eq 0 ] || fail "the chains shift, but not in the order of $chain_list"
 echo "scan_shift: PASS"

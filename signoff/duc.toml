@@ -173,3 +173,62 @@ from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 sources.VDD = [["M9", 27.68, 25.0], ["M9", 123.68, 25.0], ["M9", 226.08, 25.0], ["M9", 72.48, 75.0], ["M9", 174.88, 75.0], ["M9", 27.68, 125.0], ["M9", 123.68, 125.0], ["M9", 226.08, 125.0]]
 sources.VSS = [["M9", 75.68, 25.0], ["M9", 178.08, 25.0], ["M9", 24.48, 75.0], ["M9", 126.88, 75.0], ["M9", 222.88, 75.0], ["M9", 75.68, 125.0], ["M9", 178.08, 125.0]]
+
+# OWN CHECKS
+# One planted fault for each own check, which must fail on it and print its line.
+[[fault]]
+name = "late_payload"
+patch = "tests/cases/late_payload.patch"
+command = "make check-latency"
+says = "not written within 10 cycles"
+
+[[fault]]
+name = "slot_count_no_reset"
+patch = "tests/cases/slot_count_no_reset.patch"
+command = "make check-xprop"
+says = "xprop_tb: dac_channel unknown in 274 of 281 cycles"
+
+[[fault]]
+name = "horner_no_rounding"
+patch = "tests/cases/horner_no_rounding.patch"
+command = "make check-model"
+says = "FAIL Horner case 0, h = [-1001, 0, 0, 0] mu = 32768: model -126, case -125"
+
+[[fault]]
+name = "gate_enable_low"
+build = "DB=build/duc/3_place.odb OUTPUT=build/duc/3_place_damaged.odb openroad -exit -no_init tests/cases/damage_gate_enable.tcl && mv build/duc/3_place_damaged.odb build/duc/3_place.odb"
+command = "make check-floorplan"
+says = "FAIL 1 of 178 clock gates take SE from elsewhere than scan_en, first u_buf1.u_bank1.u_gate.u_icg"
+needs = ["build/duc/2_floorplan.odb", "build/duc/3_place.odb"]
+
+[[fault]]
+name = "slvt_third"
+build = "DB=build/duc/6_final.odb OUTPUT=build/duc/6_final_slvt.odb openroad -exit -no_init tests/cases/damage_vt.tcl && mv build/duc/6_final_slvt.odb build/duc/6_final.odb"
+command = "make check-vt"
+says = "FAIL SLVT share 34.8% over 25%"
+release = true
+needs = ["build/duc/6_final.odb"]
+
+[[fault]]
+name = "clock_leaf_slowed"
+build = "DB=build/duc/6_final.odb OUTPUT=build/duc/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_clock.tcl && mv build/duc/6_final_damaged.odb build/duc/6_final.odb"
+command = "make check-clocks"
+says = "FAIL core_clk at ss: skew 159.2 ps over 80 ps"
+release = true
+needs = ["build/duc/6_final.odb", "build/duc/6_final_SS.spef", "build/duc/6_final_FF.spef"]
+
+[[fault]]
+name = "gray_bit_delayed"
+build = "DB=build/duc/6_final.odb OUTPUT=build/duc/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_gray.tcl && mv build/duc/6_final_damaged.odb build/duc/6_final.odb"
+command = "make check-gray"
+says = "FAIL lane1.rd_gray: delay 1085.7 ps at ss, over 700 ps"
+release = true
+needs = ["build/duc/6_final.odb", "build/duc/6_final_SS.spef", "build/duc/6_final_FF.spef"]
+
+[[fault]]
+name = "scan_flops_swapped"
+build = "DB=build/duc/6_final.odb OUTPUT=build/duc/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_scan_order.tcl && mv build/duc/6_final_damaged.odb build/duc/6_final.odb"
+command = "make check-scan"
+says = "scan_shift: chain 7 position 99 holds chan_step\\[38\\]$_DFF_P_ in the netlist, not chan_mu_recip\\[24\\]$_DFF_P_"
+release = true
+needs = ["build/duc/6_final.odb", "build/duc/reports/4_cts.scan_chains.tsv"]

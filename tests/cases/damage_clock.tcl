@@ -17,13 +17,13 @@ while {[$register findITerm CLK] eq "NULL"} {
 }
 puts "damage_clock: delaying the clock of [$register getName]"
 
-# Four buffers put in front of its clock pin, as a misbuilt tree would
+# Eight buffers put in front of its clock pin, as a misbuilt tree would
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set clock_pin [$register findITerm CLK]
 set net [$clock_pin getNet]
 $clock_pin disconnect
 lassign [$register getLocation] x y
-for {set index 0} {$index < 4} {incr index} {
+for {set index 0} {$index < 8} {incr index} {
   set buffer [odb::dbInst_create $block $buffer_master damage_clock_buffer_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
