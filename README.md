@@ -130,10 +130,6 @@ report, and neither moved the outline:
   macros is what their Liberty views and the specification's per-macro
   figures give. Both the drop and the power are estimates.
 - The signoff drc check ran the deck on 85 of the die's 425 windows.
-- The LEF abstract's obstructions end at y = 161.159 um, 0.57 um short of
-  the north edge, where the block has no shapes. The Liberty models hold
-  `scan_en` low and have no arc from it, and `make check-views` times the
-  top in `func` only.
 - The hand-off SDC names one reference register for each clock at SS and FF
   together, where signoff picks one a corner. Its slack agrees within
   0.17 ps (runs/handoff.rst).
@@ -152,7 +148,7 @@ report, and neither moved the outline:
 | `flow/` | Tcl flow: synthesis, floorplan and grid, scan, placement, clock tree, routing, ECO, final, hand-off views, picture |
 | `scripts/` | the project's own checks (Gray buses, clocks, Vt share, scan shift, latency, X propagation, floorplan, hand-off views), the hold buffer report and the IR grid experiment |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | the LEF abstract and the Liberty models at SS and FF, written by `make update-views` |
+| `views/` | the LEF abstract and the Liberty models of `func` and `shift` at SS and FF, written by `make update-views` |
 | `doc/` | the plan, the interface, DSP derivations, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | unit testbenches, cases and the bench script |
@@ -172,7 +168,8 @@ command, which is the project's sign-off.
 | `make place` | synthesis, floorplan and placement into `build/duc/` |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff` run (into `build/signoff-full`) and the project's own checks (into `build/signoff-own`); `SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` judges the release bars |
 | `make handoff` | every view of the chip top into `build/duc/handoff/`, with `contents.txt` naming each file and the stage that wrote it |
-| `make check-views` | reads the LEF, each Liberty model and the netlist as the chip top does, and times the block's ports against their budgets |
+| `make check-views` | reads the LEF, each Liberty model and the netlist as the chip top does, in both modes at both corners, times the block's ports against their budgets (`scan_en` in `shift`), and fails where the abstract leaves part of the outline open |
+| `make check-clocks`, `check-gray`, `check-vt`, `check-scan`, `check-latency`, `check-xprop`, `check-floorplan`, `check-model` | the project's own checks, one at a time, on what is already built; `make signoff` runs them all |
 | `make update-views` | copies the LEF and Liberty of the hand-off into `views/`, which the rebuilt check holds to every new build |
 | `make image` | the picture of the routed block by unit, `doc/layout.png` |
 | `bash tests/bench.sh` | the bench runs in Verilator, as `signoff` runs them |
