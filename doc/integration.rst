@@ -353,13 +353,14 @@ What was not checked
 - The area in the Liberty views (21,197 um2) is that of the cells and
   macros. The LEF gives the outline.
 
-Figures of release 1.0
-----------------------
+Figures of releases 1.0 and 1.1
+-------------------------------
 
-The figures below are from the release run (``make signoff
+The figures below are from the release 1.0 run (``make signoff
 SIGNOFF_ARGS=--release`` in a fresh clone at commit 5fe8c02, runs/signoff.rst),
-on the routed database with extracted parasitics. The fifth whole run built
-the same database byte for byte. The release run gave SIGNOFF PASS, with
+on the routed database with extracted parasitics. The fifth whole run and
+the release 1.1 run (commit 2a27910) built the same database byte for byte,
+and the release 1.1 run gave the same figures. The release run gave SIGNOFF PASS, with
 setup slack +28.5 ps (``func``, SS) and hold slack +7.2 ps (FF).
 
 Clock trees, from ``scripts/clock_report.tcl`` (``func``, propagated, with

@@ -178,6 +178,16 @@ routing). The commit is that of the run's inputs.
      - 0
      - 90,006
      - 14,773 um2
+   * - release 1.1 run
+     - 0436627, views at 396fadc, signoff at 2a27910
+     - signoff, SIGNOFF PASS
+     - +28.5 ps
+     - 0
+     - +7.2 ps at FF
+     - 0
+     - 0
+     - 90,006
+     - 14,773 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),

@@ -339,3 +339,57 @@ lane-to-buffer latency and the reading of the hand-off views at SS and FF.
 The IR drop rose because the power now counts the steady window only. The
 core tree's insertion rose by 13 ps with the chains stitched again, within
 the 350 ps target.
+
+Release 1.1 run
+---------------
+
+The flow stages were built by ``make gds`` in a fresh clone at commit
+0436627, beside the locked limits, with an empty ``build/``, on eight
+threads. Every database up to the ECO, and the final database, netlist and
+DEF, came out byte for byte equal to those of the release 1.0 run (the GDS
+and SPEF files differ only in their dates). The clone was then
+fast-forwarded twice, and neither step changed an input of a flow stage:
+
+- to 396fadc before ``make handoff``: the hand-off views of both modes, the
+  abstract over the whole outline, the views check, the own checks as make
+  targets, and CI;
+- to 2a27910 before the signoff step: the planted faults, the scan order
+  comparison of the scan shift check, records and README.
+
+The built abstract and the four Liberty models equalled the committed ones
+byte for byte. ``make signoff SIGNOFF_ARGS=--release`` rebuilt nothing and
+gave::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 423 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc: 31 passed; not applicable: frozen, antenna, levels
+
+Every figure equalled that of the release 1.0 run (setup +28.5 ps, hold
++7.2 ps, 69.55 mW and 86,442 synthesized cells among them). The DRC deck ran
+on another draw of 85 windows and left 124,606 markers in the 17 rules that
+stock blocks break too, against 126,053 in the release 1.0 run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - synthesis to GDS
+     - 1 h 19 min (place 617 s, detailed route 1,595 s, ECO 1,698 s)
+   * - hand-off views, four at a time
+     - 4 min
+   * - signoff, release bars and faults
+     - 25 min 44 s
+   * - own checks
+     - 8 min 47 s
+
+Every own check passed on the same build, with the figures of release 1.0:
+clock insertion and skew (core 322.0 ps and 60.1 ps at SS, lanes at most
+159.2 ps and 9.0 ps), the Gray buses, the SLVT share (2.1%), the floorplan
+and scan targets, the scan shift through all 16 chains with their order
+compared with the clock tree stage's list, the X check, the lane-to-buffer
+latency (3 cycles), the model self-test (0 failed, 3 listed misses) and the
+reading of the views in ``func`` and ``shift`` at SS and FF. The whole
+``make signoff`` after the hand-off took 34 min 31 s.

@@ -21,18 +21,17 @@ nearest named cells through the signal nets, so the clock trees stay grey.
 
 ## Status
 
-**SIGNOFF PASS.** The fifth whole run (`make signoff SIGNOFF_ARGS=--record`)
-and the release run (`make signoff SIGNOFF_ARGS=--release`) each built the
-layout in a fresh clone at commit fc75527, beside the locked limits, with an
-empty `build/`. The first signoff step of the fifth run stopped in power and
-ir on a misnamed power window in the signoff configuration. With that fixed,
-both clones were fast-forwarded to commit 5fe8c02, which changed no input of
-a flow stage, and both gave SIGNOFF PASS, with lock and rebuilt judged, and
-record in the release run. Every own check passed on both builds. The one
-open item is the model's tone-SNR bar at TAPS = 4 (`model_tone_snr` in
+**SIGNOFF PASS, release 1.1.** The release 1.1 run (`make signoff
+SIGNOFF_ARGS=--release` at commit 2a27910, in a fresh clone beside the
+locked limits, with an empty `build/`) gave `SIGNOFF PASS duc: 31 passed;
+not applicable: frozen, antenna, levels`, with lock, rebuilt, faults and
+record judged, and every own check passed on the same build
+(runs/signoff.rst). It built the same final database as release 1.0 byte
+for byte, so the figures below hold for both releases. The one open item is
+the model's tone-SNR bar at TAPS = 4 (`model_tone_snr` in
 `signoff/pending`), a bar of the project's own.
 
-Figures are from the fifth whole run and the release run, which built the
+Figures are from the fifth whole run and the release runs, which built the
 same database byte for byte (runs/signoff.rst), unless the table names
 another source. Figures that rest on the SRAM macros' typical-only views (every
 path that touches a macro, and the power and drop) are estimates.
@@ -57,18 +56,59 @@ path that touches a macro, and the power and drop) are estimates.
 | SLVT share | at most 25% of cells | 2.1% | `scripts/check_vt.tcl` |
 | coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | fifth whole run, and CI |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | fifth whole run, and CI |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built by `make handoff`, read by `make check-views` at SS and FF | fifth whole run and release run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | fifth whole run and release run |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built by `make handoff`, Liberty for `func` and `shift` at SS and FF, read by `make check-views` in both modes at both corners | release 1.1 run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, faults 10 of 10 caught | release 1.1 run |
 
 The project's own checks passed on the same builds: clock insertion and
 skew, the Gray buses, the SLVT share, the floorplan and scan targets (with
 the frozen outline and every clock gate on `scan_en`), the scan shift
-through all 16 chains of the final netlist in their clock tree order, the
-four-state X check, the lane-to-buffer latency and the reading of the
-hand-off views at SS and FF.
+through all 16 chains of the final netlist (in the release 1.1 run also
+compared with their clock tree order), the four-state X check, the
+lane-to-buffer latency, the model self-test and the reading of the hand-off
+views. Each of them has a planted fault that signoff judged caught in the
+release 1.1 run (runs/faults.rst).
 
 What is open is listed in `signoff/pending`, one row per miss with its
 figure.
+
+## Release 1.1
+
+Release 1.1 is commit 2a27910. It changes the hand-off views, the own
+checks and CI, and no input of a flow stage, so the layout is that of
+release 1.0. At that commit `make signoff SIGNOFF_ARGS=--release` gave
+`SIGNOFF PASS duc: 31 passed; not applicable: frozen, antenna, levels`, with `faults` judged (10 of 10 planted faults caught),
+the rebuilt views equal to `views/`, and every own check passing on the
+same build. The flow stages were built in a fresh clone at commit 0436627,
+beside the locked limits, with an empty `build/`. The clone was
+fast-forwarded to 396fadc before the hand-off views and to 2a27910 before
+the signoff step (runs/signoff.rst). Its final database, netlist and DEF
+equal those of release 1.0 byte for byte.
+
+What changed for the chip team:
+
+- Four timing models, one per mode and corner: `views/duc_func_SS.lib`,
+  `duc_func_FF.lib`, `duc_shift_SS.lib` and `duc_shift_FF.lib`. The `func`
+  models are those of release 1.0 (`duc_SS.lib`, `duc_FF.lib`) under new
+  file and library names. The `shift` models add setup and hold of
+  `scan_en` against all five shift clocks, next to the arcs of `scan_in`
+  and `scan_out`. doc/integration.rst gives the Liberty, SDC and SPEF of
+  each mode and corner.
+- The abstract obstructs M1 to M9 over the whole outline, open only at the
+  pin shapes. In release 1.0 the obstructions ended at y = 161.159 um,
+  0.571 um short of the north edge.
+- `make check-views` reads the top in both modes at both corners, times
+  `scan_en` in `shift` with its 400 ps against every clock, and fails on
+  any part of the outline left open on a routing layer. It failed on the
+  release 1.0 abstract and on a `shift` model without the `scan_en` arcs
+  (runs/handoff.rst).
+- Each own check has a planted fault that signoff's `faults` check judges
+  (runs/faults.rst). The scan shift check missed two swapped flops, since a
+  shift sees only the length and polarity of a chain. It now also compares
+  every chain with the clock tree stage's order.
+- `make ci` runs its parts side by side and took 16 min 27 s in a fresh
+  clone, against 27 and 33 minutes before (runs/ci_time.rst).
+
+Listed misses at the release: `model_tone_snr`, as at release 1.0.
 
 ## Release 1.0
 
@@ -91,7 +131,7 @@ Listed misses at the release:
   images (-60.9, -51.3 and -49.4 dBc) set it, and TAPS = 4 is set by the
   cell-count rule (runs/tone_snr.rst).
 
-### RTL freeze
+## RTL freeze
 
 The RTL was frozen at commit bfaff34, with a die of 241.542 x 161.730 um
 (39,065 um2, core 239.382 x 159.570 um) from the 54% starting utilization.
@@ -107,7 +147,7 @@ report, and neither moved the outline:
   had tied the test enables of six macro clock gates low (finding G7 of the
   review of the macro clock gates in doc/design_review.rst).
 
-### Known weaknesses
+## Known weaknesses
 
 - Two mutants survive (29 of 30 caught, 19 of 20 in control). Lane 3's
   core-reset synchronizer reset value moves the first word that the lane
@@ -129,13 +169,27 @@ report, and neither moved the outline:
 - The IR drop model feeds each bump at one point, and the power of the SRAM
   macros is what their Liberty views and the specification's per-macro
   figures give. Both the drop and the power are estimates.
-- The signoff drc check ran the deck on 85 of the die's 425 windows.
+- The signoff drc check ran the deck on 85 of the die's 425 windows, a
+  different draw in each run.
+- Each own check has one planted fault. The older damage cases of the
+  floorplan, outline, placement and scan checks in `tests/cases/` are not
+  listed as faults and were not run for release 1.1.
+- The scan shift check compares the chains with the clock tree stage's
+  order from release 1.1 on. Release 1.0's run checked length and polarity
+  only, on the same database that the release 1.1 run found in order.
+- `make check-views` times the top with ideal clocks through the models'
+  clock tree arcs, so its slacks are model figures and not the block's
+  sign-off figures (runs/handoff.rst).
 - The hand-off SDC names one reference register for each clock at SS and FF
   together, where signoff picks one a corner. Its slack agrees within
   0.17 ps (runs/handoff.rst).
 - The chains still cost 417 hold buffers on scan inputs, where a chain
   passes from one clock leaf to another within the same 10 ps band.
-- `make ci` took 27 and 33 minutes in two fresh clones, over the 20-minute aim.
+- `make ci` took 16 min 27 s in one fresh clone while an 8-thread layout
+  run shared the machine. Its longest chain is synthesis, placement and the
+  early run, and with the stage times of an earlier clone the same schedule
+  adds up to 22.5 minutes, so the 20-minute aim holds only on a machine
+  that is not much busier (runs/ci_time.rst).
 
 ## Layout of the repository
 
