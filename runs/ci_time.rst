@@ -52,42 +52,55 @@ come from the file dates in each clone's ``build/``.
    * - part
      - before, 4b95ccd
      - after, 71e7ff9 with the change
+     - after, 2a27910, quiet machine
    * - function checks
      - 3:19
      - 3:46, beside synthesis
+     - 2:50, beside synthesis
    * - model self-test
      - 0:37 with the latency and X checks
      - 0:13, beside synthesis
+     - 0:07, beside synthesis
    * - latency and X checks
      - (above)
      - 0:23, beside synthesis
+     - 0:15, beside synthesis
    * - synthesis
      - 3:01
      - 2:34
+     - 1:45
    * - floorplan
      - 0:23
      - 0:14
+     - 0:13
    * - global placement
      - 13:53
      - 9:20
+     - 8:09
    * - rest of placement
      - 1:20
      - 0:53
+     - 0:52
    * - check_place, func and shift
      - 5:14, one after the other
      - 1:50, side by side
+     - 1:43, side by side
    * - placement reports
      - 0:55
+     - not run
      - not run
    * - early run
      - 3:56
      - 3:26, beside check_place
+     - 3:15, beside check_place
    * - floorplan check
      - 0:17
      - 0:16, beside check_place
+     - 0:14, beside check_place
    * - total
      - 32:56
      - 16:27
+     - 14:15
 
 The longest chain is synthesis, floorplan, placement and the early run
 (2:34, 0:14, 10:13 and 3:26). The place stage did the same work in both
@@ -97,6 +110,10 @@ lighter machine and not from the schedule. With the stage times of the
 earlier clone the same chain adds up to 22:33. Placement cannot be
 shortened from CI, because ``flow/place.tcl`` and the thread count in
 ``flow/setup.tcl`` are stage inputs.
+
+A second timing ran the same way in a fresh clone at commit 2a27910, with
+no other run on the machine, and took 14 min 15 s (``real 14m15.132s``).
+Its longest chain was the same, 1:45, 0:13, 9:01 and 3:15.
 
 Load
 ----
@@ -109,7 +126,8 @@ times. The load during the earlier clone was not recorded.
 Not checked
 -----------
 
-- The new schedule was timed once.
+- The new schedule was timed twice, once beside a layout run and once on
+  an idle machine. The load of the second timing was not sampled.
 - The failure paths (a failing part, and a failing ``check_place`` mode)
   were run only with stand-in commands in a scratch copy.
 - A failing ``check_place`` removes the database under the early run and

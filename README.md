@@ -105,8 +105,9 @@ What changed for the chip team:
   (runs/faults.rst). The scan shift check missed two swapped flops, since a
   shift sees only the length and polarity of a chain. It now also compares
   every chain with the clock tree stage's order.
-- `make ci` runs its parts side by side and took 16 min 27 s in a fresh
-  clone, against 27 and 33 minutes before (runs/ci_time.rst).
+- `make ci` runs its parts side by side and took 16 min 27 s and 14 min
+  15 s in two fresh clones, against 27 and 33 minutes before
+  (runs/ci_time.rst).
 
 Listed misses at the release: `model_tone_snr`, as at release 1.0.
 
@@ -185,11 +186,12 @@ report, and neither moved the outline:
   0.17 ps (runs/handoff.rst).
 - The chains still cost 417 hold buffers on scan inputs, where a chain
   passes from one clock leaf to another within the same 10 ps band.
-- `make ci` took 16 min 27 s in one fresh clone while an 8-thread layout
-  run shared the machine. Its longest chain is synthesis, placement and the
-  early run, and with the stage times of an earlier clone the same schedule
-  adds up to 22.5 minutes, so the 20-minute aim holds only on a machine
-  that is not much busier (runs/ci_time.rst).
+- `make ci` took 16 min 27 s in a fresh clone while an 8-thread layout run
+  shared the machine, and 14 min 15 s at 2a27910 with nothing else running.
+  Its longest chain is synthesis, placement and the early run, and with the
+  stage times of an earlier, slower clone the same schedule adds up to
+  22.5 minutes, so the 20-minute aim holds only on a machine that is not
+  much busier (runs/ci_time.rst).
 
 ## Layout of the repository
 
