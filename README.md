@@ -76,9 +76,9 @@ figure.
 Release 1.1 is commit 2a27910. It changes the hand-off views, the own
 checks and CI, and no input of a flow stage, so the layout is that of
 release 1.0. At that commit `make signoff SIGNOFF_ARGS=--release` gave
-`SIGNOFF PASS duc: 31 passed; not applicable: frozen, antenna, levels`, with `faults` judged (10 of 10 planted faults caught),
-the rebuilt views equal to `views/`, and every own check passing on the
-same build. The flow stages were built in a fresh clone at commit 0436627,
+`SIGNOFF PASS duc: 31 passed; not applicable: frozen, antenna, levels`,
+with `faults` judged (10 of 10 planted faults caught), the rebuilt views
+equal to `views/`, and every own check passing on the same build. The flow stages were built in a fresh clone at commit 0436627,
 beside the locked limits, with an empty `build/`. The clone was
 fast-forwarded to 396fadc before the hand-off views and to 2a27910 before
 the signoff step (runs/signoff.rst). Its final database, netlist and DEF
