@@ -2,14 +2,23 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD := build/duc
+# LEVELS
+# duc is the released design. A derivative has its own design JSON,
+# settings file (flow/LEVEL.tcl, read after the common setup), signoff
+# configuration and build folder: make LEVEL=duc_t6 ...
+LEVEL ?= duc
+LEVELS := duc duc_t6
+DESIGN_JSON := $(if $(filter duc,$(LEVEL)),design.json,designs/$(LEVEL).json)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+
+BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 OPENROAD := openroad -exit -no_init
 YOSYS := yosys
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILES := constraints/duc_func.sdc constraints/duc_shift.sdc constraints/duc_common.sdc
-FLOW_FILES := flow/setup.tcl
+FLOW_FILES := flow/setup.tcl $(wildcard flow/$(LEVEL).tcl)
 REPAIR_FILES := $(FLOW_FILES) flow/timing.tcl
 
 # The GDS takes the kit's layer map, LEFs and cell layouts in place.
@@ -21,6 +30,7 @@ GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 export BUILD_DIR := $(BUILD)
+export LEVEL
 
 .PHONY: synth floorplan place cts route eco final gds views image signoff check-floorplan FORCE
 
@@ -130,7 +140,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def: $(BUILD)/final.inputs
 	@cat $(REPORTS)/6_final.summary.txt
 
 $(BUILD)/6_final.gds: $(BUILD)/gds.inputs
-	$(call RUN,6_gds) python3 flow/gds.py $(BUILD)/6_final.def $@ duc $(KLAYOUT_TECH) $(GDS_LEFS) -- $(CELL_GDS) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	$(call RUN,6_gds) python3 flow/gds.py $(BUILD)/6_final.def $@ $(LEVEL) $(KLAYOUT_TECH) $(GDS_LEFS) -- $(CELL_GDS) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 
 # HAND-OFF
 # Every view that the chip top takes, built from the final database and the
@@ -141,9 +151,9 @@ HANDOFF := $(BUILD)/handoff
 FINAL_SPEFS := $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef
 MODES := func shift
 CORNERS := SS FF
-MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),duc_$(mode)_$(corner).lib))
-HANDOFF_FILES := $(addprefix $(HANDOFF)/,duc.gds duc.v duc_SS.spef duc_FF.spef \
-  duc_func.sdc duc_shift.sdc clock_arrival.tsv duc.lef $(MODELS) \
+MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LEVEL)_$(mode)_$(corner).lib))
+HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(LEVEL).gds $(LEVEL).v $(LEVEL)_SS.spef $(LEVEL)_FF.spef \
+  $(LEVEL)_func.sdc $(LEVEL)_shift.sdc clock_arrival.tsv $(LEVEL).lef $(MODELS) \
   scan_chains.txt gray_report.txt)
 CHECK_VIEWS := $(BUILD)/check_views
 
@@ -159,33 +169,33 @@ $(HANDOFF):
 $(HANDOFF)/contents.txt: $(HANDOFF_FILES) flow/handoff_contents.sh
 	bash flow/handoff_contents.sh $(HANDOFF) > $@
 
-$(HANDOFF)/duc.gds: $(BUILD)/6_final.gds | $(HANDOFF)
+$(HANDOFF)/$(LEVEL).gds: $(BUILD)/6_final.gds | $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/duc.v: $(BUILD)/6_final.v | $(HANDOFF)
+$(HANDOFF)/$(LEVEL).v: $(BUILD)/6_final.v | $(HANDOFF)
 	! grep -q -E "(FILLER|TAPCELL)[A-Za-z0-9_]*_ASAP7" $<
 	cp $< $@
 
-$(HANDOFF)/duc_%.spef: $(BUILD)/6_final_%.spef | $(HANDOFF)
+$(HANDOFF)/$(LEVEL)_%.spef: $(BUILD)/6_final_%.spef | $(HANDOFF)
 	cp $< $@
 
 # Constraints with every port budget on a named reference pin
 HANDOFF_SDC_INPUTS := $(BUILD)/6_final.odb $(FINAL_SPEFS) flow/handoff_sdc.tcl $(SDC_FILES) $(FLOW_FILES)
 
-$(HANDOFF)/duc_func.sdc $(HANDOFF)/clock_arrival.tsv &: $(HANDOFF_SDC_INPUTS) | $(HANDOFF) $(LOGS)
-	MODE=func OUTPUT=$(HANDOFF)/duc_func.sdc ARRIVALS=$(HANDOFF)/clock_arrival.tsv $(call RUN,6_handoff_func) $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/6_handoff_func.log 2>&1 || (tail -20 $(LOGS)/6_handoff_func.log; exit 1)
+$(HANDOFF)/$(LEVEL)_func.sdc $(HANDOFF)/clock_arrival.tsv &: $(HANDOFF_SDC_INPUTS) | $(HANDOFF) $(LOGS)
+	MODE=func OUTPUT=$(HANDOFF)/$(LEVEL)_func.sdc ARRIVALS=$(HANDOFF)/clock_arrival.tsv $(call RUN,6_handoff_func) $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/6_handoff_func.log 2>&1 || (tail -20 $(LOGS)/6_handoff_func.log; exit 1)
 
-$(HANDOFF)/duc_shift.sdc: $(HANDOFF_SDC_INPUTS) | $(HANDOFF) $(LOGS)
+$(HANDOFF)/$(LEVEL)_shift.sdc: $(HANDOFF_SDC_INPUTS) | $(HANDOFF) $(LOGS)
 	MODE=shift OUTPUT=$@ $(call RUN,6_handoff_shift) $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/6_handoff_shift.log 2>&1 || (tail -20 $(LOGS)/6_handoff_shift.log; exit 1)
 
 # Abstract, and one timing model a mode and corner, each in a session of its own
-views: $(HANDOFF)/duc.lef $(addprefix $(HANDOFF)/,$(MODELS))
+views: $(HANDOFF)/$(LEVEL).lef $(addprefix $(HANDOFF)/,$(MODELS))
 
-$(HANDOFF)/duc.lef: $(BUILD)/6_final.odb flow/views.tcl flow/abstract_obstructions.py $(FLOW_FILES) | $(HANDOFF) $(LOGS)
+$(HANDOFF)/$(LEVEL).lef: $(BUILD)/6_final.odb flow/views.tcl flow/abstract_obstructions.py $(FLOW_FILES) | $(HANDOFF) $(LOGS)
 	VIEW=lef HANDOFF_DIR=$(HANDOFF) $(call RUN,6_views_lef) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_lef.log 2>&1 || (tail -20 $(LOGS)/6_views_lef.log; exit 1)
 
 define timing_model
-$(HANDOFF)/duc_$(1)_$(2).lib: $(BUILD)/6_final.odb $(BUILD)/6_final_$(2).spef $(HANDOFF)/duc_$(1).sdc flow/views.tcl $(FLOW_FILES) | $(LOGS)
+$(HANDOFF)/$(LEVEL)_$(1)_$(2).lib: $(BUILD)/6_final.odb $(BUILD)/6_final_$(2).spef $(HANDOFF)/$(LEVEL)_$(1).sdc flow/views.tcl $(FLOW_FILES) | $(LOGS)
 	VIEW=$(2) MODE=$(1) HANDOFF_DIR=$(HANDOFF) $$(call RUN,6_views_$(1)_$(2)) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$(1)_$(2).log 2>&1 || (tail -20 $(LOGS)/6_views_$(1)_$(2).log; exit 1)
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
@@ -194,7 +204,7 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_model,$
 # built ones, so they are renewed only here, by hand, and then committed.
 update-views: views
 	mkdir -p views
-	cp $(HANDOFF)/duc.lef $(addprefix $(HANDOFF)/,$(MODELS)) views/
+	cp $(HANDOFF)/$(LEVEL).lef $(addprefix $(HANDOFF)/,$(MODELS)) views/
 
 $(HANDOFF)/scan_chains.txt: $(BUILD)/6_final.odb $(REPORTS)/4_cts.scan_chains.tsv flow/scan_table.tcl $(FLOW_FILES) | $(HANDOFF) $(LOGS)
 	CHAINS=$(REPORTS)/4_cts.scan_chains.tsv OUTPUT=$@ $(OPENROAD) flow/scan_table.tcl > $(LOGS)/6_scan_table.log 2>&1 || (tail -20 $(LOGS)/6_scan_table.log; exit 1)
@@ -280,7 +290,7 @@ signoff: $(BUILD)/6_final.gds views handoff
 	rm -rf $(OWN_REPORTS)
 	mkdir -p $(OWN_REPORTS)
 	status=0; \
-	signoff run signoff/duc.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(OWN_REPORTS)/$$check.log 2>&1 || { echo "$$check: FAIL"; status=1; }; \
 	done; \

@@ -20,12 +20,9 @@ set dbu [$block getDbUnitsPerMicron]
 swap_scan_flops
 
 # OUTLINE
-# The outline was frozen with the RTL, at the size that 54% starting
-# utilization and an aspect of 1.5 gave then, so a netlist change no longer
-# moves the die. The report gives the utilization that it yields.
-set core_width 239.382
-set core_height 159.570
-set margin 1.08
+# The core size comes from the setup, and the report gives the utilization
+# that it yields.
+set margin $core_margin
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

@@ -1,6 +1,11 @@
 # PLATFORM
+# LEVEL names the block that the flow builds: duc, or a derivative that
+# has a settings file of its own in flow/.
 set design duc
-set build_dir build/duc
+if {[info exists ::env(LEVEL)]} {
+  set design $::env(LEVEL)
+}
+set build_dir build/$design
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
@@ -69,6 +74,14 @@ set clock_wire_layer M5
 # CONSTRAINTS
 set sdc_file constraints/duc.sdc
 
+# OUTLINE
+# The outline of duc was frozen with its RTL, at the size that 54% starting
+# utilization and an aspect of 1.5 gave then, so a netlist change no longer
+# moves the die.
+set core_width 239.382
+set core_height 159.570
+set core_margin 1.08
+
 proc read_libraries {corners} {
   global corner_libs macro_libs
   suppress_message STA 1212
@@ -105,4 +118,10 @@ proc apply_dont_use {} {
       set_dont_use $cells
     }
   }
+}
+
+# LEVEL SETTINGS
+# A derivative's own settings come last and override the above.
+if {[file exists flow/$design.tcl]} {
+  source flow/$design.tcl
 }

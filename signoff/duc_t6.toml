@@ -1,0 +1,160 @@
+include = "signoff/duc_t6.limits.toml"
+design = "designs/duc_t6.json"
+
+# The routed block holds about 95,000 cells, and the default time-outs were
+# set for blocks of a few thousand.
+patience = 4
+
+[files]
+synth = "build/duc_t6/1_synth.v"
+odb = "build/duc_t6/6_final.odb"
+gds = "build/duc_t6/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/duc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/duc_shift.sdc"]
+
+# PORT BUDGETS
+# The scan ports get 400 ps outside the block in every mode. In shift the
+# functional ports keep their functional budgets.
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.4]
+
+# scan_en is held low in func and free in shift, where it is timed against
+# every shift clock.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "lane*_data*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "lane*_valid"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+
+[[timing.port]]
+name = "rb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.424]
+output_ns = [0.0, 0.424]
+
+# HAND-OFF VIEWS
+# The committed abstract and the timing models of both modes at both
+# corners, renewed by make update-views, must equal those of every new build.
+[[rebuilt]]
+committed = "views/duc_t6.lef"
+built = "build/duc_t6/handoff/duc_t6.lef"
+
+[[rebuilt]]
+committed = "views/duc_t6_func_SS.lib"
+built = "build/duc_t6/handoff/duc_t6_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/duc_t6_func_FF.lib"
+built = "build/duc_t6/handoff/duc_t6_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/duc_t6_shift_SS.lib"
+built = "build/duc_t6/handoff/duc_t6_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/duc_t6_shift_FF.lib"
+built = "build/duc_t6/handoff/duc_t6_shift_FF.lib"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after global placement; the RTL has the scan ports with scan_out tied low"
+
+# CROSSINGS
+# Synthesis names a register after the port it drives where it can, so the
+# Gray write pointer goes by the synchronizer's d and the lane reset flag by
+# lane_rx's lane_rst. The names were read from the final netlist of the
+# routed database (crossings/crossings.tsv of a signoff run).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_wr_sync.d"]
+to = ["u_lane*.u_wr_sync.stage_q"]
+reason = "Gray write pointer from each lane clock into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.rd_gray"]
+to = ["u_lane*.u_rd_sync.stage_q"]
+reason = "Gray read pointer from the core into each lane clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.lane_rst"]
+to = ["u_lane*.u_rst_flag_sync.stage_q"]
+reason = "lane reset flag into the core, which then ignores the lane's pointer until the lane is flushed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.core_flag_q"]
+to = ["u_lane*.u_core_rst_sync.stage_q"]
+reason = "core reset flag into each lane, which then stops writing; the flag is a core register that stays set until the lane shows a cleared write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.toggle_q"]
+to = ["u_lane*.u_toggle_sync.stage_q"]
+reason = "lane clock toggle into the core watchdog"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*.g_word*.word_q"]
+reason = "elastic buffer words, read through the head multiplexer only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane*_rst_n"]
+reason = "outside reset pins, asserted asynchronously and released through their reset_sync chains"
+
+# POWER
+# The activity is taken over the workload's steady window, after
+# configuration and buffer fill, since the gated macro clocks make the run
+# average about a quarter lower. One source point a bump, on the M9 strap of its net nearest the bump's
+# centre. The bumps stand on a 50 um grid from (25, 25) um, VDD and VSS
+# alternating. The points are copied from reports/bumps.txt of the floorplan
+# stage.
+[power]
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+sources.VDD = [["M9", 27.68, 25.0], ["M9", 123.68, 25.0], ["M9", 226.08, 25.0], ["M9", 72.48, 75.0], ["M9", 174.88, 75.0], ["M9", 27.68, 125.0], ["M9", 123.68, 125.0], ["M9", 226.08, 125.0]]
+sources.VSS = [["M9", 75.68, 25.0], ["M9", 178.08, 25.0], ["M9", 24.48, 75.0], ["M9", 126.88, 75.0], ["M9", 222.88, 75.0], ["M9", 75.68, 125.0], ["M9", 178.08, 125.0]]
+
+# OWN CHECKS
+# One planted fault for each own check, which must fail on it and print its line.
