@@ -13,7 +13,9 @@ The coefficients come from ``model/gen_coeffs.py``, which writes the package
 one channel and ``model/hb_sched.py`` the cycle model of the half-band
 scheduler. ``python3 tests/model_selftest.py`` checks the package against the
 generator, evaluates it in Icarus, Verilator and yosys, and runs the models
-against the hand-computed cases in ``tests/cases``.
+against the hand-computed cases in ``tests/cases``. With ``--level duc_t6`` it
+checks the six-tap level's package ``rtl/duc_t6_coeffs_pkg.sv`` in the same
+way (section Six-tap level duc_t6).
 
 Half-band filter
 ----------------
@@ -165,10 +167,11 @@ take the value in 4 to 8 whose placed design comes nearest 48,000 cells. The
 first synthesis at TAPS = 6 gave 91,088 cells, and the resampler alone was
 41,400 cells at six taps and 29,700 at four, so TAPS = 4 is the value. The
 package is written by ``python3 model/gen_coeffs.py --taps 4``, and the table
-below is the one that ``--report --taps 4`` prints. The self-test fails if
-they differ.
+below is the one that ``--report --taps 4`` prints. The self-test compares
+the package with the table of its own TAPS value and fails if they differ or
+if the notes have no table for that value.
 
-.. _farrow-table:
+.. _farrow-table-4:
 
 Branch coefficients for TAPS = 4 (18-bit signed, 16 fraction bits). Row k
 multiplies ``mu**k`` and column t the sample t steps older than the newest.
@@ -272,6 +275,123 @@ cell-count rule sets TAPS. The SNR still lies far inside the EVM budget of
 The software sets ``R = floor(2^32 / (M >> s))``. When ``M >> s`` is exactly
 32768 this gives 131072, which does not fit the 17-bit ``CH_MU_RECIP``. The
 software must then write 131071, which makes mu at most one step low.
+
+Six-tap level duc_t6
+--------------------
+
+``duc_t6`` is the same block built at TAPS = 6. Its top ``rtl/duc_t6.sv`` is
+``rtl/duc.sv`` under its own module name, written by ``python3
+model/gen_level_top.py --name duc_t6``, and it takes the package that
+``python3 model/gen_coeffs.py --taps 6 --out rtl/duc_t6_coeffs_pkg.sv``
+writes. Ports, registers, the ``ID`` value and the bit-exact processing are
+those of ``duc``, with six taps in the resampler history. The band fit gives
+an error of -58.7 dB over the band, against -39.2 dB at four taps.
+
+.. _farrow-table-6:
+
+Branch coefficients for TAPS = 6 (18-bit signed, 16 fraction bits), as
+printed by ``python3 model/gen_coeffs.py --report --taps 6``. Row k
+multiplies ``mu**k`` and column t the sample t steps older than the newest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - t = 0
+     - t = 1
+     - t = 2
+     - t = 3
+     - t = 4
+     - t = 5
+   * - 0
+     - 21
+     - -5
+     - -24
+     - 65541
+     - -25
+     - 28
+   * - 1
+     - 3849
+     - -20207
+     - 65843
+     - -15248
+     - -39959
+     - 5722
+   * - 2
+     - -1934
+     - 305
+     - 49835
+     - -100291
+     - 59682
+     - -7597
+   * - 3
+     - -1913
+     - 19910
+     - -50146
+     - 49979
+     - -19698
+     - 1868
+
+The same eight tones per rate through the channel model give the figures
+below. The self-test prints the largest resampler image at the worst tone.
+The largest image over all eight tones, which at 61.44 Msps belongs to
+another tone (18.43 MHz), sets the margin to the 70 dB image target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel rate
+     - worst tone
+     - tone SNR
+     - largest resampler image at that tone
+     - largest image over the eight tones
+     - margin to the 70 dB image target
+   * - 30.72 Msps
+     - 11.98 MHz
+     - 70.4 dB
+     - -80.2 dBc at 31.85 MHz
+     - -80.2 dBc
+     - 10.2 dB under
+   * - 61.44 Msps
+     - 23.96 MHz
+     - 70.6 dB
+     - -77.5 dBc at 43.83 MHz
+     - -76.2 dBc
+     - 6.2 dB under
+   * - 122.88 Msps
+     - 43.01 MHz
+     - 65.6 dB
+     - -70.2 dBc at 62.87 MHz
+     - -70.2 dBc
+     - 0.2 dB under
+
+Every rate meets the 60 dB bar, so ``duc_t6`` has no row in the pending list.
+At 122.88 Msps the image of the 43.01 MHz tone lies only 0.2 dB under the
+70 dB target of the half-band images.
+
+The resampler is pipelined from the package, and the extra taps mostly add
+rows to the branch trees. These grow from 14, 24, 24 and 21 nonzero digit
+rows (branches 0 to 3) to 15, 32, 34 and 33, which takes branches 1 to 3
+from seven to eight carry-save levels. A tree registers after its first five
+levels and then after every four, so seven and eight levels both take two
+cycles, and with the final adder every branch takes three cycles at both
+TAPS values. The Horner steps start three cycles after ring stage 0 and take
+two cycles each, as before, and the resampler takes 10 core cycles from ring
+stage 0 to ``y_data`` at both TAPS values. The two extra taps therefore add
+no cycle to the Farrow latency. We measured this in two ways:
+
+- the resampler's unit testbench reads the latency from the RTL (10 cycles
+  with either package) and checks every output of its six cases at that
+  offset, with each level's package,
+- a copy of the top-level testbench that prints the cycle of each channel's
+  first live slot gave the same cycle on both levels for all 17 channel
+  starts of the runs ``test=workload``, ``test=rates`` and ``test=mixed``.
+
+The ``dac_frame`` offset does not move. Channel 0 is on the bus four cycles
+after the strobe at both levels, which every run of the top-level testbench
+checks. The output stage counts slots from ``y_chan``, and the reset value
+of ``y_chan`` follows the resampler latency in the RTL, so a change of that
+latency would not move the offset either.
 
 Word lengths, rounding and saturation
 -------------------------------------

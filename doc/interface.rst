@@ -368,7 +368,10 @@ For each output of the channel, in order:
 5. ``y = sat16((a + 2) >>> 2)``.
 
 ``FARROW_COEF`` (18-bit signed, 16 fraction bits) depends on TAPS and comes
-from the generated package. The software sets ``s`` and ``R`` from M so that
+from the generated package. TAPS is 4 in ``duc`` and 6 in the derivative
+block ``duc_t6``, whose ports, registers and cycle timing are those
+of ``duc`` (*Ruddock-DUC signal processing*, section Six-tap level duc_t6).
+The software sets ``s`` and ``R`` from M so that
 ``M >> s`` lies in [32768, 65535] and ``R = min(131071, floor(2^32 / (M >>
 s)))``. The software keeps N < M, so the resampler takes at most one sample
 per output. P is held in 32 bits. N = 49152 and

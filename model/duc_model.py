@@ -2,6 +2,7 @@
 
 import argparse
 import functools
+import json
 import math
 import pathlib
 import random
@@ -51,6 +52,22 @@ def package_taps(path=gen_coeffs.PACKAGE_PATH):
     if match is None:
         sys.exit("no TAPS in %s" % path)
     return int(match.group(1))
+
+
+# LEVELS
+# duc is described by design.json and a derivative level by
+# designs/LEVEL.json. Each names the one coefficient package it is built with.
+def level_package(level="duc"):
+    if level == "duc":
+        design = gen_coeffs.ROOT / "design.json"
+    else:
+        design = gen_coeffs.ROOT / "designs" / ("%s.json" % level)
+    if not design.exists():
+        sys.exit("no design JSON for level %s (%s)" % (level, design))
+    packages = [name for name in json.loads(design.read_text())["files"] if name.endswith("_coeffs_pkg.sv")]
+    if len(packages) != 1:
+        sys.exit("%s names %d coefficient packages, not one" % (design, len(packages)))
+    return gen_coeffs.ROOT / packages[0]
 
 
 # HALF-BAND

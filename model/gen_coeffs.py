@@ -186,7 +186,8 @@ def vector_lines(values, labels):
 def package_text(taps, hb, farrow, out=PACKAGE_PATH):
     command = "model/gen_coeffs.py --taps %d" % taps
     if out.resolve() != PACKAGE_PATH:
-        command += " --out %s" % out.resolve().relative_to(ROOT)
+        path = out.resolve()
+        command += " --out %s" % (path.relative_to(ROOT) if path.is_relative_to(ROOT) else out)
     flat = [farrow[k][t] for k in range(FARROW_BRANCHES) for t in range(taps)]
     flat_labels = ["F[%d][%d]" % (k, t) for k in range(FARROW_BRANCHES) for t in range(taps)]
     hb_labels = ["g[%d]" % k for k in range(len(hb))]

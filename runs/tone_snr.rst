@@ -167,14 +167,89 @@ package) would all move with it. It gains 1.7 dB at 61.44 Msps and 2.1 dB
 at 122.88 Msps, loses 0.5 dB at 30.72 Msps and does not reach the bar, so it
 is not proposed.
 
+Six taps
+--------
+
+The six-tap level ``duc_t6`` carries its own package in the tree. We ran the
+self-test on it with the same eight tones per rate (``make LEVEL=duc_t6
+check-model``, which runs ``tests/model_selftest.py --level duc_t6``)::
+
+   PASS tones to 11.98 MHz, rate 0: worst SNR 70.4 dB at 11.98 MHz, resampler image -80.2 dBc at 31.85 MHz
+   PASS tones to 23.96 MHz, rate 1: worst SNR 70.6 dB at 23.96 MHz, resampler image -77.5 dBc at 43.83 MHz
+   PASS tones to 47.92 MHz, rate 2: worst SNR 65.6 dB at 43.01 MHz, resampler image -70.2 dBc at 62.87 MHz
+
+Its first run failed one row, ``FAIL Farrow table in dsp.rst (TAPS = 6): no
+table under .. _farrow-table-6:``, because the signal processing notes had
+only the four-tap table. With the six-tap table added the run gave ``0
+failed, 0 listed misses``, and ``duc_t6`` has no row in the pending list.
+The four-tap run of ``duc`` is unchanged and still gives three listed
+misses under ``model_tone_snr``.
+
+The figures of both levels, worst of the eight tones, with the largest
+resampler image at the worst tone and over all eight tones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel rate
+     - TAPS
+     - worst tone
+     - tone SNR
+     - image at the worst tone
+     - largest image, eight tones
+   * - 30.72 Msps
+     - 4
+     - 11.98 MHz
+     - 59.1 dB
+     - -60.9 dBc at 31.85 MHz
+     - -60.9 dBc
+   * - 30.72 Msps
+     - 6
+     - 11.98 MHz
+     - 70.4 dB
+     - -80.2 dBc at 31.85 MHz
+     - -80.2 dBc
+   * - 61.44 Msps
+     - 4
+     - 23.96 MHz
+     - 49.7 dB
+     - -51.3 dBc at 43.83 MHz
+     - -51.3 dBc
+   * - 61.44 Msps
+     - 6
+     - 23.96 MHz
+     - 70.6 dB
+     - -77.5 dBc at 43.83 MHz
+     - -76.2 dBc (18.43 MHz tone)
+   * - 122.88 Msps
+     - 4
+     - 30.72 MHz
+     - 47.9 dB
+     - -49.4 dBc at 50.59 MHz
+     - -49.4 dBc
+   * - 122.88 Msps
+     - 6
+     - 43.01 MHz
+     - 65.6 dB
+     - -70.2 dBc at 62.87 MHz
+     - -70.2 dBc
+
+Six taps gain 11.3, 20.9 and 17.7 dB of worst tone SNR. The images fall by
+19 to 26 dB at the worst tones of 30.72 and 61.44 Msps. At 122.88 Msps the
+worst tone moves from 30.72 to 43.01 MHz and the largest image falls by
+20.8 dB. Only that image comes near the 70 dB target, 0.2 dB under it.
+
 Not run
 -------
 
 - No modulated carrier was run through the model, so the share of the ACLR
   that the resampler images take is not measured, only the tone image
   levels above.
-- The testbench, the unit benches and synthesis were not run, because no
-  RTL or coefficient changed.
+- The testbench, the unit benches and synthesis were not run for the
+  four-tap study, because no RTL or coefficient changed. The six-tap
+  figures are model figures. The testbench passed all its runs on
+  ``duc_t6``, where its reference reads the six-tap package, and no
+  synthesis of ``duc_t6`` was run for this record.
 - Negative tone frequencies were not run. The branches are real, so a tone
   at -f gives the images of +f with k and -k exchanged.
 - Per-rate coefficient banks were not studied beyond the two fits above.

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUC_TOP
+`define DUC_TOP duc
+`endif
+
 module duc_tb;
 
   // PORTS
@@ -33,7 +37,7 @@ module duc_tb;
   logic [15:0] scan_in = 16'h0000;
   logic [15:0] scan_out;
 
-  duc dut (
+  `DUC_TOP dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .lane0_clk   (lane0_clk),
@@ -2323,13 +2327,35 @@ module duc_tb;
   // carry_output), where that carry also moves y by one and dac_i by 2.
   // tests/cases/farrow_carry_search.py finds them with the channel model. The
   // outputs are checked against the bench model like any others.
+  // The branches decide where the carries fall, so every TAPS value needs
+  // its own steps from the search, and a TAPS value without them fails.
   int carry_rate [2][4] = '{'{0, 1, 2, 2}, '{1, 0, 2, 2}};
-  int carry_step [2][4] = '{'{44566, 52907, 35417, 44218}, '{36125, 52073, 45857, 29219}};
-  int carry_output [2][4] = '{'{89, 42, 3, 31}, '{54, 100, 43, 9}};
+  int carry_step [2][4];
+  int carry_output [2][4];
+  bit carry_known = 1'b1;
+
+  initial begin : carry_steps
+    case (TAPS)
+      4: begin
+        carry_step = '{'{44566, 52907, 35417, 44218}, '{36125, 52073, 45857, 29219}};
+        carry_output = '{'{89, 42, 3, 31}, '{54, 100, 43, 9}};
+      end
+      6: begin
+        carry_step = '{'{39021, 34179, 23021, 38431}, '{32759, 47324, 36837, 31417}};
+        carry_output = '{'{112, 61, 14, 29}, '{88, 115, 30, 25}};
+      end
+      default:
+        carry_known = 1'b0;
+    endcase
+  end
 
   task automatic test_farrow_carry();
     longint deadline;
     bit     short;
+    if (!carry_known) begin
+      fail($sformatf("farrow_carry has no steps for TAPS = %0d", TAPS));
+      return;
+    end
     for (int c = 0; c < 4; c++)
       pattern_on[c] = 1'b1;
     for (int set = 0; set < 2; set++) begin

@@ -31,12 +31,16 @@ elif key == "plusargs":
     print("\n".join(bench.get("plusargs", [])))
 elif key == "period":
     print(design["clocks"][0]["period_ns"])
+elif key == "defines":
+    for name, value in (bench.get("defines") or {}).items():
+        print("-D%s=%s" % (name, value))
 EOF
 }
 
 mapfile -t rtl < <(field files | sed "/^$/d")
 mapfile -t tb < <(field bench_files | sed "/^$/d")
 mapfile -t runs < <(field plusargs | sed "/^$/d")
+mapfile -t defines < <(field defines | sed "/^$/d")
 top=$(field top)
 period=$(field period)
 models=(tb/models/*)
@@ -48,12 +52,12 @@ fi
 
 # BUILD
 binary="$out/obj/$top"
-sources="${rtl[*]} ${models[*]} ${tb[*]}"
+sources="${defines[*]} ${rtl[*]} ${models[*]} ${tb[*]}"
 if [ ! -x "$binary" ] || [ "$sources" != "$(cat "$out/sources" 2>/dev/null)" ] \
    || [ -n "$(find "${rtl[@]}" "${models[@]}" "${tb[@]}" -newer "$binary" | head -1)" ]; then
   rm -f "$out/sources"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-       -j "$jobs" --top-module "$top" -Mdir "$out/obj" -o "$top" \
+       -j "$jobs" --top-module "$top" -Mdir "$out/obj" -o "$top" "${defines[@]}" \
        "${rtl[@]}" "${models[@]}" "${tb[@]}" > "$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     echo "bench: build failed"

@@ -27,7 +27,8 @@ OUTPUT_MSPS = 265.625
 # A failure whose key stands in the pending list is a listed miss: it is
 # printed and counted apart, and a listed key that no longer fails is an error.
 class Results:
-    def __init__(self, listed=()):
+    def __init__(self, listed=(), prefix=""):
+        self.prefix = prefix
         self.failures = 0
         self.misses = 0
         self.listed = set(listed)
@@ -46,18 +47,30 @@ class Results:
 
     def close(self):
         for key in sorted(self.listed - self.failing_keys):
-            print("FAIL pending row %s: nothing fails under it any more" % key)
+            print("FAIL pending row %s%s: nothing fails under it any more" % (self.prefix, key))
             self.failures += 1
 
 
-def pending_keys(path):
+# The rows of duc carry bare keys (model_tone_snr). A derivative level's own
+# rows are keyed LEVEL.KEY (duc_t6.model_tone_snr), and only those count for it.
+def level_prefix(level):
+    return "" if level == "duc" else level + "."
+
+
+def pending_keys(path, level):
     keys = []
     if path is None:
         return keys
+    prefix = level_prefix(level)
     for line in path.read_text().splitlines():
         words = line.split()
-        if words and not line.startswith("#") and ":" not in words[0] and words[0].startswith("model_"):
-            keys.append(words[0])
+        if not words or line.startswith("#") or ":" in words[0]:
+            continue
+        key = words[0]
+        if level == "duc" and "." in key:
+            continue
+        if key.startswith(prefix + "model_"):
+            keys.append(key[len(prefix):])
     return keys
 
 
@@ -85,7 +98,7 @@ def check_package(results, package):
     expected_hb = gen_coeffs.hb_integer()
     expected_farrow = gen_coeffs.farrow_integer(taps)
     results.record("package text equals generator output (TAPS = %d)" % taps,
-                   text == gen_coeffs.package_text(taps, expected_hb, expected_farrow))
+                   text == gen_coeffs.package_text(taps, expected_hb, expected_farrow, package))
     results.record("package HB_COEF values", hb == expected_hb)
     results.record("package FARROW_COEF values", farrow == expected_farrow)
     results.record("half-band odd phase sums to 65536", sum(hb) == 65536, str(sum(hb)))
@@ -349,6 +362,7 @@ def list_table_rows(text, label):
     return rows[1:]
 
 
+# Each TAPS value in use has its own Farrow table, labelled farrow-table-TAPS.
 def check_document(results, document, taps, hb, farrow):
     if not document.exists():
         results.record("coefficient tables in %s" % document.name, False, "file missing")
@@ -356,22 +370,30 @@ def check_document(results, document, taps, hb, farrow):
     text = document.read_text()
     rows = list_table_rows(text, ".. _half-band-table:")
     results.record("half-band table in %s" % document.name, [int(r[1]) for r in rows] == hb)
-    rows = list_table_rows(text, ".. _farrow-table:")
+    label = ".. _farrow-table-%d:" % taps
+    rows = list_table_rows(text, label)
     found = [[int(v) for v in r[1:]] for r in rows]
-    results.record("Farrow table in %s (TAPS = %d)" % (document.name, taps), found == farrow)
+    results.record("Farrow table in %s (TAPS = %d)" % (document.name, taps), bool(rows) and found == farrow,
+                   "" if rows else "no table under %s" % label)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Checks of the coefficient package and the reference models.")
-    parser.add_argument("--package", type=pathlib.Path, default=gen_coeffs.PACKAGE_PATH)
+    parser.add_argument("--level", default="duc", help="duc, or a derivative level such as duc_t6")
+    parser.add_argument("--package", type=pathlib.Path,
+                        help="coefficient package, by default the one that the level's design JSON names")
     parser.add_argument("--cases", type=pathlib.Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--document", type=pathlib.Path, default=ROOT / "doc" / "dsp.rst")
     parser.add_argument("--workdir", type=pathlib.Path, default=ROOT / "build" / "model_selftest")
     parser.add_argument("--pending", type=pathlib.Path,
-                        help="pending list whose model_* rows are listed misses")
+                        help="pending list whose model_* rows of the level are listed misses")
     args = parser.parse_args()
+    if args.package is None:
+        args.package = duc_model.level_package(args.level)
 
-    results = Results(pending_keys(args.pending))
+    shown = args.package.relative_to(ROOT) if args.package.is_relative_to(ROOT) else args.package
+    print("level %s, package %s" % (args.level, shown))
+    results = Results(pending_keys(args.pending, args.level), level_prefix(args.level))
     taps, hb, farrow = check_package(results, args.package)
     check_tools(results, args.package.resolve(), args.cases.resolve(), args.workdir.resolve(), taps, hb, farrow)
     check_hb_impulse(results, args.cases)

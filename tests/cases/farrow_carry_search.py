@@ -9,9 +9,10 @@ samples meet both about once in 130,000 outputs. This script replays the
 bench's deterministic I samples (pattern_level in tb/duc_tb.sv) through the
 channel model for each rate and step N (M = 53125, R = 80846, s = 0) and lists
 the steps with the earliest output at which a1 moves when a2 * mu + c1 * 2^16
-is 4 higher, and y with it.
+is 4 higher, and y with it. The coefficients are those of the level's own
+package, so each TAPS value has its own steps.
 
-    python3 tests/cases/farrow_carry_search.py [--outputs 600] [--first 20000]
+    python3 tests/cases/farrow_carry_search.py [--level duc] [--outputs 600] [--first 20000]
 """
 
 import argparse
@@ -40,12 +41,13 @@ def pattern_level(n):
 
 def carry_outputs(stream, branches, step, outputs):
     """Output numbers (from 0) whose y moves when the middle step is 4 higher."""
-    samples = np.concatenate([np.zeros(4, dtype=np.int64), np.array(stream, dtype=np.int64)])
+    taps = len(branches[0])
+    samples = np.concatenate([np.zeros(taps, dtype=np.int64), np.array(stream, dtype=np.int64)])
     number = np.arange(1, outputs + 1, dtype=np.int64)
     phase = (number * step) % MODULUS
     taken = (number * step) // MODULUS
     mu = np.minimum(65535, (((phase >> SHIFT) & 0xFFFF) * RECIP) >> 16)
-    index = np.clip(taken[:, None] + 3 - np.arange(4)[None, :], 0, len(samples) - 1)
+    index = np.clip(taken[:, None] + taps - 1 - np.arange(taps)[None, :], 0, len(samples) - 1)
     coef = (samples[index] @ np.array(branches, dtype=np.int64).T) >> 14
     a2 = ((coef[:, 3] * mu) >> 16) + coef[:, 2]
     middle = a2 * mu + coef[:, 1] * 65536
@@ -59,8 +61,11 @@ def main():
     parser.add_argument("--outputs", type=int, default=600)
     parser.add_argument("--first", type=int, default=20000, help="smallest step N")
     parser.add_argument("--show", type=int, default=8)
+    parser.add_argument("--level", default="duc", help="duc, or a derivative level such as duc_t6")
     args = parser.parse_args()
-    hb, branches = duc_model.coefficients(duc_model.package_taps())
+    taps = duc_model.package_taps(duc_model.level_package(args.level))
+    hb, branches = duc_model.coefficients(taps)
+    print("%s, TAPS = %d" % (args.level, taps))
     for rate in (0, 1, 2):
         stream = duc_model.interpolate([pattern_level(n) for n in range(args.outputs)], rate, hb)
         found = []

@@ -82,6 +82,15 @@ for args in "$cases"/out_stage_*.args; do
   run "$(basename "$args" .args)" "$work/out_stage_tb/Vout_stage_tb" "$args"
 done
 
+# SIX-TAP LEVEL
+# duc_t6 builds the same resampler from its own package, so every resampler
+# case runs on that package too.
+mkdir -p "$work/duc_t6"
+build farrow_tb "$work/duc_t6/farrow_tb" "$rtl/duc_t6_coeffs_pkg.sv"
+for args in "$cases"/farrow_*.args; do
+  run "$(basename "$args" .args)_duc_t6" "$work/duc_t6/farrow_tb/Vfarrow_tb" "$args"
+done
+
 # OTHER TAPS AND FIFO DEPTH
 # TAPS is fixed later, so the resampler is also run with the generator's
 # packages for 4 and 8 taps, and with the 40-sample FIFO.
