@@ -232,20 +232,23 @@ check-views:
 # PICTURE
 # The routed block with its cells coloured by unit, the SRAM macros and the
 # pins. The copy in doc/ is the one that the README shows.
-image: doc/layout.png
+LAYOUT_IMAGE := doc/$(if $(filter duc,$(LEVEL)),layout.png,layout_$(LEVEL).png)
+
+image: $(LAYOUT_IMAGE)
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.def flow/unit_picture.py
 	python3 flow/unit_picture.py $< $@ $(GDS_LEFS)
 
-doc/layout.png: $(BUILD)/6_final.png
+$(LAYOUT_IMAGE): $(BUILD)/6_final.png
 	cp $< $@
 
 # OWN CHECKS
 # Each check reads what is already built and builds nothing, so that it also
 # runs on a copy of the project whose file dates differ. Reports go to
-# OWN_REPORTS, and each check prints its verdict as its last line.
-SIGNOFF_OUT := build/signoff-full
-OWN_REPORTS := build/signoff-own
+# OWN_REPORTS, and each check prints its verdict as its last line. Each level
+# has folders of its own, because signoff empties its output folder.
+SIGNOFF_OUT := build/signoff-full/$(LEVEL)
+OWN_REPORTS := build/signoff-own/$(LEVEL)
 FINAL_VIEWS := DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final_SS.spef SPEF_FF=$(BUILD)/6_final_FF.spef
 OWN_CHECKS := check-clocks check-gray check-vt check-scan check-latency check-xprop check-floorplan check-views check-model
 
@@ -276,7 +279,7 @@ check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 check-model:
-	python3 tests/model_selftest.py --pending signoff/pending --workdir build/checks/model
+	python3 tests/model_selftest.py --level $(LEVEL) --pending signoff/pending --workdir build/checks/model-$(LEVEL)
 
 # SIGNOFF
 # Every check runs, and the target fails at the end if any of them failed.
@@ -299,41 +302,67 @@ signoff: $(BUILD)/6_final.gds views handoff
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The function checks need only the sources, so they run beside the flow.
-# Once placed, the database goes to check_place, signoff's early run and the
-# floorplan check side by side. Each part logs to build/ci and prints the end
-# of its log, or all of it when it fails.
-CI_OUT := build/ci
-CI_JOBS := 5
-
-# Cores of the 15, with synthesis on one: function 10, and the model and
-# latency builds 2 each. After placement, the two check_place runs and the
-# floorplan check take one each, and the early run one for each of its six
-# mode and corner sessions.
-CI_FUNCTION_CORES := 10
-CI_EARLY_CORES := 6
+# make ci runs every level side by side. Each part of a level runs in a make
+# of that level, logs to build/ci/LEVEL and prints the end of its log, or all
+# of it when it fails.
+CI_OUT := build/ci/$(LEVEL)
 CI_TAIL := 12
 
-CI_FUNCTION := signoff run signoff/duc.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out $(CI_OUT)/function
-CI_MODEL := python3 tests/model_selftest.py --pending signoff/pending --workdir $(CI_OUT)/model
+# CORES
+# Of the 15 cores, the two syntheses take one each and the function checks
+# of duc ten. A place stage declares 8 threads but ran on 1.4 cores on
+# average, so the function checks of duc_t6 get six beside the two
+# placements, and the model self-tests and the latency and X checks run
+# there too. Once a level is placed, its early run takes one core for each
+# of its six mode and corner sessions, its floorplan check one, and its two
+# check_place runs one each. The check_place runs of duc_t6 wait for those
+# of duc, to keep both early runs within the 15 cores.
+CI_JOBS := 14
+CI_FUNCTION_CORES_duc := 10
+CI_FUNCTION_CORES_duc_t6 := 6
+CI_EARLY_CORES := 6
+
+CI_FUNCTION := signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES_$(LEVEL)) --out $(CI_OUT)/function
+CI_MODEL := python3 tests/model_selftest.py --level $(LEVEL) --pending signoff/pending --workdir $(CI_OUT)/model
 CI_CHECKS := bash scripts/check_latency.sh && bash scripts/check_xprop.sh
-CI_EARLY := signoff run signoff/duc.toml --early $(BUILD)/3_place.odb -j $(CI_EARLY_CORES) --out $(CI_OUT)/early
+CI_EARLY := signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb -j $(CI_EARLY_CORES) --out $(CI_OUT)/early
 CI_FLOORPLAN := $(OPENROAD) scripts/check_floorplan.tcl
 
 define ci_part
-	( $(2) ) > $(CI_OUT)/$(1).log 2>&1 || { cat $(CI_OUT)/$(1).log; echo "ci: $(1) failed, log in $(CI_OUT)/$(1).log"; exit 1; }
+	( $(2) ) > $(CI_OUT)/$(1).log 2>&1 || { cat $(CI_OUT)/$(1).log; echo "ci: $(LEVEL) $(1) failed, log in $(CI_OUT)/$(1).log"; exit 1; }
 	@tail -n $(CI_TAIL) $(CI_OUT)/$(1).log
 endef
 
-.PHONY: ci ci-parts ci-function ci-model ci-checks ci-early ci-floorplan
+CI_PARTS := place check-place early floorplan function model checks
+
+.PHONY: ci ci-levels $(addprefix ci-,$(CI_PARTS)) $(foreach level,$(LEVELS),$(addprefix ci-$(level)-,$(CI_PARTS)))
 
 ci:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-parts
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-levels
 
-ci-parts: $(BUILD)/3_place.checked ci-early ci-floorplan ci-function ci-model ci-checks
+ci-levels: $(foreach level,$(LEVELS),$(addprefix ci-$(level)-,$(CI_PARTS)))
 
+# One target a level and part, which runs the part in a make of the level
+define ci_level_part
+ci-$(1)-$(2):
+	$$(MAKE) --no-print-directory LEVEL=$(1) ci-$(2)
+endef
+$(foreach level,$(LEVELS),$(foreach part,$(CI_PARTS),$(eval $(call ci_level_part,$(level),$(part)))))
+
+# SCHEDULE
+# The checks of a placed database wait for the placement of their level, and
+# the parts that run beside the placements for the function checks of duc.
+$(foreach level,$(LEVELS),$(eval ci-$(level)-check-place ci-$(level)-early ci-$(level)-floorplan: ci-$(level)-place))
+ci-duc_t6-function ci-duc-model ci-duc_t6-model ci-duc-checks ci-duc_t6-checks: ci-duc-function
+ci-duc_t6-check-place: ci-duc-check-place
+
+# PARTS OF ONE LEVEL
 $(CI_OUT):
 	mkdir -p $@
+
+ci-place: $(BUILD)/3_place.odb
+
+ci-check-place: $(BUILD)/3_place.checked
 
 ci-function: | $(CI_OUT)
 	$(call ci_part,function,$(CI_FUNCTION))
@@ -344,10 +373,13 @@ ci-model: | $(CI_OUT)
 ci-checks: | $(CI_OUT)
 	$(call ci_part,checks,$(CI_CHECKS))
 
-# A failing check_place removes the database, so the early run and the
-# floorplan check may fail with it.
-ci-early: $(BUILD)/3_place.odb | $(CI_OUT)
+# The early run and the floorplan check read the placed database without
+# naming it as a prerequisite. A make that did would hash the stage stamps
+# again while the check_place make of the same level hashes them, and both
+# write the same files. A failing check_place removes the database, so the
+# early run and the floorplan check may fail with it.
+ci-early: | $(CI_OUT)
 	$(call ci_part,early,$(CI_EARLY))
 
-ci-floorplan: $(BUILD)/3_place.odb | $(CI_OUT)
+ci-floorplan: | $(CI_OUT)
 	$(call ci_part,floorplan,$(CI_FLOORPLAN))

@@ -3,26 +3,35 @@ set -euo pipefail
 
 # A file that is missing, empty or not listed fails the list.
 folder=$1
+level=${LEVEL:-duc}
 
 entries=(
-  "duc.gds|layout, streamed from the final DEF with the kit's layer map|gds stage (flow/gds.py)"
-  "duc.v|scan-inserted netlist, without filler and tap cells|final stage (flow/final.tcl)"
-  "duc_SS.spef|parasitics of the final database for the SS corner|final stage (flow/final.tcl)"
-  "duc_FF.spef|parasitics of the final database for the FF corner, the same extraction|final stage (flow/final.tcl)"
-  "duc_func.sdc|func constraints with every port budget on a named reference pin|hand-off (flow/handoff_sdc.tcl)"
-  "duc_shift.sdc|shift constraints with every port budget on a named reference pin|hand-off (flow/handoff_sdc.tcl)"
+  "$level.gds|layout, streamed from the final DEF with the kit's layer map|gds stage (flow/gds.py)"
+  "$level.v|scan-inserted netlist, without filler and tap cells|final stage (flow/final.tcl)"
+  "${level}_SS.spef|parasitics of the final database for the SS corner|final stage (flow/final.tcl)"
+  "${level}_FF.spef|parasitics of the final database for the FF corner, the same extraction|final stage (flow/final.tcl)"
+  "${level}_func.sdc|func constraints with every port budget on a named reference pin|hand-off (flow/handoff_sdc.tcl)"
+  "${level}_shift.sdc|shift constraints with every port budget on a named reference pin|hand-off (flow/handoff_sdc.tcl)"
   "clock_arrival.tsv|mean clock arrival at the registers and the reference pin of each clock, SS and FF|hand-off (flow/handoff_sdc.tcl)"
-  "duc.lef|abstract|views (flow/views.tcl)"
-  "duc_func_SS.lib|timing model at SS in func, ideal port drivers|views (flow/views.tcl)"
-  "duc_func_FF.lib|timing model at FF in func, ideal port drivers|views (flow/views.tcl)"
-  "duc_shift_SS.lib|timing model at SS in shift, with scan_en and the chains, ideal port drivers|views (flow/views.tcl)"
-  "duc_shift_FF.lib|timing model at FF in shift, with scan_en and the chains, ideal port drivers|views (flow/views.tcl)"
+  "$level.lef|abstract|views (flow/views.tcl)"
+  "${level}_func_SS.lib|timing model at SS in func, ideal port drivers|views (flow/views.tcl)"
+  "${level}_func_FF.lib|timing model at FF in func, ideal port drivers|views (flow/views.tcl)"
+  "${level}_shift_SS.lib|timing model at SS in shift, with scan_en and the chains, ideal port drivers|views (flow/views.tcl)"
+  "${level}_shift_FF.lib|timing model at FF in shift, with scan_en and the chains, ideal port drivers|views (flow/views.tcl)"
   "scan_chains.txt|scan chains with clock, ports, length, first and last flop|hand-off (flow/scan_table.tcl)"
   "gray_report.txt|spread and delay of every Gray pointer bus at SS and FF|hand-off (scripts/gray_report.tcl)"
 )
 
+# The file column is one wider than the longest name.
+width=0
+for entry in "${entries[@]}"; do
+  name=${entry%%|*}
+  width=$(( ${#name} > width ? ${#name} : width ))
+done
+width=$(( width + 1 ))
+
 listed=(contents.txt)
-printf "%-18s %-88s %s\n" file contents "written by"
+printf "%-${width}s %-88s %s\n" file contents "written by"
 for entry in "${entries[@]}"; do
   IFS='|' read -r name what stage <<< "$entry"
   if [[ ! -s $folder/$name ]]; then
@@ -30,7 +39,7 @@ for entry in "${entries[@]}"; do
     exit 1
   fi
   listed+=("$name")
-  printf "%-18s %-88s %s\n" "$name" "$what" "$stage"
+  printf "%-${width}s %-88s %s\n" "$name" "$what" "$stage"
 done
 
 for path in "$folder"/*; do

@@ -61,7 +61,7 @@ foreach lane {0 1 2 3} {
 }
 
 set handle [open $report_file w]
-puts $handle "Port registers of duc, func mode, parasitics $parasitics"
+puts $handle "Port registers of $design, func mode, parasitics $parasitics"
 puts $handle "Spread is the largest distance of one register from the interface's mean,"
 puts $handle "offset the distance of that mean from the mean of all the clock's registers."
 puts $handle ""

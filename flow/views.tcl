@@ -32,14 +32,14 @@ read_db $build_dir/6_final.odb
 # which stops 0.57 um short of the north edge, where the top row ends. The
 # obstructions are drawn again over the whole outline, open only at the pins.
 if {$view eq "lef"} {
-  set scratch $build_dir/duc.abstract.lef
+  set scratch $build_dir/$design.abstract.lef
   write_abstract_lef -bloat_occupied_layers $scratch
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
   set text [exec python3 flow/abstract_obstructions.py $scratch $dbu {*}$outline]
-  write_with_header $handoff_dir/duc.lef "# Written by make views (flow/views.tcl) from the final database of duc." $text
+  write_with_header $handoff_dir/$design.lef "# Written by make views (flow/views.tcl) from the final database of $design." $text
   file delete $scratch
   exit
 }
@@ -55,7 +55,7 @@ set_parasitic_model
 
 set sdc_lines {}
 set dropped 0
-foreach line [split [read_text $handoff_dir/duc_$mode.sdc] \n] {
+foreach line [split [read_text $handoff_dir/${design}_$mode.sdc] \n] {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
     incr dropped
     continue
@@ -63,9 +63,9 @@ foreach line [split [read_text $handoff_dir/duc_$mode.sdc] \n] {
   lappend sdc_lines $line
 }
 if {$dropped == 0} {
-  error "views: no set_driving_cell found in $handoff_dir/duc_$mode.sdc"
+  error "views: no set_driving_cell found in $handoff_dir/${design}_$mode.sdc"
 }
-set ideal_sdc $build_dir/duc_${mode}_ideal_$corner.sdc
+set ideal_sdc $build_dir/${design}_${mode}_ideal_$corner.sdc
 set handle [open $ideal_sdc w]
 puts $handle [join $sdc_lines \n]
 close $handle
@@ -73,8 +73,8 @@ close $handle
 read_sdc $ideal_sdc
 read_spef $build_dir/6_final_$corner.spef
 
-set library duc_${mode}_$corner
+set library ${design}_${mode}_$corner
 set scratch $build_dir/$library.model.lib
-write_timing_model -library_name $library -cell_name duc $scratch
-write_with_header $handoff_dir/$library.lib "/* Written by make views (flow/views.tcl) from the final database of duc, $mode mode, $corner corner. */" [read_text $scratch]
+write_timing_model -library_name $library -cell_name $design $scratch
+write_with_header $handoff_dir/$library.lib "/* Written by make views (flow/views.tcl) from the final database of $design, $mode mode, $corner corner. */" [read_text $scratch]
 file delete $scratch $ideal_sdc

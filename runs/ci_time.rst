@@ -132,3 +132,105 @@ Not checked
   were run only with stand-in commands in a scratch copy.
 - A failing ``check_place`` removes the database under the early run and
   the floorplan check, which may then fail as well.
+
+Two levels
+----------
+
+With ``duc_t6`` beside ``duc``, ``make ci`` runs every part for both
+levels. Each part of a level runs in a make of that level (``make
+LEVEL=duc_t6 ci-early`` and so on), which writes its log to
+``build/ci/LEVEL/``, and the top make orders the parts of both levels.
+The function and early runs, the model self-test and the latency, X and
+scan work folders are per level, so the two levels never share an output
+folder. The early run and the floorplan check no longer name the placed
+database as a prerequisite, because their makes would hash the stage
+stamps of the level again while the check_place make of that level hashes
+them, and both would write the same stamp files.
+
+Twice the work of the single-level schedule would not fit in 15 cores if
+each placement held its 8 threads. We measured the two heaviest parts
+before choosing the core counts:
+
+- The place stage of ``duc_t6`` took 577.5 s and 804 s of CPU, 1.4 cores
+  on average. Sampled every 20 s, it ran above two cores only in its first
+  40 s (3.7 at most) and in three samples near its end, and on one core
+  for most of the stage.
+- The function checks of ``duc`` with ``-j 3`` took 307.7 s and 751 s of
+  CPU, 2.4 cores on average. The mutants took 306 s of it, with every item
+  passing as before.
+
+The two placements together load about three cores, so the function
+checks of one level run beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - starts
+     - cores
+   * - synthesis, floorplan and placement of each level
+     - at once
+     - 1 in synthesis, 1.4 on average in placement
+   * - function checks of ``duc``
+     - at once
+     - 10
+   * - function checks of ``duc_t6``; model self-test, latency and X
+       checks of both levels
+     - when the function checks of ``duc`` end
+     - 6; 1 to 2 each
+   * - early run and floorplan check of a level
+     - when the level is placed
+     - 6 and 1
+   * - check_place of ``duc`` in ``func`` and ``shift``
+     - when ``duc`` is placed
+     - 2
+   * - check_place of ``duc_t6`` in ``func`` and ``shift``
+     - when ``duc_t6`` is placed and the check_place runs of ``duc``
+       have ended
+     - 2
+
+The longest chain is the synthesis, floorplan, placement and early run of
+``duc_t6``, the larger level. Its expected time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage times taken from
+     - synthesis
+     - floorplan
+     - placement
+     - early run
+     - ``make ci``
+   * - the ``duc_t6`` build, and the early run of ``duc`` at 2a27910
+     - 1:44
+     - 0:13
+     - 9:38
+     - 3:15
+     - about 15 min
+   * - the earlier clone at 71e7ff9
+     - 2:34
+     - 0:14
+     - 10:13
+     - 3:26
+     - about 16.5 min
+   * - the release build of ``duc``, placed on a busy machine
+     - 1:44
+     - 0:13
+     - 13:03
+     - 3:15
+     - about 18.5 min
+
+Not checked
+~~~~~~~~~~~
+
+- ``make ci`` has not run with two levels, neither timed nor in a fresh
+  clone. The order of the parts and a failing part were tried with stand-in
+  commands in a scratch copy whose placed databases were up to date. The
+  early run of ``duc_t6`` failing there ended ``make ci`` with its log and
+  the message, once the running parts had ended.
+- The early run of ``duc_t6`` has not run, and its time is taken as that of
+  ``duc``. The place stage of ``duc`` was not sampled, and its load is
+  taken as that of ``duc_t6``.
+- The function checks of ``duc_t6`` with six cores were not timed. They
+  should take no longer than the 5:08 of ``duc`` with three, which ends
+  well inside the placements.

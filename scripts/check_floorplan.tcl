@@ -30,9 +30,10 @@ proc microns {value} {
 }
 
 # FROZEN OUTLINE
-set die_width 241.542
-set die_height 161.730
-set margin 1.08
+# The die and margin are those that the setup gives the floorplan.
+set margin $core_margin
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 
 if {$signal_layers ne {M2 M7}} {
   fail "signals route on [join $signal_layers -], not M2-M7"
@@ -312,12 +313,13 @@ if {$misplaced == 0} {
 # SUPPLY SOURCES
 # Each source point that signoff takes for a bump lies on an M9 strap of its
 # own net.
-set toml [read [open signoff/duc.toml]]
+set config_file signoff/$design.toml
+set toml [read [open $config_file]]
 set strays 0
 set points 0
 foreach supply {VDD VSS} {
   if {![regexp "sources\\.$supply = \\\[(\[^\n\]*)\\\]\n" $toml -> listed]} {
-    fail "signoff/duc.toml gives no sources for $supply"
+    fail "$config_file gives no sources for $supply"
     continue
   }
   set boxes {}

@@ -13,7 +13,8 @@ while [ $# -gt 0 ]; do
 done
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/check_latency
+level=${LEVEL:-duc}
+work=$root/build/checks/latency-$level
 mkdir -p "$work"
 cd "$root"
 
@@ -25,7 +26,17 @@ for tool in verilator python3 timeout; do
 done
 
 # SOURCES
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# duc reads design.json, and a derivative level its own file in designs/.
+design_json=designs/$level.json
+if [ "$level" = duc ]; then
+  design_json=design.json
+fi
+if [ ! -f "$design_json" ]; then
+  echo "check_latency: missing $design_json"
+  exit 1
+fi
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_json")
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
 shopt -s nullglob
 models=(tb/models/*.sv tb/models/*.v)
 for file in "${rtl[@]}" "${models[@]}"; do
@@ -37,7 +48,7 @@ done
 
 # BUILD AND RUN
 timeout 1200 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
-  --top-module latency_tb -Mdir "$work/obj" \
+  --top-module latency_tb -DDUC_TOP="$top" -Mdir "$work/obj" \
   "${rtl[@]}" "${models[@]}" tests/latency/latency_tb.sv > "$work/build.log" 2>&1 \
   || { tail -n 30 "$work/build.log"; echo "check_latency: build failed"; exit 1; }
 timeout 600 "$work/obj/Vlatency_tb" +limit="$limit" | grep -v '^- ' | tee "$work/run.log" || true

@@ -6,9 +6,9 @@ source flow/setup.tcl
 set handoff_dir $::env(HANDOFF_DIR)
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set library duc_${mode}_$corner
+set library ${design}_${mode}_$corner
 set work_dir $::env(WORK_DIR)
-set lef_file $handoff_dir/duc.lef
+set lef_file $handoff_dir/$design.lef
 if {[info exists ::env(LEF)]} {
   set lef_file $::env(LEF)
 }
@@ -16,7 +16,7 @@ set lib_file $handoff_dir/$library.lib
 if {[info exists ::env(LIBERTY)]} {
   set lib_file $::env(LIBERTY)
 }
-set netlist_file $handoff_dir/duc.v
+set netlist_file $handoff_dir/$design.v
 foreach file [list $lef_file $lib_file $netlist_file] {
   if {![file readable $file]} {
     error "check_views: cannot read $file"
@@ -34,13 +34,13 @@ read_lef $lef_file
 read_libraries [list [string tolower $corner]]
 read_liberty $lib_file
 
-set master [[ord::get_db] findMaster duc]
+set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
-  error "check_views: $lef_file has no macro duc"
+  error "check_views: $lef_file has no macro $design"
 }
-set lib_cell [get_lib_cells -quiet $library/duc]
+set lib_cell [get_lib_cells -quiet $library/$design]
 if {$lib_cell eq ""} {
-  error "check_views: $lib_file has no cell duc in library $library"
+  error "check_views: $lib_file has no cell $design in library $library"
 }
 
 # OBSTRUCTIONS
@@ -157,7 +157,7 @@ set netlist_order {}
 set handle [open $netlist_file]
 set in_module 0
 while {[gets $handle line] >= 0} {
-  if {[regexp {^\s*module\s+duc\s*\(} $line]} {
+  if {[regexp "^\\s*module\\s+$design\\s*\\(" $line]} {
     set in_module 1
     continue
   }
@@ -179,7 +179,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 if {![dict size $netlist_pins]} {
-  error "check_views: no port of module duc in $netlist_file"
+  error "check_views: no port of module $design in $netlist_file"
 }
 
 set names [lsort -dictionary -unique [concat [dict keys $lef_pins] [dict keys $lib_pins] [dict keys $netlist_pins]]]
@@ -196,20 +196,20 @@ puts "check_views: [llength $names] signal pins, [dict size $lef_pins] in the LE
 
 # TOP NETLIST
 set lines {}
-lappend lines "module duc_top ([join [lmap port $netlist_order {lindex $port 0}] {, }]);"
+lappend lines "module ${design}_top ([join [lmap port $netlist_order {lindex $port 0}] {, }]);"
 foreach port $netlist_order {
   lassign $port name direction high low
   lappend lines [expr {$high eq "" ? "  $direction $name;" : "  $direction \[$high:$low\] $name;"}]
 }
-lappend lines "  duc u_duc ([join [lmap port $netlist_order {format ".%s(%s)" [lindex $port 0] [lindex $port 0]}] {, }]);"
+lappend lines "  $design u_$design ([join [lmap port $netlist_order {format ".%s(%s)" [lindex $port 0] [lindex $port 0]}] {, }]);"
 lappend lines "endmodule"
-set top_netlist $work_dir/duc_top.v
+set top_netlist $work_dir/${design}_top.v
 set handle [open $top_netlist w]
 puts $handle [join $lines \n]
 close $handle
 
 read_verilog $top_netlist
-link_design duc_top
+link_design ${design}_top
 
 # TOP CONSTRAINTS
 # The chip's registers sit on ideal clocks. The model moves its own arcs by
@@ -271,7 +271,7 @@ lappend lines "}"
 lappend lines "set_max_delay -ignore_clock_latency 700 -from \[get_ports {core_rst_n lane*_rst_n}\]"
 lappend lines "# Reset removal is left to the synchronizers."
 lappend lines "set_false_path -hold -from \[get_ports {core_rst_n lane*_rst_n}\]"
-set top_sdc $work_dir/duc_top_${mode}_$corner.sdc
+set top_sdc $work_dir/${design}_top_${mode}_$corner.sdc
 set handle [open $top_sdc w]
 puts $handle [join $lines \n]
 close $handle
@@ -292,7 +292,7 @@ if {$setup_text ne ""} {
 # through the model at both setup and hold.
 set clock_ports {core_clk lane0_clk lane1_clk lane2_clk lane3_clk}
 set worst [dict create]
-foreach pin [get_pins u_duc/*] {
+foreach pin [get_pins u_$design/*] {
   set name [get_property $pin lib_pin_name]
   if {$name in $supplies} {
     continue
@@ -300,7 +300,7 @@ foreach pin [get_pins u_duc/*] {
   set net [get_nets -quiet -of_objects $pin]
   set port [expr {$net eq "" ? "" : [get_ports -quiet [get_full_name $net]]}]
   if {$port eq ""} {
-    lappend failures "port of u_duc/$name: not connected"
+    lappend failures "port of u_$design/$name: not connected"
     continue
   }
   set port_name [get_full_name $port]

@@ -3,7 +3,8 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=$root/build/check_xprop
+level=${LEVEL:-duc}
+work=$root/build/checks/xprop-$level
 mkdir -p "$work"
 cd "$root"
 
@@ -15,7 +16,17 @@ for tool in iverilog vvp python3 timeout; do
 done
 
 # SOURCES
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# duc reads design.json, and a derivative level its own file in designs/.
+design_json=designs/$level.json
+if [ "$level" = duc ]; then
+  design_json=design.json
+fi
+if [ ! -f "$design_json" ]; then
+  echo "check_xprop: missing $design_json"
+  exit 1
+fi
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design_json")
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
 shopt -s nullglob
 models=(tb/models/*.sv tb/models/*.v)
 for file in "${rtl[@]}" "${models[@]}"; do
@@ -26,7 +37,7 @@ for file in "${rtl[@]}" "${models[@]}"; do
 done
 
 # FOUR-STATE RUN
-timeout 600 iverilog -g2012 -s xprop_tb -o "$work/xprop_tb.vvp" \
+timeout 600 iverilog -g2012 -s xprop_tb -DDUC_TOP="$top" -o "$work/xprop_tb.vvp" \
   "${rtl[@]}" "${models[@]}" tests/xprop/xprop_tb.sv > "$work/build.log" 2>&1 \
   || { tail -n 30 "$work/build.log"; echo "check_xprop: build failed"; exit 1; }
 timeout 1200 vvp -n "$work/xprop_tb.vvp" | tee "$work/run.log" || true

@@ -47,7 +47,7 @@ proc finish {} {
 # DESIGN
 read_db $db_file
 read_libraries {ss ff}
-lappend text "Clock trees of duc, func mode, SS and FF corners"
+lappend text "Clock trees of $design, func mode, SS and FF corners"
 lappend text "database   $db_file"
 
 # A database without a tree has nothing to measure, and its ideal clocks

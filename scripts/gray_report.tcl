@@ -148,7 +148,7 @@ proc ps {value} {
 }
 
 set text {}
-lappend text "Gray pointer buses of duc, func mode, SS and FF corners"
+lappend text "Gray pointer buses of $design, func mode, SS and FF corners"
 lappend text "database   $db_file"
 lappend text "parasitics $parasitics"
 lappend text "clocks     [expr {$clock_tree_built ? {propagated through the built tree} : {ideal, no tree built}}]"

@@ -4,10 +4,11 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=${BUILD_DIR:-build/duc}
+level=${LEVEL:-duc}
+build=${BUILD_DIR:-build/$level}
 database=${1:-$build/3_place.odb}
 chain_list=${2:-$build/reports/scan_chains.tsv}
-work=build/checks/scan_shift
+work=build/checks/scan_shift-$level
 mkdir -p "$work"
 
 fail() {
@@ -45,9 +46,14 @@ awk -F '\t' -v out="$work/lengths.hex" '
   }' "$chain_list" || fail "cannot read $chain_list"
 
 # NETLIST
-# Taps, fill and decap cells have no signal pins and stay out.
+# Taps, fill and decap cells have no signal pins and stay out. The testbench
+# instantiates the database's own top, whose name goes to top.txt.
+rm -f "$work/top.txt" "$work/netlist.v" "$work/stitched.tsv"
 cat > "$work/write_netlist.tcl" << EOF
 read_db {$database}
+set handle [open $work/top.txt w]
+puts \$handle [[ord::get_db_block] getName]
+close \$handle
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [\$library getMasters] {
@@ -62,7 +68,7 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells \$physical $work/duc_scan.v
+write_verilog -remove_cells \$physical $work/netlist.v
 set stitched_file $work/stitched.tsv
 EOF
 cat >> "$work/write_netlist.tcl" << 'EOF'
@@ -135,6 +141,8 @@ timeout 600 openroad -exit -no_init "$work/write_netlist.tcl" > "$work/netlist.l
 # order is compared with the chain list position by position, each chain
 # ending at its own scan_out.
 [ -s "$work/stitched.tsv" ] || fail "no chain order traced in $database"
+top=$(cat "$work/top.txt" 2> /dev/null || true)
+[ -n "$top" ] || fail "no top block in $database"
 tab=$(printf '\t')
 awk -F '\t' 'NR > 1 { print $1 "\t" $2 "\t" $3; count[$1]++ }
   END { for (chain = 0; chain < 16; chain++) print chain "\t" count[chain] + 0 "\tscan_out[" chain "]" }' "$chain_list" \
@@ -169,9 +177,9 @@ timeout 600 yosys -q -s "$work/cells.ys" > "$work/cells.log" 2>&1 \
 
 # BUILD AND RUN
 timeout 3600 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-  --top-module scan_shift_tb -Mdir "$work/obj" \
+  --top-module scan_shift_tb -DDUC_TOP="$top" -Mdir "$work/obj" \
   "$work/cells.v" tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.sv tb/models/fakeregfile_64x64.sv \
-  "$work/duc_scan.v" tests/scan/scan_shift_tb.sv > "$work/build.log" 2>&1 \
+  "$work/netlist.v" tests/scan/scan_shift_tb.sv > "$work/build.log" 2>&1 \
   || { tail -n 30 "$work/build.log"; fail "build failed"; }
 status=0
 timeout 600 "$work/obj/Vscan_shift_tb" +chains="$work/lengths.hex" > "$work/run.log" 2>&1 || status=$?

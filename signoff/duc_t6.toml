@@ -82,6 +82,24 @@ built = "build/duc_t6/handoff/duc_t6_shift_SS.lib"
 committed = "views/duc_t6_shift_FF.lib"
 built = "build/duc_t6/handoff/duc_t6_shift_FF.lib"
 
+# The reading of the views fails on a shift model without the scan_en arcs,
+# and on an abstract that leaves the north edge open as release 1.0 did.
+[[fault]]
+name = "shift_model_without_scan_en"
+build = "python3 tests/cases/damage_model_arcs.py build/duc_t6/handoff/duc_t6_shift_SS.lib scan_en"
+command = "make LEVEL=duc_t6 check-views"
+says = "FAIL port scan_en: no constrained max path to core_clk"
+release = true
+needs = ["build/duc_t6/handoff/duc_t6.lef", "build/duc_t6/handoff/duc_t6.v", "build/duc_t6/handoff/duc_t6_func_SS.lib", "build/duc_t6/handoff/duc_t6_func_FF.lib", "build/duc_t6/handoff/duc_t6_shift_SS.lib", "build/duc_t6/handoff/duc_t6_shift_FF.lib"]
+
+[[fault]]
+name = "abstract_open_at_north_edge"
+build = "python3 tests/cases/damage_abstract_gap.py build/duc_t6/handoff/duc_t6.lef"
+command = "make LEVEL=duc_t6 check-views"
+says = "FAIL abstract: M2 open inside the outline at x 0.000 to 245.160 um, from y 163.589 um"
+release = true
+needs = ["build/duc_t6/handoff/duc_t6.lef", "build/duc_t6/handoff/duc_t6.v", "build/duc_t6/handoff/duc_t6_func_SS.lib", "build/duc_t6/handoff/duc_t6_func_FF.lib", "build/duc_t6/handoff/duc_t6_shift_SS.lib", "build/duc_t6/handoff/duc_t6_shift_FF.lib"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
@@ -158,3 +176,59 @@ sources.VSS = [["M9", 75.68, 25.0], ["M9", 178.08, 25.0], ["M9", 24.48, 75.0], [
 
 # OWN CHECKS
 # One planted fault for each own check, which must fail on it and print its line.
+[[fault]]
+name = "late_payload"
+patch = "tests/cases/late_payload.patch"
+command = "make LEVEL=duc_t6 check-latency"
+says = "not written within 10 cycles"
+
+[[fault]]
+name = "slot_count_no_reset"
+patch = "tests/cases/slot_count_no_reset.patch"
+command = "make LEVEL=duc_t6 check-xprop"
+says = "xprop_tb: dac_channel unknown in 274 of 281 cycles"
+
+[[fault]]
+name = "horner_no_rounding"
+patch = "tests/cases/horner_no_rounding.patch"
+command = "make LEVEL=duc_t6 check-model"
+says = "FAIL Horner case 0, h = [-1001, 0, 0, 0] mu = 32768: model -126, case -125"
+
+[[fault]]
+name = "gate_enable_low"
+build = "DB=build/duc_t6/3_place.odb OUTPUT=build/duc_t6/3_place_damaged.odb openroad -exit -no_init tests/cases/damage_gate_enable.tcl && mv build/duc_t6/3_place_damaged.odb build/duc_t6/3_place.odb"
+command = "make LEVEL=duc_t6 check-floorplan"
+says = "FAIL 1 of 178 clock gates take SE from elsewhere than scan_en, first u_buf1.u_bank1.u_gate.u_icg"
+needs = ["build/duc_t6/2_floorplan.odb", "build/duc_t6/3_place.odb"]
+
+[[fault]]
+name = "slvt_third"
+build = "DB=build/duc_t6/6_final.odb OUTPUT=build/duc_t6/6_final_slvt.odb openroad -exit -no_init tests/cases/damage_vt.tcl && mv build/duc_t6/6_final_slvt.odb build/duc_t6/6_final.odb"
+command = "make LEVEL=duc_t6 check-vt"
+says = "PLACEHOLDER: line of check-vt on the final database of duc_t6"
+release = true
+needs = ["build/duc_t6/6_final.odb"]
+
+[[fault]]
+name = "clock_leaf_slowed"
+build = "DB=build/duc_t6/6_final.odb OUTPUT=build/duc_t6/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_clock.tcl && mv build/duc_t6/6_final_damaged.odb build/duc_t6/6_final.odb"
+command = "make LEVEL=duc_t6 check-clocks"
+says = "PLACEHOLDER: line of check-clocks on the final database of duc_t6"
+release = true
+needs = ["build/duc_t6/6_final.odb", "build/duc_t6/6_final_SS.spef", "build/duc_t6/6_final_FF.spef"]
+
+[[fault]]
+name = "gray_bit_delayed"
+build = "DB=build/duc_t6/6_final.odb OUTPUT=build/duc_t6/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_gray.tcl && mv build/duc_t6/6_final_damaged.odb build/duc_t6/6_final.odb"
+command = "make LEVEL=duc_t6 check-gray"
+says = "PLACEHOLDER: line of check-gray on the final database of duc_t6"
+release = true
+needs = ["build/duc_t6/6_final.odb", "build/duc_t6/6_final_SS.spef", "build/duc_t6/6_final_FF.spef"]
+
+[[fault]]
+name = "scan_flops_swapped"
+build = "DB=build/duc_t6/6_final.odb OUTPUT=build/duc_t6/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_scan_order.tcl && mv build/duc_t6/6_final_damaged.odb build/duc_t6/6_final.odb"
+command = "make LEVEL=duc_t6 check-scan"
+says = "PLACEHOLDER: line of check-scan on the final database of duc_t6"
+release = true
+needs = ["build/duc_t6/6_final.odb", "build/duc_t6/reports/4_cts.scan_chains.tsv"]

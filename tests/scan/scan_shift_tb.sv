@@ -20,7 +20,7 @@ module scan_shift_tb;
 
   // Shift mode runs every clock at 250 MHz. Each chain stays in one clock
   // domain, so one clock can serve all five ports.
-  duc dut (
+  `DUC_TOP dut (  // the top of the database, defined by the script
     .core_clk    (clk),
     .core_rst_n  (1'b1),
     .lane0_clk   (clk),

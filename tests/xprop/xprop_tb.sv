@@ -25,7 +25,7 @@ module xprop_tb;
   logic        dac_valid;
   logic [15:0] scan_out;
 
-  duc dut (
+  `DUC_TOP dut (  // the top of the level, defined by the script
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .lane0_clk   (lane_clk),
