@@ -284,3 +284,82 @@ SRAM views and are estimates.
        ``SE`` pin reaches ``scan_en`` (it fails on the placed database of
        the third whole run, with 6 of 178 gates), and
        ``tests/unit/run_sram_gate.sh`` for the wrappers.
+
+Derivative ``duc_t6``
+---------------------
+
+Before work on the six-tap derivative began, its plan was reviewed against
+the requirements and the released project in the same way. Each row below
+was shown with a failing case, and the plan carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The released outline may not hold the derivative at 54% starting
+       utilization. At freeze the cells and macros of ``duc`` took
+       20,613 of the core's 38,198 um2 (53.96%), and the floorplan check
+       fails above 55%, so only about 396 um2 of cells could be added. The
+       earlier TAPS = 6 synthesis (91,088 against 86,347 cells) and the
+       DSP notes' resampler counts gave 56.0% and 58.9%. A placement taken
+       before the Farrow was committed had given 54.6%.
+     - high
+     - The derivative's first synthesis decides. The released outline
+       stays only within 54% plus or minus one point, otherwise the
+       derivative gets its own outline at 54% and 1.5:1 with the same
+       macro arrangement, pin edges and pin order. No die goal is locked
+       until that outline is fixed.
+     - First synthesis of ``duc_t6`` in runs/first_synthesis.rst (55.7% in
+       the released core, so an outline of its own, 245.160 x 164.160 um),
+       and the floorplan check of ``duc_t6``.
+   * - D2
+     - The own checks fail at six taps for reasons outside the design. The
+       model self-test reads one pending list, in which
+       ``model_tone_snr`` must stay for ``duc``, so at six taps it reports
+       a row that nothing fails under. The DSP notes' table check, the
+       ``farrow_carry`` bench run and the planted faults' expected lines
+       are all written for four taps.
+     - high
+     - Pending rows, coefficient tables, the carry search's steps and the
+       faults' lines are kept per level and picked by TAPS or by level.
+     - ``make check-model`` and signoff's faults check on both levels, and
+       bench run ``test=farrow_carry`` reaching its carry-save bit at six
+       taps.
+   * - D3
+     - "``duc`` unchanged" was to be judged on the wrong file. An equal
+       synthesized netlist does not keep the layout of ``duc``, because the
+       common setup, the floorplan and placement scripts and the common
+       SDC feed every stage. A wrapper top would also rename ``u_lane0`` to
+       ``u_duc.u_lane0``, so the crossing bounds would match nothing.
+     - medium
+     - No file that a stage of ``duc`` reads changes, and the derivative's
+       differences live in files of its own. Instance names stay those of
+       ``duc``. A shared file that must change makes ``duc`` a level to run
+       again whole, with its figures recorded.
+     - Stage stamps of ``duc`` against release 1.1 and its rebuilt views
+       in the release 1.2 record, and the crossings check of ``duc_t6``.
+       The setup and the floorplan script did change (the level name and
+       the outline figures), so ``duc`` is run again whole beside
+       ``duc_t6``.
+   * - D4
+     - CI with two levels overruns its 20-minute aim. Its longest chain
+       took 14 min 15 s alone and 16 min 27 s beside one 8-thread run, and
+       a second level adds a placement and a second function run on ten
+       cores.
+     - medium
+     - CI runs both levels side by side and keeps every check of each.
+       The record says what holds it above 20 minutes if it does.
+     - ``make ci`` timed in a fresh clone, in runs/ci_time.rst.
+   * - D5
+     - Two whole runs in series take over nine hours at the pace of the
+       release 1.0 run (4 h 39 min each).
+     - medium
+     - The two levels build side by side at 8 threads each (about 21 GB
+       peak each), and the release run is started before other work.
+     - Release 1.2 record with its stage times in runs/signoff.rst.

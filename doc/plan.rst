@@ -537,3 +537,32 @@ Port budgets count from the mean clock arrival at the port registers. The
 time left inside the block for each interface is derived in the signal
 processing notes (*Ruddock-DUC signal processing*, section Port budgets),
 next to the elastic buffer depth and the synchronizer MTBF.
+
+Derivative ``duc_t6``
+---------------------
+
+``duc_t6`` is ``duc`` at TAPS = 6, built and signed off beside the released
+block as a level of its own. Its units, macros, clocks, resets, modes,
+register map, ports and instance names are those of ``duc``, and only its
+cell name differs, so that both blocks can stand in one chip library. The
+coefficients and their images are given in *Ruddock-DUC signal processing*,
+section Six-tap level duc_t6. The two extra taps add no cycle to the
+resampler, and the ``dac_frame`` offset is the same.
+
+The level has files of its own for what differs: the design JSON
+``designs/duc_t6.json``, the coefficient package and the top that the
+generators write, the settings file ``flow/duc_t6.tcl`` that the flow reads
+after the common setup, the build folder ``build/duc_t6`` and the signoff
+configuration ``signoff/duc_t6.toml``. Every flow stage, constraint file and
+own check is shared with ``duc`` and takes the level from ``LEVEL``.
+
+The six-tap resampler adds 656 um2 of cells after the scan swap, which fills
+the released core to 55.7%, more than the one point that the floorplan check
+allows. The derivative therefore has an outline of its own by the same rule
+as ``duc``: 21,274 um2 of cells and macros over 0.54, as a 1.5:1 rectangle
+of whole rows and sites. The core is 243.000 x 162.000 um (600 rows by
+4,500 sites) inside the same 1.08 um margin, and the die 245.160 x
+164.160 um (40,245 um2). The macro arrangement, pin edges and pin order are
+those of ``duc``, at the positions that the floorplan script computes from
+the larger outline. The die lies inside the same 50 um bump grid, so the
+bumps and their feed points on the M9 straps are unchanged.

@@ -188,6 +188,26 @@ routing). The commit is that of the run's inputs.
      - 0
      - 90,006
      - 14,773 um2
+   * - ``duc_t6`` first placement, own outline
+     - 6f52f6b
+     - placement
+     - +12.7 ps
+     - 0
+     - +17.2 ps (ideal clocks)
+     - not routed
+     - not routed
+     - 89,258
+     - 14,701 um2
+   * - ``duc_t6`` clock tree and global route
+     - 6f52f6b
+     - global route
+     - +11.0 ps
+     - 0
+     - +6.4 ps at FF
+     - 0
+     - not routed
+     - 94,082
+     - 15,374 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),
