@@ -205,7 +205,7 @@ needs = ["build/duc_t6/2_floorplan.odb", "build/duc_t6/3_place.odb"]
 name = "slvt_third"
 build = "DB=build/duc_t6/6_final.odb OUTPUT=build/duc_t6/6_final_slvt.odb openroad -exit -no_init tests/cases/damage_vt.tcl && mv build/duc_t6/6_final_slvt.odb build/duc_t6/6_final.odb"
 command = "make LEVEL=duc_t6 check-vt"
-says = "PLACEHOLDER: line of check-vt on the final database of duc_t6"
+says = "FAIL SLVT share 34.7% over 25%"
 release = true
 needs = ["build/duc_t6/6_final.odb"]
 
@@ -213,7 +213,7 @@ needs = ["build/duc_t6/6_final.odb"]
 name = "clock_leaf_slowed"
 build = "DB=build/duc_t6/6_final.odb OUTPUT=build/duc_t6/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_clock.tcl && mv build/duc_t6/6_final_damaged.odb build/duc_t6/6_final.odb"
 command = "make LEVEL=duc_t6 check-clocks"
-says = "PLACEHOLDER: line of check-clocks on the final database of duc_t6"
+says = "FAIL core_clk at ss: skew 166.9 ps over 80 ps"
 release = true
 needs = ["build/duc_t6/6_final.odb", "build/duc_t6/6_final_SS.spef", "build/duc_t6/6_final_FF.spef"]
 
@@ -221,7 +221,7 @@ needs = ["build/duc_t6/6_final.odb", "build/duc_t6/6_final_SS.spef", "build/duc_
 name = "gray_bit_delayed"
 build = "DB=build/duc_t6/6_final.odb OUTPUT=build/duc_t6/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_gray.tcl && mv build/duc_t6/6_final_damaged.odb build/duc_t6/6_final.odb"
 command = "make LEVEL=duc_t6 check-gray"
-says = "PLACEHOLDER: line of check-gray on the final database of duc_t6"
+says = "FAIL lane1.rd_gray: delay 1088.5 ps at ss, over 700 ps"
 release = true
 needs = ["build/duc_t6/6_final.odb", "build/duc_t6/6_final_SS.spef", "build/duc_t6/6_final_FF.spef"]
 
@@ -229,6 +229,6 @@ needs = ["build/duc_t6/6_final.odb", "build/duc_t6/6_final_SS.spef", "build/duc_
 name = "scan_flops_swapped"
 build = "DB=build/duc_t6/6_final.odb OUTPUT=build/duc_t6/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_scan_order.tcl && mv build/duc_t6/6_final_damaged.odb build/duc_t6/6_final.odb"
 command = "make LEVEL=duc_t6 check-scan"
-says = "PLACEHOLDER: line of check-scan on the final database of duc_t6"
+says = "scan_shift: chain 7 position 99 holds u_hb.run_step_q\\[1\\]$_SDFF_PP0_ in the netlist, not u_hb.u_sched.g_chan\\[3\\].inflight_q\\[4\\]$_SDFF_PP0_"
 release = true
 needs = ["build/duc_t6/6_final.odb", "build/duc_t6/reports/4_cts.scan_chains.tsv"]
