@@ -220,17 +220,44 @@ The longest chain is the synthesis, floorplan, placement and early run of
      - 3:15
      - about 18.5 min
 
+Measured in a fresh clone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` ran in a fresh clone at commit 97bcca9, with an empty ``build/``
+and an empty ``HOME``, and passed in 993 s (16 min 33 s). The own checks of
+the first whole run of ``duc_t6`` ran beside it on one or two cores.
+
+Each part's end, in minutes after the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``duc``
+     - ``duc_t6``
+   * - synthesis and floorplan
+     - 2:05
+     - 2:17
+   * - placement (its stage time)
+     - 11:51 (585 s)
+     - 13:13 (656 s)
+   * - floorplan check
+     - 12:06
+     - 13:28
+   * - early run
+     - 15:04
+     - 16:30
+   * - function checks
+     - 2:57
+     - 6:26
+
+The longest chain was the synthesis, floorplan, placement and early run of
+``duc_t6``, as planned, and ended 16 min 30 s after the start. The function
+checks of both levels ended within the first seven minutes, so the two
+placements set the time.
+
 Not checked
 ~~~~~~~~~~~
 
-- ``make ci`` has not run with two levels, neither timed nor in a fresh
-  clone. The order of the parts and a failing part were tried with stand-in
-  commands in a scratch copy whose placed databases were up to date. The
-  early run of ``duc_t6`` failing there ended ``make ci`` with its log and
-  the message, once the running parts had ended.
-- The early run of ``duc_t6`` has not run, and its time is taken as that of
-  ``duc``. The place stage of ``duc`` was not sampled, and its load is
+- The place stage of ``duc`` was not sampled, and its load is
   taken as that of ``duc_t6``.
-- The function checks of ``duc_t6`` with six cores were not timed. They
-  should take no longer than the 5:08 of ``duc`` with three, which ends
-  well inside the placements.

@@ -69,3 +69,76 @@ converter bus registers lie within 1.1 ps of their mean, and the read-back
 registers within 3.9 ps. The clock tree stage needed no delay ahead of the
 ``scan_en`` tree (62.3 ps of shift hold through it). Global routing used
 23.2% of the resources with no overflow on any layer (820,452 um of wire).
+
+Routing, ECO and the first whole run
+------------------------------------
+
+Detailed routing ended with 0 violations after 26.7 minutes on 8 threads
+(19.9 GB). Extracted, the routed block missed hold at FF by 0.7 ps on two
+endpoints (``5_2_eco.before.txt``), as ``duc`` did before its ECO. The ECO
+stage found 176 endpoints under its hold margin, inserted 150 hold buffers
+and 2 repair buffers, and routed the block again to 0 violations in 29.3
+minutes (21.3 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - hold WNS at FF
+     - cells
+   * - routed, before the ECO
+     - +30.0 ps
+     - -0.7 ps
+     - 94,082
+   * - final (flow's extraction)
+     - +29.7 ps
+     - +5.6 ps
+     - 94,234
+
+``make LEVEL=duc_t6 signoff SIGNOFF_ARGS=--record`` then ran on that build
+at commit 97bcca9 with the committed views of the same build:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 667 s
+   PASS  ir           2 of 2 items passed, 824 s
+   PASS  routing      5 of 5 items passed, 1528 s
+   PASS  faults       4 of 4 items passed, 35 s
+   SIGNOFF PASS duc_t6: 30 passed; not applicable: frozen, antenna, levels, record
+
+Every own check passed on the same build, and its figures are the first
+``duc_t6`` rows of ``runs/signoff.csv``. The six planted faults that run only
+at a release were not judged in this run. Their lines were measured by
+hand on copies of the final database and hand-off views, each with its own
+check: SLVT 34.7%, core skew 166.9 ps at SS, Gray delay 1088.5 ps on
+``lane1.rd_gray``, chain 7 out of order at position 99, the abstract open
+from y = 163.589 um, and the shift model without its ``scan_en`` arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``duc`` (release 1.1)
+     - ``duc_t6`` (first whole run)
+   * - setup slack, worst mode and corner
+     - +28.5 ps
+     - +29.7 ps
+   * - hold slack, worst mode and corner
+     - +7.2 ps
+     - +5.0 ps
+   * - cells after the flow
+     - 90,006
+     - 94,234
+   * - cell area
+     - 14,773 um2
+     - 15,386 um2
+   * - power at SS, steady window (estimate)
+     - 69.6 mW
+     - 72.7 mW
+   * - static IR drop VDD, VSS (estimate)
+     - 2.32%, 1.86%
+     - 2.30%, 2.10%
+   * - hold buffers
+     - 3,166
+     - 3,120
