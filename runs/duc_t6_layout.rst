@@ -96,8 +96,9 @@ minutes (21.3 GB).
      - +5.6 ps
      - 94,234
 
-``make LEVEL=duc_t6 signoff SIGNOFF_ARGS=--record`` then ran on that build
-at commit 97bcca9 with the committed views of the same build:
+``make LEVEL=duc_t6 signoff SIGNOFF_ARGS=--record`` then ran on that build,
+in the working tree that was committed as 97bcca9 and with the views of
+the same build:
 
 .. code-block:: text
 
