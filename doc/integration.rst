@@ -10,7 +10,10 @@ and two modes, ``func`` and scan ``shift``. The ports, registers and
 behaviour are specified in *Ruddock-DUC interface*, and the floorplan and
 clocking in *Ruddock-DUC plan*.
 
-Measured figures are gathered in the last section, each with its run.
+The six-tap derivative ``duc_t6`` is the same block with a longer
+resampler, under its own cell name. What differs for the chip is in section
+Derivative duc_t6, and everything else in these notes holds for both.
+Measured figures are gathered at the end, each with its run.
 
 Views
 -----
@@ -530,3 +533,214 @@ longest less the shortest of the five bits. Limits at both corners: delay
      - 40.0
      - 69.8
      - 16.8
+
+Derivative duc_t6
+-----------------
+
+``duc_t6`` has six taps in each Farrow branch where ``duc`` has four, which
+keeps the resampler's images 60 dB below a tone at every channel rate
+(*Ruddock-DUC signal processing*, section Six-tap level duc_t6). Its ports,
+registers, clocks, resets, modes, budgets and behaviour at the ports are
+those of ``duc``, and so is the latency from the lanes to the converter
+bus: the two extra taps add no cycle, and channel 0 still follows the
+``dac_frame`` strobe by four cycles. The ``ID`` register reads the same
+value in both blocks. Its views carry the cell name ``duc_t6`` (files
+``duc_t6.gds``, ``duc_t6.lef``, ``duc_t6_func_SS.lib`` and so on in
+``build/duc_t6/handoff/``, LEF and Liberty also under ``views/``), so both
+blocks can stand in one chip library, and instance names inside are those
+of ``duc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``duc``
+     - ``duc_t6``
+   * - outline
+     - 241.542 x 161.730 um (39,065 um2)
+     - 245.160 x 164.160 um (40,245 um2)
+   * - core, inside a 1.08 um margin
+     - 239.382 x 159.570 um
+     - 243.000 x 162.000 um
+   * - cells after the flow, cell area
+     - 90,006, 14,773 um2
+     - 94,234, 15,386 um2
+   * - power at SS, steady window (estimate)
+     - 69.6 mW
+     - 72.7 mW
+   * - setup and hold slack, worst mode and corner
+     - +28.5 ps, +7.2 ps
+     - +29.7 ps, +5.0 ps
+
+The six-tap resampler needs 656 um2 more cells, so ``duc_t6`` has its own
+outline, 3.6 um wider and 2.4 um taller, at the same 54% starting
+utilization and 1.5:1. The macros, pin edges and pin order are those of
+``duc``, at positions scaled to the outline. The chip places either block
+with the same halo and orientation, and the bumps and their feed points are
+the same 15 points in the block's coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, from north to south or west to east
+     - position in ``duc_t6`` (um)
+   * - west
+     - M4
+     - lane 0, lane 1, read-back (``rb_*``), lane 2, lane 3, as in ``duc``
+     - y 139.6 to 155.9, 106.8 to 123.1, 74.2 to 90.0, 41.1 to 57.4,
+       8.3 to 24.6
+   * - east
+     - M4
+     - ``dac_i``, ``dac_channel``, ``dac_valid``, ``core_clk``,
+       ``core_rst_n``, ``dac_frame``, ``dac_q``
+     - y 73.2 to 91.0, ``core_clk`` at 81.9
+   * - south
+     - M5
+     - ``scan_in[c]`` and ``scan_out[c]`` side by side, chains 0 to 3 under
+       the ingress strip and chains 4 to 15 east of the delay-line column;
+       ``scan_en`` between ``scan_in[10]`` and ``scan_out[10]``
+     - x 2.1 to 22.1 and 124.4 to 243.1, ``scan_en`` at 188.7
+   * - top
+     - M9
+     - ``VDD`` (38 straps) and ``VSS`` (38 straps), 2.0 um wide, a VDD and
+       VSS pair 1.2 um apart every 6.4 um
+     - full height, y 1.07 to 163.09
+
+The timing models of ``duc_t6`` were written in the same way as those of
+``duc``, one mode and corner a session, from its own hand-off SDC and SPEF.
+Their arcs differ from those of ``duc`` only by the block's own clock tree
+and port paths.
+
+Figures of duc_t6
+~~~~~~~~~~~~~~~~~
+
+The figures below are from the first whole run of ``duc_t6``
+(``make LEVEL=duc_t6 signoff SIGNOFF_ARGS=--record``, runs/duc_t6_layout.rst),
+on the routed database with extracted parasitics. It gave SIGNOFF PASS with
+setup slack +29.7 ps (``func``, SS) and hold slack +5.0 ps (FF), and
+``shift`` had +332.8 ps of setup at SS and +5.0 ps of hold at FF.
+
+Clock trees, from ``scripts/clock_report.tcl``, with the limits of ``duc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - SS min / mean / max (ps)
+     - SS skew (ps)
+     - FF min / mean / max (ps)
+     - FF skew (ps)
+   * - ``core_clk``
+     - 16,718
+     - 259.1 / 290.3 / 334.7
+     - 75.6
+     - 169.6 / 193.1 / 222.9
+     - 53.3
+   * - ``lane0_clk``
+     - 553
+     - 149.5 / 152.7 / 155.9
+     - 6.4
+     - 92.7 / 95.3 / 101.2
+     - 8.5
+   * - ``lane1_clk``
+     - 553
+     - 151.1 / 154.6 / 158.2
+     - 7.1
+     - 93.8 / 96.5 / 103.0
+     - 9.2
+   * - ``lane2_clk``
+     - 553
+     - 149.5 / 155.4 / 159.1
+     - 9.6
+     - 94.4 / 97.1 / 100.4
+     - 6.0
+   * - ``lane3_clk``
+     - 553
+     - 150.2 / 153.4 / 157.0
+     - 6.8
+     - 93.3 / 95.9 / 101.6
+     - 8.3
+
+Port registers, from the sign-off clocks check, against 47.1 ps on
+``core_clk`` and 256 ps on the lane clocks: the 105 core port registers lie
+at most 31.1 ps from their mean at SS and 28.4 ps at FF, and the lane port
+registers at most 5.9 ps and 6.3 ps.
+
+Power and IR drop at SS over the same steady window (estimates): 72.7 mW,
+of which 23.8 mW in the SRAM macros. The worst static drop is 2.30%
+(14.5 mV) on VDD at (243.38, 81.81) um, by the clock root beside
+``core_clk``, and 2.10% (13.2 mV) on VSS at (123.98, 160.38) um, which
+leaves 0.70% (4.4 mV) and 0.90% (5.7 mV) to the top.
+
+Gray pointer buses, from ``scripts/gray_report.tcl`` with the limits of
+``duc`` (delay 700 ps, spread 120 ps). Every bus passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - from, to
+     - bits
+     - SS delay (ps)
+     - SS spread (ps)
+     - FF delay (ps)
+     - FF spread (ps)
+   * - lane 0 write pointer
+     - ``lane0_clk``, ``core_clk``
+     - 5
+     - 110.9
+     - 21.4
+     - 59.5
+     - 12.8
+   * - lane 0 read pointer
+     - ``core_clk``, ``lane0_clk``
+     - 5
+     - 139.1
+     - 25.7
+     - 74.8
+     - 16.8
+   * - lane 1 write pointer
+     - ``lane1_clk``, ``core_clk``
+     - 5
+     - 111.4
+     - 21.8
+     - 60.2
+     - 13.4
+   * - lane 1 read pointer
+     - ``core_clk``, ``lane1_clk``
+     - 5
+     - 131.2
+     - 27.9
+     - 70.9
+     - 13.8
+   * - lane 2 write pointer
+     - ``lane2_clk``, ``core_clk``
+     - 5
+     - 140.3
+     - 50.6
+     - 73.2
+     - 26.6
+   * - lane 2 read pointer
+     - ``core_clk``, ``lane2_clk``
+     - 5
+     - 133.5
+     - 36.1
+     - 72.1
+     - 18.2
+   * - lane 3 write pointer
+     - ``lane3_clk``, ``core_clk``
+     - 5
+     - 146.1
+     - 57.2
+     - 76.1
+     - 29.8
+   * - lane 3 read pointer
+     - ``core_clk``, ``lane3_clk``
+     - 5
+     - 136.4
+     - 36.4
+     - 70.0
+     - 15.0
