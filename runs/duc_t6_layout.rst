@@ -68,7 +68,27 @@ parasitics estimated from placement (reports/4_cts.clocks.txt). The
 converter bus registers lie within 1.1 ps of their mean, and the read-back
 registers within 3.9 ps. The clock tree stage needed no delay ahead of the
 ``scan_en`` tree (62.3 ps of shift hold through it). Global routing used
-23.2% of the resources with no overflow on any layer (820,452 um of wire).
+23.2% of the resources with no overflow on any layer (820,452 um of wire):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              680615        356220           52.34%             0 /  0 /  0
+   M3             1070625        374981           35.02%             0 /  0 /  0
+   M4              893995        223167           24.96%             0 /  0 /  0
+   M5              909035         80930            8.90%             0 /  0 /  0
+   M6              656698         70670           10.76%             0 /  0 /  0
+   M7              582002          6096            1.05%             0 /  0 /  0
+
+We also drew a map of the wire demand of the clock-tree database, each
+net's half perimeter spread over its box in 5 um tiles, for both levels.
+Both have their densest tiles at the waist just east of the 64x64 column,
+between its two stacks, where the buffer read paths, the half-band engine
+and the resampler meet (x 120 to 130 um, y 75 to 105 um in ``duc_t6``). The
+densest tile of ``duc_t6`` asks for 1,863 um of wire against 1,575 um in
+``duc``, 18% more and about 58% of the tile's M2 to M7 tracks, and the
+average tile asks for 606 um against 579 um. Neither map nor the global
+route showed a reason to move anything before detailed routing.
 
 Routing, ECO and the first whole run
 ------------------------------------

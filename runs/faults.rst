@@ -141,3 +141,52 @@ listed as faults and were not run. The release faults were also run from a copy 
 configuration without the release marks, outside the repository, before
 the release run (``build/signoff-faults-trial``, 8 of 8 caught, the same
 lines).
+
+Faults of duc_t6
+----------------
+
+``signoff/duc_t6.toml`` has the same ten faults, with ``make LEVEL=duc_t6``
+targets, builds on ``build/duc_t6`` and the lines that its own build prints.
+The patches and damage scripts are shared. The abstract damage now cuts
+0.571 um below the height of the LEF's outline, so it writes the same file
+for ``duc`` and cuts ``duc_t6`` at y = 163.589 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - line printed by ``duc_t6``
+     - how the line was taken
+   * - ``late_payload``
+     - ``not written within 10 cycles``
+     - faults check of the first whole run of ``duc_t6``
+   * - ``slot_count_no_reset``
+     - ``xprop_tb: dac_channel unknown in 274 of 281 cycles``
+     - the same
+   * - ``horner_no_rounding``
+     - ``FAIL Horner case 0, h = [-1001, 0, 0, 0] mu = 32768: model -126, case -125``
+     - the same
+   * - ``gate_enable_low``
+     - ``FAIL 1 of 178 clock gates take SE from elsewhere than scan_en, first u_buf1.u_bank1.u_gate.u_icg``
+     - the same
+   * - ``slvt_third``
+     - ``FAIL SLVT share 34.7% over 25%``
+     - by hand on a copy of the final database, then the release 1.2 run
+   * - ``clock_leaf_slowed``
+     - ``FAIL core_clk at ss: skew 166.9 ps over 80 ps``
+     - the same
+   * - ``gray_bit_delayed``
+     - ``FAIL lane1.rd_gray: delay 1088.5 ps at ss, over 700 ps``
+     - the same
+   * - ``scan_flops_swapped``
+     - ``scan_shift: chain 7 position 99 holds u_hb.run_step_q\[1\]$_SDFF_PP0_ in the netlist, not u_hb.u_sched.g_chan\[3\].inflight_q\[4\]$_SDFF_PP0_``
+     - the same
+   * - ``shift_model_without_scan_en``
+     - ``FAIL port scan_en: no constrained max path to core_clk``
+     - by hand on a copy of the hand-off views, then the release 1.2 run
+   * - ``abstract_open_at_north_edge``
+     - ``FAIL abstract: M2 open inside the outline at x 0.000 to 245.160 um, from y 163.589 um``
+     - the same
+
+The faults of ``duc`` print the lines of release 1.1 with the level-aware
+checks.
