@@ -103,6 +103,9 @@ utilization that the derivative would give in the released core.
      - 54.0%
      - 55.7%
 
+signoff's size check counts the same netlists as 86,442 and 90,946 cells,
+within the 144,000 that the limits' 96,000 allow.
+
 The floorplan check allows 54% plus or minus one point, so the released
 outline cannot take the derivative as a drop-in. ``duc_t6`` gets an outline
 of its own at 54% and 1.5:1, with the long side west to east and the same
