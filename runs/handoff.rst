@@ -306,3 +306,91 @@ Not checked
 - The SDC comparison is a script run by hand, not a make target.
 - Every path through the SRAM macros rests on their typical view, so the
   slacks above are estimates.
+
+Hand-off SDC of duc_t6
+----------------------
+
+The same comparison on the final database of the first whole run of
+``duc_t6``, each SDC in its own session for each mode and corner. Worst
+slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - SDC
+     - setup
+     - hold
+     - input setup
+     - output setup
+     - input hold
+     - output hold
+   * - func SS
+     - committed
+     - 29.72
+     - 16.89
+     - 92.74
+     - 160.39
+     - 16.89
+     - 93.99
+   * - func SS
+     - hand-off
+     - 29.72
+     - 16.95
+     - 92.57
+     - 160.56
+     - 16.95
+     - 94.24
+   * - func FF
+     - committed
+     - 197.94
+     - 4.99
+     - 197.94
+     - 229.10
+     - 4.99
+     - 47.04
+   * - func FF
+     - hand-off
+     - 197.84
+     - 4.84
+     - 197.84
+     - 229.21
+     - 4.84
+     - 47.18
+   * - shift SS
+     - committed
+     - 332.79
+     - 16.89
+     - 576.92
+     - 3166.47
+     - 16.89
+     - 93.99
+   * - shift SS
+     - hand-off
+     - 332.79
+     - 16.95
+     - 576.92
+     - 3166.47
+     - 16.95
+     - 94.24
+   * - shift FF
+     - committed
+     - 517.84
+     - 4.99
+     - 626.57
+     - 3287.92
+     - 4.99
+     - 47.04
+   * - shift FF
+     - hand-off
+     - 517.84
+     - 4.84
+     - 626.57
+     - 3288.03
+     - 4.84
+     - 47.18
+
+The worst hold path of ``duc_t6`` starts at an input in both modes, so the
+overall hold figure moves with the reference pin too. Port paths differ by
+at most 0.25 ps (output hold at SS), and the hand-off SDC reads 0.15 ps of
+hold less than the committed one at FF.
