@@ -195,7 +195,7 @@ $(HANDOFF)/$(LEVEL).lef: $(BUILD)/6_final.odb flow/views.tcl flow/abstract_obstr
 	VIEW=lef HANDOFF_DIR=$(HANDOFF) $(call RUN,6_views_lef) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_lef.log 2>&1 || (tail -20 $(LOGS)/6_views_lef.log; exit 1)
 
 define timing_model
-$(HANDOFF)/$(LEVEL)_$(1)_$(2).lib: $(BUILD)/6_final.odb $(BUILD)/6_final_$(2).spef $(HANDOFF)/$(LEVEL)_$(1).sdc flow/views.tcl $(FLOW_FILES) | $(LOGS)
+$(HANDOFF)/$(LEVEL)_$(1)_$(2).lib: $(BUILD)/6_final.odb $(BUILD)/6_final_$(2).spef $(HANDOFF)/$(LEVEL)_$(1).sdc flow/views.tcl flow/liberty_order.py $(FLOW_FILES) | $(LOGS)
 	VIEW=$(2) MODE=$(1) HANDOFF_DIR=$(HANDOFF) $$(call RUN,6_views_$(1)_$(2)) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$(1)_$(2).log 2>&1 || (tail -20 $(LOGS)/6_views_$(1)_$(2).log; exit 1)
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))

@@ -76,5 +76,9 @@ read_spef $build_dir/6_final_$corner.spef
 set library ${design}_${mode}_$corner
 set scratch $build_dir/$library.model.lib
 write_timing_model -library_name $library -cell_name $design $scratch
-write_with_header $handoff_dir/$library.lib "/* Written by make views (flow/views.tcl) from the final database of $design, $mode mode, $corner corner. */" [read_text $scratch]
+
+# The timing groups of a pin come out in an order that follows the session's
+# memory layout, so they are sorted by related pin and type.
+set text [exec -keepnewline python3 flow/liberty_order.py $scratch]
+write_with_header $handoff_dir/$library.lib "/* Written by make views (flow/views.tcl) from the final database of $design, $mode mode, $corner corner. */" $text
 file delete $scratch $ideal_sdc
