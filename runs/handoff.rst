@@ -394,3 +394,34 @@ The worst hold path of ``duc_t6`` starts at an input in both modes, so the
 overall hold figure moves with the reference pin too. Port paths differ by
 at most 0.25 ps (output hold at SS), and the hand-off SDC reads 0.15 ps of
 hold less than the committed one at FF.
+
+Order of the timing groups
+--------------------------
+
+The first release 1.2 run of ``duc_t6`` (commit a0956e3, in a fresh clone)
+failed the rebuilt check on one model:
+
+.. code-block:: text
+
+   FAIL  rebuilt      4 of 5 items passed, 0 s
+           fail views/duc_t6_shift_FF.lib: 18 entries differ from build/duc_t6/handoff/duc_t6_shift_FF.lib:
+           duc_t6/scan_en/timing/related_pin (core_clk against lane3_clk), ...
+
+The build was the same database byte for byte as the one the committed
+views came from. ``scan_en`` is the one pin with arcs to five clocks, and
+``write_timing_model`` wrote its ten timing groups in another order. The
+committed ``duc`` models show the same thing: the ``shift`` model at FF
+lists ``lane1_clk``, ``lane0_clk``, ``core_clk``, ``lane3_clk`` and
+``lane2_clk``, and the one at SS another order. The order follows the memory
+layout of the session, which changed with the length of the checkout's path,
+so a model rebuilt elsewhere could differ from the committed one in order
+alone, and the rebuilt check compares the groups in order.
+
+``flow/views.tcl`` now passes each model through ``flow/liberty_order.py``,
+which sorts every run of timing groups under one pin by related pin and
+timing type and leaves all else as written. Sorted, the clone's model and
+the committed one were equal byte for byte. We wrote all eight models of
+both levels again from their final databases with the new script, and each
+equalled its committed model after the same sort, so the committed views
+hold the same arcs in the new order. The script fails on a file without
+any timing group.
