@@ -345,8 +345,10 @@ was shown with a failing case, and the plan carries every fix.
      - Stage stamps of ``duc`` against release 1.1 and its rebuilt views
        in the release 1.2 record, and the crossings check of ``duc_t6``.
        The setup and the floorplan script did change (the level name and
-       the outline figures), so ``duc`` is run again whole beside
-       ``duc_t6``.
+       the outline figures), so ``duc`` was run again whole beside
+       ``duc_t6``. Its stamps but the GDS stamp differ from release 1.1,
+       and its databases, DEF and netlist came out byte for byte those of
+       release 1.1 (runs/signoff.rst, section Release 1.2 runs).
    * - D4
      - CI with two levels overruns its 20-minute aim. Its longest chain
        took 14 min 15 s alone and 16 min 27 s beside one 8-thread run, and
