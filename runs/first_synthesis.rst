@@ -128,7 +128,7 @@ macro arrangement, pin edges and pin order. Its core is 600 rows of
    * - ``duc_t6``
      - 243.000 x 162.000 um
      - 245.160 x 164.160 um
-     - 40,246 um2
+     - 40,245 um2
      - 54.0%
 
 The die stays inside the 50 um bump grid of ``duc``, so the 15 bumps and

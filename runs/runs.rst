@@ -208,6 +208,46 @@ routing). The commit is that of the run's inputs.
      - not routed
      - 94,082
      - 15,374 um2
+   * - ``duc_t6`` first whole run
+     - working tree committed as 97bcca9
+     - signoff, SIGNOFF PASS
+     - +29.7 ps
+     - 0
+     - +5.0 ps at FF
+     - 0
+     - 0
+     - 94,234
+     - 15,386 um2
+   * - release 1.2, first runs (both levels)
+     - a0956e3
+     - signoff: ``duc`` SIGNOFF PASS; ``duc_t6`` rebuilt failed, then out of memory
+     - +28.5 ps, +29.7 ps
+     - 0
+     - +7.2 ps, +5.0 ps at FF
+     - 0
+     - 0
+     - 90,006, 94,234
+     - 14,773 um2, 15,386 um2
+   * - release 1.2, second runs (both levels)
+     - 6e96e27
+     - signoff, no verdict: the machine was replaced during it
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - 90,006, 94,234
+     - 14,773 um2, 15,386 um2
+   * - release 1.2 runs (both levels)
+     - 34fdbdb
+     - signoff, SIGNOFF PASS for both
+     - +28.5 ps, +29.7 ps
+     - 0
+     - +7.2 ps, +5.0 ps at FF
+     - 0
+     - 0
+     - 90,006, 94,234
+     - 14,773 um2, 15,386 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),
@@ -216,6 +256,6 @@ tree), ``routing.rst`` (routing and the ECO), ``power_grid.rst`` (the IR
 drop, the grid and the macro clock gates), ``scan_hold.rst`` (the chains
 stitched again after the tree and the ``scan_en`` tree), ``tone_snr.rst``
 (the model's tone SNR), ``handoff.rst`` (the hand-off views and SDC),
-``signoff.rst`` (the whole signoff runs), ``ci_time.rst`` (the time of
+``signoff.rst`` (the whole signoff runs, the release runs among them), ``duc_t6_layout.rst`` (the layout of ``duc_t6``), ``ci_time.rst`` (the time of
 ``make ci``). The whole runs give signoff's
 worst slack over modes and corners.

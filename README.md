@@ -10,9 +10,27 @@ complex sample per core cycle, channels interleaved, to the JESD204C transport
 layer. It is one flat level with five asynchronous clocks and two modes
 (`func`, and scan `shift` at 250 MHz).
 
-![placed cells by unit](doc/layout.png)
+The project builds two levels from the same RTL:
 
-The final database of the fifth whole run (runs/signoff.rst), drawn by `make image`.
+| level | Farrow taps | what it is |
+|---|---|---|
+| `duc` | 4 | the released design of releases 1.0 and 1.1, unchanged in release 1.2 |
+| `duc_t6` | 6 | the six-tap derivative, new in release 1.2: the same ports, registers, clocks, modes, budgets and latency, with resampler images at least 70 dB down, on an outline of its own |
+
+Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
+`build/duc_t6/`, with `designs/duc_t6.json`, `flow/duc_t6.tcl` and
+`signoff/duc_t6.toml`. Without `LEVEL`, make builds `duc`.
+
+![placed cells of duc by unit](doc/layout.png)
+
+`duc`: the final database of the fifth whole run (runs/signoff.rst), drawn by
+`make image`.
+
+![placed cells of duc_t6 by unit](doc/layout_duc_t6.png)
+
+`duc_t6`: the final database of its first whole run (runs/duc_t6_layout.rst),
+drawn by `make LEVEL=duc_t6 image`.
+
 Placed cells are coloured by unit, the 12 SRAM macros are outlined, and the
 pins are ticks on their edges: lanes and read-back on the west, the
 converter bus on the east, scan ports on the south. Registers keep their
@@ -21,20 +39,28 @@ nearest named cells through the signal nets, so the clock trees stay grey.
 
 ## Status
 
-**SIGNOFF PASS, release 1.1.** The release 1.1 run (`make signoff
-SIGNOFF_ARGS=--release` at commit 2a27910, in a fresh clone beside the
-locked limits, with an empty `build/`) gave `SIGNOFF PASS duc: 31 passed;
-not applicable: frozen, antenna, levels`, with lock, rebuilt, faults and
-record judged, and every own check passed on the same build
-(runs/signoff.rst). It built the same final database as release 1.0 byte
-for byte, so the figures below hold for both releases. The one open item is
-the model's tone-SNR bar at TAPS = 4 (`model_tone_snr` in
-`signoff/pending`), a bar of the project's own.
+**SIGNOFF PASS for both levels, release 1.2 (commit 34fdbdb).** At that
+commit `make LEVEL=duc_t6 signoff SIGNOFF_ARGS=--release` and `make signoff
+SIGNOFF_ARGS=--release` ran side by side, each in a fresh clone beside the
+locked limits with an empty `build/`, from synthesis to the own checks in
+one make. They gave `SIGNOFF PASS duc_t6: 31 passed; not applicable:
+frozen, antenna, levels` and `SIGNOFF PASS duc: 31 passed; not applicable:
+frozen, antenna, levels`, each with lock, rebuilt, faults (10 of 10 planted
+faults caught) and record judged, and every own check passed on the same
+builds (runs/signoff.rst, section Release 1.2 runs).
+
+Figures that rest on the SRAM macros' typical-only views (every path that
+touches a macro, and the power and drop) are estimates.
+
+What is open is listed in `signoff/pending`, one row per miss with its
+figure. `duc` has one row, `model_tone_snr`, the model's tone-SNR bar at
+TAPS = 4, a bar of the project's own. `duc_t6` has no row.
+
+### Targets of `duc`
 
 Figures are from the fifth whole run and the release runs, which built the
 same database byte for byte (runs/signoff.rst), unless the table names
-another source. Figures that rest on the SRAM macros' typical-only views (every
-path that touches a macro, and the power and drop) are estimates.
+another source.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,9 +71,9 @@ path that touches a macro, and the power and drop) are estimates.
 | DRC and LVS | no class of error beyond a stock block's | pass (deck on 85 of 425 windows), pass | fifth whole run |
 | static IR drop | 3% per rail at SS | 2.32% VDD (14.6 mV), 1.86% VSS (11.7 mV), estimate | fifth whole run |
 | power at SS | | 69.6 mW over the workload's steady window, of which 23.8 mW in the SRAM macros, estimate | fifth whole run |
-| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 60.1 ps skew and 322.0 ps insertion at SS; lanes at most 9.0 ps skew and 159.2 ps insertion | `scripts/clock_report.tcl`, release run |
+| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 60.1 ps skew and 322.0 ps insertion at SS; lanes at most 9.0 ps skew and 159.2 ps insertion | `scripts/clock_report.tcl`, release 1.1 run |
 | port registers | signoff's clocks check, within 5% of the period of their mean | core port registers at most 34.9 ps from their mean at SS (limit 47.1 ps), lanes at most 6.6 ps | fifth whole run |
-| Gray bus spread and delay | 120 ps, 700 ps | at most 55.6 ps spread and 145.4 ps delay at SS, all eight buses (doc/integration.rst) | `scripts/gray_report.tcl`, release run |
+| Gray bus spread and delay | 120 ps, 700 ps | at most 55.6 ps spread and 145.4 ps delay at SS, all eight buses (doc/integration.rst) | `scripts/gray_report.tcl`, release 1.1 run |
 | throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` |
 | lane to buffer latency | at most 10 core cycles | 3 | `scripts/check_latency.sh` |
 | size | about 48,000 placed cells (estimate), TAPS 4 to 8; the limits' 96,000 | 86,442 synthesized, 90,006 after the flow at TAPS = 4, 3,166 of them hold buffers | fifth whole run |
@@ -57,19 +83,101 @@ path that touches a macro, and the power and drop) are estimates.
 | coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | fifth whole run, and CI |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | fifth whole run, and CI |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built by `make handoff`, Liberty for `func` and `shift` at SS and FF, read by `make check-views` in both modes at both corners | release 1.1 run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, faults 10 of 10 caught | release 1.1 run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, faults 10 of 10 caught | release 1.1 run; release 1.2 run, with the same figures |
 
-The project's own checks passed on the same builds: clock insertion and
-skew, the Gray buses, the SLVT share, the floorplan and scan targets (with
-the frozen outline and every clock gate on `scan_en`), the scan shift
-through all 16 chains of the final netlist (in the release 1.1 run also
-compared with their clock tree order), the four-state X check, the
-lane-to-buffer latency, the model self-test and the reading of the hand-off
-views. Each of them has a planted fault that signoff judged caught in the
-release 1.1 run (runs/faults.rst).
+### Targets of `duc_t6`
 
-What is open is listed in `signoff/pending`, one row per miss with its
-figure.
+Figures are from the first whole run of `duc_t6` (`make LEVEL=duc_t6
+signoff SIGNOFF_ARGS=--record`, runs/duc_t6_layout.rst) and the release 1.2
+run, which gave the same figures in `runs/signoff.csv` to the last digit and the same views, unless the table names another source. The targets are
+those of `duc`; the die area has no locked goal yet (see the outline row).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C | 941.176 ps | setup slack +29.7 ps, worst mode and corner | first whole run of `duc_t6` |
+| hold | met at every corner | +5.0 ps at FF | first whole run of `duc_t6` |
+| scan shift, 250 MHz | met, `scan_en` with 400 ps outside the block | setup +332.8 ps at SS, hold +5.0 ps at FF, `scan_en` timed among the `shift` paths; through `scan_en` +2,751.6 ps setup at SS, +45.0 ps hold at FF (`scripts/scan_en_report.tcl` on the release 1.2 build) | first whole run of `duc_t6` |
+| routing | no violations, signals on M2 to M7 | 0 router violations, no global-route overflow, signals on M2 to M7 | first whole run of `duc_t6` |
+| DRC and LVS | no class of error beyond a stock block's | pass (deck on 85 of 425 windows), pass | release 1.2 run |
+| static IR drop | 3% per rail at SS | 2.30% VDD (14.5 mV), 2.10% VSS (13.2 mV), estimate | first whole run of `duc_t6` |
+| power at SS | beside `duc`'s 69.6 mW | 72.7 mW over the workload's steady window, of which 23.8 mW in the SRAM macros, estimate | first whole run of `duc_t6` |
+| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 75.6 ps skew and 334.7 ps insertion at SS; lanes at most 9.6 ps skew and 159.1 ps insertion | `scripts/clock_report.tcl`, first whole run of `duc_t6` |
+| port registers | signoff's clocks check, within 5% of the period of their mean | core port registers at most 31.1 ps from their mean at SS (limit 47.1 ps), lanes at most 6.3 ps | first whole run of `duc_t6` |
+| Gray bus spread and delay | 120 ps, 700 ps | at most 57.2 ps spread and 146.1 ps delay at SS, all eight buses (doc/integration.rst) | `scripts/gray_report.tcl`, first whole run of `duc_t6` |
+| tone SNR, model | at least 60 dB at each rate, eight tones | 70.4, 70.6 and 65.6 dB at 30.72, 61.44 and 122.88 Msps; resampler images at most -80.2, -76.2 and -70.2 dBc | `make LEVEL=duc_t6 check-model` (runs/tone_snr.rst) |
+| throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` on `duc_t6` |
+| lane to buffer latency | at most 10 core cycles | 3 | `scripts/check_latency.sh` on `duc_t6` |
+| size | the measured size of `duc`, TAPS 6 for the derivative; the limits' 96,000 | 90,946 synthesized (signoff's count), 94,234 after the flow, 3,120 of them hold buffers | first whole run of `duc_t6` |
+| utilization at start | 54% | 54.0% at floorplan, 56.1% after routing | first whole run of `duc_t6` |
+| die outline | 1.5:1, long side west to east, 54% at start | 245.160 x 164.160 um, 40,245 um2, core 243.000 x 162.000 um; 55.7% in the released core decided it (runs/first_synthesis.rst) | first synthesis of `duc_t6` |
+| SLVT share | at most 25% of cells | 2.0% | `scripts/check_vt.tcl`, first whole run of `duc_t6` |
+| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | first whole run of `duc_t6`, and CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | first whole run of `duc_t6`, and CI |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built by `make LEVEL=duc_t6 handoff`, LEF and Liberty committed under `views/` and held by signoff's rebuilt check, read by `make LEVEL=duc_t6 check-views` in both modes at both corners | release 1.2 run |
+| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19 | release 1.2 run |
+
+The project's own checks passed on the same builds of both levels: clock
+insertion and skew, the Gray buses, the SLVT share, the floorplan and scan
+targets (with the level's outline and every clock gate on `scan_en`), the
+scan shift through all 16 chains of the final netlist compared with their
+clock tree order, the four-state X check, the lane-to-buffer latency, the
+model self-test and the reading of the hand-off views. Each of them has a
+planted fault that signoff judges, ten for each level (runs/faults.rst).
+
+## Release 1.2
+
+Release 1.2 is commit 34fdbdb. It adds the six-tap derivative `duc_t6`
+beside `duc`, which keeps its layout. At that commit both levels ran `make
+signoff SIGNOFF_ARGS=--release` side by side, each in a fresh clone beside
+the locked limits with an empty `build/`, with no fast-forward between
+stages, and both gave SIGNOFF PASS (see Status). The derivative was made for
+the failing test `model_tone_snr` (section RTL freeze).
+
+What changed for the chip team:
+
+- A second block, `duc_t6`, with views of its own under its cell name:
+  `views/duc_t6.lef` and `views/duc_t6_func_SS.lib`, `duc_t6_func_FF.lib`,
+  `duc_t6_shift_SS.lib` and `duc_t6_shift_FF.lib`, and the full hand-off
+  from `make LEVEL=duc_t6 handoff`. Its ports, registers, clocks, modes,
+  budgets and latency are those of `duc`: the two extra taps add no cycle,
+  and channel 0 still follows `dac_frame` by four cycles. Its resampler
+  images lie at most -80.2, -76.2 and -70.2 dBc at the three rates, against
+  -60.9, -51.3 and -49.4 dBc in `duc` (runs/tone_snr.rst).
+- `duc_t6` has an outline of its own, 245.160 x 164.160 um (40,245 um2),
+  3.6 um wider and 2.4 um taller than `duc`'s, with the same macro
+  arrangement, pin edges and pin order at positions scaled to it, and the
+  same 15 bump points (doc/integration.rst, section Derivative duc_t6). It
+  takes 72.7 mW at SS over the steady window against 69.6 mW (estimates),
+  and holds at FF by +5.0 ps against +7.2 ps.
+- `duc` is the block of release 1.1: the release 1.2 run built the same
+  figures, and its LEF is unchanged. Its four Liberty models hold the arcs
+  of release 1.1, with each pin's timing groups now sorted by related pin
+  and timing type (`flow/liberty_order.py`); each equals its release 1.1
+  model put through the same sort. `write_timing_model` had ordered the
+  groups of `scan_en` by the session's memory layout (runs/handoff.rst).
+- Every make target takes `LEVEL`, and `make ci` runs both levels side by
+  side in 16 min 33 s (runs/ci_time.rst).
+
+How the release was reached (runs/signoff.rst, section Release 1.2 runs):
+the first release runs, at a0956e3, gave SIGNOFF PASS for `duc`, but the
+rebuilt check of `duc_t6` failed on its `shift` model at FF, which differed
+from the committed one in the order of the `scan_en` timing groups alone,
+and that run's signoff step then ran out of memory. Commit 6e96e27 sorts
+the groups. The runs at 6e96e27 built both levels' databases and views
+equal to the committed ones, but their machine was replaced during the
+signoff step, so they gave no verdict. The runs at 34fdbdb, which differs
+from 6e96e27 in two documents only, are the release runs.
+
+The setup and the floorplan script, which every stage of `duc` reads,
+changed for the levels, so `duc`'s stage stamps differ from those of
+release 1.1 (all but the GDS stamp) and `duc` was run again whole in its
+release run. Its figures are those of release 1.1 (setup +28.5 ps, hold
++7.2 ps, 69.55 mW, 86,442 synthesized cells among them), its LEF is the one
+committed at release 1.1, and its Liberty models equal release 1.1's after
+the sort.
+
+Listed misses at the release: `duc`: `model_tone_snr`, as at releases 1.0
+and 1.1. `duc_t6`: none.
 
 ## Release 1.1
 
@@ -138,73 +246,95 @@ The RTL was frozen at commit bfaff34, with a die of 241.542 x 161.730 um
 (39,065 um2, core 239.382 x 159.570 um) from the 54% starting utilization.
 The floorplan now takes that outline as figures, and the floorplan check
 fails if the die differs or the starting utilization leaves 54% by more
-than one point. Two RTL changes followed, each with its reason from a
-report, and neither moved the outline:
+than one point. Three RTL changes followed, each with its reason from a
+report or a failing test:
 
 - every SRAM macro clock runs through a clock gate on its enable (commit
   1ff1c01), because the first whole run missed the IR drop limit by five
   times, mostly on the macros' idle clock edges (runs/power_grid.rst);
 - channel buffers 1 to 3 take `scan_en` (commit c656d77), whose open input
   had tied the test enables of six macro clock gates low (finding G7 of the
-  review of the macro clock gates in doc/design_review.rst).
+  review of the macro clock gates in doc/design_review.rst);
+- the six-tap level `duc_t6` (commit 6f52f6b, release 1.2) was made for the
+  failing test `model_tone_snr`: at TAPS = 4 the model's worst tone SNR is
+  59.1, 49.7 and 47.9 dB against its 60 dB bar (runs/tone_snr.rst). It adds
+  a generated top `rtl/duc_t6.sv` and coefficient package
+  `rtl/duc_t6_coeffs_pkg.sv`, and changes no file that `duc` reads. `duc`
+  stays at TAPS = 4 with its outline and the test as a listed miss.
+
+No RTL change was needed during the layout of `duc_t6`: its resampler's
+worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 
 ## Known weaknesses
 
-- Two mutants survive (29 of 30 caught, 19 of 20 in control). Lane 3's
-  core-reset synchronizer reset value moves the first word that the lane
-  takes after a core reset by one lane cycle, inside the window that the
-  interface leaves open, so no check written from the specification can see
-  it. A reset leaf of channel buffer 2 is also cleared through the channel's
-  run flag by another leaf of the same tree on the same edge, and the extra
-  cycle only touches data that is written again before it is read, so no
-  input sequence can tell it from the design.
+- Two mutants survive on each level (29 of 30 caught, 19 of 20 in
+  control). Lane 3's core-reset synchronizer reset value moves the first
+  word that the lane takes after a core reset by one lane cycle, inside the
+  window that the interface leaves open, so no check written from the
+  specification can see it. A reset leaf of channel buffer 2 is also
+  cleared through the channel's run flag by another leaf of the same tree on
+  the same edge, and the extra cycle only touches data that is written
+  again before it is read, so no input sequence can tell it from the
+  design. The release 1.2 runs of both levels left the same two survivors.
 - The bench run `test=farrow_carry` reaches its carry-save bit only with the
-  present coefficients and sample pattern. A coefficient change leaves it
-  passing without reaching the bit, until `tests/cases/farrow_carry_search.py`
-  is run again and the bench's steps are renewed.
+  present coefficients and sample pattern, now with steps of its own for
+  each TAPS. A coefficient change leaves it passing without reaching the
+  bit, until `tests/cases/farrow_carry_search.py` is run again and the
+  bench's steps are renewed.
 - TAPS = 4 gives a worst tone SNR of 59.1, 49.7 and 47.9 dB at 30.72, 61.44
   and 122.88 Msps against the model's 60 dB bar, limited by the four-tap
   resampler's images (`model_tone_snr` in the pending list,
-  runs/tone_snr.rst).
+  runs/tone_snr.rst). At TAPS = 6 the largest image at 122.88 Msps is
+  -70.2 dBc, 0.2 dB inside the 70 dB image target.
+- The tone figures are model figures with eight tones per rate; no
+  modulated carrier was run, so the resampler's share of the ACLR is not
+  measured.
+- `duc` and `duc_t6` read the same value from their `ID` register, so
+  software cannot tell them apart by it.
+- `duc_t6` holds at FF by +5.0 ps, against +7.2 ps for `duc`. Hold inside a
+  block has been seen 4 to 6 ps worse in flat timing at a top than in the
+  block alone, which would use most of that margin.
 - The guard bit drops the least significant bit of every input sample.
 - The IR drop model feeds each bump at one point, and the power of the SRAM
   macros is what their Liberty views and the specification's per-macro
   figures give. Both the drop and the power are estimates.
-- The signoff drc check ran the deck on 85 of the die's 425 windows, a
-  different draw in each run.
+- The signoff drc check runs the deck on 85 windows of the die, a different
+  draw in each run; in the release 1.2 runs 85 of 425 windows on each level, with 124,606 (`duc`) and 127,406 (`duc_t6`) markers in the 17 rules that stock blocks break too, which signoff does not judge.
 - Each own check has one planted fault. The older damage cases of the
   floorplan, outline, placement and scan checks in `tests/cases/` are not
-  listed as faults and were not run for release 1.1.
-- The scan shift check compares the chains with the clock tree stage's
-  order from release 1.1 on. Release 1.0's run checked length and polarity
-  only, on the same database that the release 1.1 run found in order.
+  listed as faults and were not run for releases 1.1 and 1.2.
 - `make check-views` times the top with ideal clocks through the models'
   clock tree arcs, so its slacks are model figures and not the block's
   sign-off figures (runs/handoff.rst).
 - The hand-off SDC names one reference register for each clock at SS and FF
   together, where signoff picks one a corner. Its slack agrees within
-  0.17 ps (runs/handoff.rst).
-- The chains still cost 417 hold buffers on scan inputs, where a chain
-  passes from one clock leaf to another within the same 10 ps band.
-- `make ci` took 16 min 27 s in a fresh clone while an 8-thread layout run
-  shared the machine, and 14 min 15 s at 2a27910 with nothing else running.
-  Its longest chain is synthesis, placement and the early run, and with the
-  stage times of an earlier, slower clone the same schedule adds up to
-  22.5 minutes, so the 20-minute aim holds only on a machine that is not
-  much busier (runs/ci_time.rst).
+  0.17 ps for `duc` and 0.25 ps for `duc_t6` (runs/handoff.rst).
+- `write_timing_model` wrote the timing groups of `scan_en` in an order
+  that followed the session's memory layout. The views are sorted by
+  `flow/liberty_order.py` since release 1.2; a model written without that
+  sort can differ from the committed one in order alone (runs/handoff.rst).
+- The chains still cost hold buffers on scan inputs where a chain passes
+  from one clock leaf to another within the same 10 ps band: 417 in
+  `duc` and 420 in `duc_t6` (`scripts/hold_buffers.tcl`, release 1.2 runs).
+- `make ci` runs both levels side by side and took 16 min 33 s in a fresh
+  clone at 97bcca9, under the 20-minute aim. Its longest chain is the
+  synthesis, placement and early run of `duc_t6`; on a busier or slower
+  machine the two placements can take it past 20 minutes
+  (runs/ci_time.rst).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `duc_coeffs_pkg.sv` is generated by `model/gen_coeffs.py` |
+| `rtl/` | SystemVerilog, one module per file; `duc_coeffs_pkg.sv` and `duc_t6_coeffs_pkg.sv` are generated by `model/gen_coeffs.py`, and `duc_t6.sv` by `model/gen_level_top.py` |
+| `designs/` | the design JSON of each derivative level (`duc` uses `design.json`) |
 | `tb/` | the top-level testbench `duc_tb` and simulation models of the two SRAM macros and the clock gate cell |
-| `model/` | coefficient generator, bit-accurate channel model, half-band scheduler cycle model |
-| `constraints/` | SDC for `func` and `shift`, in ps and fF |
-| `flow/` | Tcl flow: synthesis, floorplan and grid, scan, placement, clock tree, routing, ECO, final, hand-off views, picture |
+| `model/` | coefficient generator, level top generator, bit-accurate channel model, half-band scheduler cycle model |
+| `constraints/` | SDC for `func` and `shift`, in ps and fF, shared by both levels |
+| `flow/` | Tcl flow: synthesis, floorplan and grid, scan, placement, clock tree, routing, ECO, final, hand-off views, picture; `flow/duc_t6.tcl` holds the outline of `duc_t6` |
 | `scripts/` | the project's own checks (Gray buses, clocks, Vt share, scan shift, latency, X propagation, floorplan, hand-off views), the hold buffer report and the IR grid experiment |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | the LEF abstract and the Liberty models of `func` and `shift` at SS and FF, written by `make update-views` |
+| `signoff/` | sign-off configuration and locked limits of each level, and the pending list |
+| `views/` | the LEF abstract and the Liberty models of `func` and `shift` at SS and FF of each level, written by `make update-views` |
 | `doc/` | the plan, the interface, DSP derivations, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | unit testbenches, cases and the bench script |
@@ -218,27 +348,32 @@ command, which is the project's sign-off.
 
 ## Commands
 
+Each command takes `LEVEL=duc_t6` for the derivative.
+
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the model self-test, the latency and X checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
-| `make place` | synthesis, floorplan and placement into `build/duc/` |
-| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff` run (into `build/signoff-full`) and the project's own checks (into `build/signoff-own`); `SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` judges the release bars |
-| `make handoff` | every view of the chip top into `build/duc/handoff/`, with `contents.txt` naming each file and the stage that wrote it |
+| `make ci` | the test command, for both levels side by side: `signoff run --only lock,design,bench,coverage,mutants`, the model self-test, the latency and X checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make place` | synthesis, floorplan and placement into `build/LEVEL/` |
+| `make signoff` | every stage to GDS, the hand-off views, the whole `signoff` run (into `build/signoff-full/LEVEL`) and the project's own checks (into `build/signoff-own/LEVEL`); `SIGNOFF_ARGS=--record` rewrites the level's rows of `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` judges the release bars |
+| `make handoff` | every view of the chip top into `build/LEVEL/handoff/`, with `contents.txt` naming each file and the stage that wrote it |
 | `make check-views` | reads the LEF, each Liberty model and the netlist as the chip top does, in both modes at both corners, times the block's ports against their budgets (`scan_en` in `shift`), and fails where the abstract leaves part of the outline open |
 | `make check-clocks`, `check-gray`, `check-vt`, `check-scan`, `check-latency`, `check-xprop`, `check-floorplan`, `check-model` | the project's own checks, one at a time, on what is already built; `make signoff` runs them all |
 | `make update-views` | copies the LEF and Liberty of the hand-off into `views/`, which the rebuilt check holds to every new build |
-| `make image` | the picture of the routed block by unit, `doc/layout.png` |
+| `make image` | the picture of the routed block by unit, `doc/layout.png` (`doc/layout_duc_t6.png` for `duc_t6`) |
 | `bash tests/bench.sh` | the bench runs in Verilator, as `signoff` runs them |
-| `python3 model/gen_coeffs.py --taps 4` | rewrites the coefficient package |
+| `python3 model/gen_coeffs.py --taps 4` | rewrites the coefficient package of `duc` (`--taps 6 --out rtl/duc_t6_coeffs_pkg.sv` for `duc_t6`) |
 
 `build/` holds everything that is built. A stage reruns only when the content
 of its inputs changes.
 
 ## Notes
 
-- Flat timing across a hierarchy does not apply: `duc` is a single flat level.
-- TAPS is 4. The first synthesis showed that no TAPS value comes near the
-  48,000-cell estimate, and four comes nearest (runs/first_synthesis.rst).
-  The planned size is now the measured synthesized count, 86,442 cells.
+- Flat timing across a hierarchy does not apply: each level is a single flat
+  block.
+- TAPS is 4 for `duc`. The first synthesis showed that no TAPS value comes
+  near the 48,000-cell estimate, and four comes nearest
+  (runs/first_synthesis.rst). The planned size is now the measured
+  synthesized count, 86,442 cells. `duc_t6` synthesizes to 90,958 cells in
+  Yosys's count (90,946 in signoff's).
 - The SRAM macros have a typical view only. Figures that rest on them are
   estimates, and the constraints derate them by 10%.
