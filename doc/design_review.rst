@@ -357,11 +357,14 @@ was shown with a failing case, and the plan carries every fix.
      - medium
      - CI runs both levels side by side and keeps every check of each.
        The record says what holds it above 20 minutes if it does.
-     - ``make ci`` timed in a fresh clone, in runs/ci_time.rst.
+     - ``make ci`` timed in a fresh clone, in runs/ci_time.rst: 16 min
+       33 s at 97bcca9 with both levels, under the aim.
    * - D5
      - Two whole runs in series take over nine hours at the pace of the
        release 1.0 run (4 h 39 min each).
      - medium
      - The two levels build side by side at 8 threads each (about 21 GB
        peak each), and the release run is started before other work.
-     - Release 1.2 record with its stage times in runs/signoff.rst.
+     - Release 1.2 record with its stage times in runs/signoff.rst: the
+       release runs of both levels took 2 h 24 min and 2 h 34 min side by
+       side, and peaked at 20.6 and 21.4 GB.

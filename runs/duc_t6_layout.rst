@@ -135,6 +135,8 @@ hand on copies of the final database and hand-off views, each with its own
 check: SLVT 34.7%, core skew 166.9 ps at SS, Gray delay 1088.5 ps on
 ``lane1.rd_gray``, chain 7 out of order at position 99, the abstract open
 from y = 163.589 um, and the shift model without its ``scan_en`` arcs.
+signoff judged all ten in the release 1.2 run and caught each
+(runs/signoff.rst, section Release 1.2 runs).
 
 .. list-table::
    :header-rows: 1

@@ -189,4 +189,6 @@ for ``duc`` and cuts ``duc_t6`` at y = 163.589 um.
      - the same
 
 The faults of ``duc`` print the lines of release 1.1 with the level-aware
-checks.
+checks. In the release 1.2 runs at 34fdbdb, the faults check caught 10 of
+10 on each level, the six release faults of ``duc_t6`` among them
+(runs/signoff.rst, section Release 1.2 runs).

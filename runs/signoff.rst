@@ -393,3 +393,122 @@ compared with the clock tree stage's list, the X check, the lane-to-buffer
 latency (3 cycles), the model self-test (0 failed, 3 listed misses) and the
 reading of the views in ``func`` and ``shift`` at SS and FF. The whole
 ``make signoff`` after the hand-off took 34 min 31 s.
+
+Release 1.2 runs
+----------------
+
+Release 1.2 adds ``duc_t6`` beside ``duc``. Each level ran ``make
+LEVEL=... signoff SIGNOFF_ARGS=--release`` in a fresh clone of its own,
+beside the locked limits, with an empty ``build/``, from synthesis to the
+own checks in one make and with no fast-forward. The two ran side by side
+on eight threads each, the views one at a time, and signoff on seven cores
+each.
+
+First runs, at a0956e3
+~~~~~~~~~~~~~~~~~~~~~~
+
+``duc`` gave ``SIGNOFF PASS duc: 31 passed; not applicable: frozen,
+antenna, levels`` (faults 10 of 10, record 19 of 19, rebuilt 5 of 5), and
+every own check passed, in 7,321 s. ``duc_t6`` failed the rebuilt check
+on ``views/duc_t6_shift_FF.lib``, whose ``scan_en`` timing groups came out
+in another order than in the committed model (runs/handoff.rst, section
+Order of the timing groups), and its signoff step was then killed for want
+of memory while eight view sessions of both levels ran beside it. Commit
+6e96e27 sorts the timing groups of every model, and the views are now
+written one at a time.
+
+Second runs, at 6e96e27
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels built every database and all ten views equal to the committed
+views byte for byte, and ``duc``'s databases, DEF and netlist equal to
+those of release 1.1. Their machine was replaced while the signoff steps
+ran, so these runs gave no verdict, and their records were lost with it.
+
+Release runs, at 34fdbdb
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+34fdbdb differs from 6e96e27 in ``doc/design_review.rst`` and
+``runs/handoff.rst`` only. Both levels passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 635 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc_t6: 31 passed; not applicable: frozen, antenna, levels
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 599 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc: 31 passed; not applicable: frozen, antenna, levels
+
+Every own check passed on each build: clock insertion and skew, the Gray
+buses, the SLVT share, the floorplan and scan targets, the scan shift
+through all 16 chains with their clock tree order, the X check, the
+lane-to-buffer latency, the model self-test (``duc_t6``: ``0 failed, 0
+listed misses``; ``duc``: ``0 failed, 3 listed misses``, the rows of
+``model_tone_snr``) and the reading of the views in both modes at both
+corners. The figures that signoff printed for ``duc_t6`` equal its rows in
+``runs/signoff.csv``, written by its first whole run, to the last digit
+(setup +29.716 ps, hold +4.986 ps, 72.693 mW, 90,946 synthesized cells),
+and those of ``duc`` equal the release 1.1 figures. The rebuilt check
+found the built LEF and four Liberty models of each level equal to those
+under ``views/``. Both runs left the same two mutant survivors as release
+1.1, and the DRC deck ran on 85 of 425 windows, a new draw on each level,
+with 124,606 (``duc``) and 127,406 (``duc_t6``) markers in the 17 rules
+that stock blocks break too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``duc``
+     - ``duc_t6``
+   * - synthesis
+     - 98 s
+     - 105 s
+   * - placement
+     - 527 s
+     - 600 s
+   * - clock tree, and its ``shift`` report
+     - 218 s, 90 s
+     - 226 s, 98 s
+   * - global route
+     - 252 s
+     - 282 s
+   * - detailed route
+     - 1,821 s (19.2 GB)
+     - 1,859 s (19.8 GB)
+   * - ECO
+     - 1,842 s (20.6 GB)
+     - 1,893 s (21.4 GB)
+   * - final, GDS
+     - 176 s, 14 s
+     - 195 s, 14 s
+   * - synthesis to GDS
+     - 1 h 26 min
+     - 1 h 30 min
+   * - hand-off SDC and views, one at a time
+     - 10 min
+     - 11 min
+   * - signoff, release bars and faults
+     - 36 min 23 s
+     - 40 min 58 s
+   * - own checks
+     - 11 min 8 s
+     - 11 min 56 s
+   * - whole make
+     - 2 h 24 min 8 s
+     - 2 h 34 min 4 s
+
+Detailed route and the ECO took 14% and 8% longer than in the release 1.1
+run, with two 8-thread runs on the 15 cores, and both peaked below 22 GB a
+run.
+
+``duc`` against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+@@DUC_COMPARE@@
