@@ -256,6 +256,20 @@ The longest chain was the synthesis, floorplan, placement and early run of
 checks of both levels ended within the first seven minutes, so the two
 placements set the time.
 
+At the release 1.2 record
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` ran again in a fresh clone at commit bab3cd4, with an empty
+``build/`` and an empty ``HOME``, and passed in 1,364 s (22 min 44 s),
+while an 8-thread layout run (detailed route and ECO of ``duc`` at release
+1.1, for the comparison of runs/signoff.rst) shared the machine. The
+placements took 811 s (``duc``) and 916 s (``duc_t6``) against 585 s and
+656 s at 97bcca9, synthesis 148 s and 154 s, and the early run of
+``duc_t6`` ended last, 22 min 44 s after the start. The function checks
+ended 3 min 46 s and 8 min 16 s after the start. The two placements beside
+a third 8-thread job are what held this run above 20 minutes; the figure
+with the machine to itself is the one at 97bcca9.
+
 Not checked
 ~~~~~~~~~~~
 

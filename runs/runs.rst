@@ -248,6 +248,16 @@ routing). The commit is that of the run's inputs.
      - 0
      - 90,006, 94,234
      - 14,773 um2, 15,386 um2
+   * - ``duc`` at release 1.1, built again for comparison
+     - 2a27910
+     - GDS, equal to the release 1.2 build of ``duc``
+     - +28.5 ps
+     - 0
+     - +7.2 ps at FF
+     - 0
+     - 0
+     - 90,006
+     - 14,773 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),

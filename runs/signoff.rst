@@ -414,8 +414,8 @@ on ``views/duc_t6_shift_FF.lib``, whose ``scan_en`` timing groups came out
 in another order than in the committed model (runs/handoff.rst, section
 Order of the timing groups), and its signoff step was then killed for want
 of memory while eight view sessions of both levels ran beside it. Commit
-6e96e27 sorts the timing groups of every model, and the views are now
-written one at a time.
+6e96e27 sorts the timing groups of every model, and the later release
+runs wrote the views one at a time (make without ``-j``).
 
 Second runs, at 6e96e27
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -511,4 +511,28 @@ run.
 ``duc`` against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-@@DUC_COMPARE@@
+The setup (``flow/setup.tcl``, which now takes the level and its outline
+figures) and the floorplan script (which reads those figures) changed for
+the levels. Every stage of ``duc`` reads the setup, so ``duc`` was run again
+whole in its release run, and its figures were recorded again: ``signoff
+run signoff/duc.toml --record`` on the same build gave ``SIGNOFF PASS duc:
+30 passed; not applicable: frozen, antenna, levels, record`` in 2,023 s and
+wrote ``runs/signoff.csv`` unchanged, line for line.
+
+For the comparison, ``make gds`` built ``duc`` at release 1.1 (commit
+2a27910) in another fresh clone on eight threads, after the release runs.
+Against the release 1.2 build of ``duc``:
+
+- the stage stamps of synthesis, floorplan, placement and its check, clock
+  tree, global route, detailed route, extraction, ECO and final differ, and
+  the GDS stamp is equal;
+- the synthesized netlist, every database from the floorplan to the final
+  one, the final DEF and the final netlist are equal byte for byte;
+- the three SPEF files differ in their ``*DATE`` line alone, and the GDS
+  in its dates alone (the library's and 111 structures' creation records,
+  of 16,858,023 records).
+
+The LEF under ``views/`` is that of release 1.1, and each of the four
+Liberty models equals its release 1.1 model put through
+``flow/liberty_order.py``. So ``duc`` at release 1.2 is the layout of
+release 1.1, with its timing models in sorted order.

@@ -174,7 +174,9 @@ release 1.1 (all but the GDS stamp) and `duc` was run again whole in its
 release run. Its figures are those of release 1.1 (setup +28.5 ps, hold
 +7.2 ps, 69.55 mW, 86,442 synthesized cells among them), its LEF is the one
 committed at release 1.1, and its Liberty models equal release 1.1's after
-the sort.
+the sort. `signoff run signoff/duc.toml --record` on the release build
+wrote `runs/signoff.csv` unchanged, and `duc` built again at release 1.1's
+commit gave the same netlist, databases and DEF byte for byte.
 
 Listed misses at the release: `duc`: `model_tone_snr`, as at releases 1.0
 and 1.1. `duc_t6`: none.
@@ -318,8 +320,8 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
   `duc` and 420 in `duc_t6` (`scripts/hold_buffers.tcl`, release 1.2 runs).
 - `make ci` runs both levels side by side and took 16 min 33 s in a fresh
   clone at 97bcca9, under the 20-minute aim. Its longest chain is the
-  synthesis, placement and early run of `duc_t6`; on a busier or slower
-  machine the two placements can take it past 20 minutes
+  synthesis, placement and early run of `duc_t6`, and beside an 8-thread
+  layout run it took 22 min 44 s at bab3cd4, over the aim
   (runs/ci_time.rst).
 
 ## Layout of the repository
