@@ -183,8 +183,24 @@ def vector_lines(values, labels):
     return lines
 
 
-def package_text(taps, hb, farrow, out=PACKAGE_PATH):
+# ID REGISTER
+# Block code 0x4455, the tap count, the resampler's polynomial order and the
+# register map's revision.
+ID_CODE = 0x4455
+ID_ORDER = FARROW_BRANCHES - 1
+ID_REVISION = 0x01
+
+
+def id_value(taps):
+    return ID_CODE << 16 | taps << 12 | ID_ORDER << 8 | ID_REVISION
+
+
+def package_text(taps, hb, farrow, out=PACKAGE_PATH, ident=None):
     command = "model/gen_coeffs.py --taps %d" % taps
+    if ident is not None:
+        command += " --id 0x%08X" % ident
+    else:
+        ident = id_value(taps)
     if out.resolve() != PACKAGE_PATH:
         path = out.resolve()
         command += " --out %s" % (path.relative_to(ROOT) if path.is_relative_to(ROOT) else out)
@@ -197,6 +213,7 @@ def package_text(taps, hb, farrow, out=PACKAGE_PATH):
         "",
         "  localparam int TAPS = %d;" % taps,
         "  localparam logic [31:0] MARKER = 32'hA5C3_3C5A;",
+        "  localparam logic [31:0] ID_VALUE = 32'h%04X_%04X;" % (ident >> 16, ident & 0xFFFF),
         "",
         "  // HALF-BAND ODD PHASE, 17 FRACTION BITS",
         "  localparam logic [%d*18-1:0] HB_COEF_VEC = {" % len(hb),
@@ -274,6 +291,8 @@ def main():
     parser = argparse.ArgumentParser(description="Design the coefficients and write duc_coeffs_pkg.")
     parser.add_argument("--taps", type=int, default=TAPS_DEFAULT, choices=list(TAPS_RANGE))
     parser.add_argument("--out", type=pathlib.Path, default=PACKAGE_PATH)
+    parser.add_argument("--id", type=lambda text: int(text, 0), default=None,
+                        help="ID register value in place of the one from the fields")
     parser.add_argument("--check", action="store_true",
                         help="compare with the existing package instead of writing it")
     parser.add_argument("--report", action="store_true",
@@ -286,7 +305,7 @@ def main():
         if not COEF_MIN <= value <= COEF_MAX:
             sys.exit("coefficient %d does not fit in %d bits" % (value, COEF_BITS))
 
-    text = package_text(args.taps, hb, farrow, args.out)
+    text = package_text(args.taps, hb, farrow, args.out, args.id)
     if args.report:
         report(args.taps, hb, farrow)
     elif args.check:

@@ -31,7 +31,7 @@ module config_regs (
   output logic [63:0]  chan_gain
 );
 
-  localparam logic [31:0] ID_VALUE       = 32'h4455_4301;
+  localparam logic [31:0] ID_VALUE       = duc_coeffs_pkg::ID_VALUE;
   localparam logic [31:0] STEP_RESET     = 32'd49152;
   localparam logic [31:0] MODULUS_RESET  = 32'd53125;
   localparam logic [16:0] MU_RECIP_RESET = 17'd80846;

@@ -3,6 +3,7 @@ package duc_coeffs_pkg;
 
   localparam int TAPS = 4;
   localparam logic [31:0] MARKER = 32'hA5C3_3C5A;
+  localparam logic [31:0] ID_VALUE = 32'h4455_4301;
 
   // HALF-BAND ODD PHASE, 17 FRACTION BITS
   localparam logic [12*18-1:0] HB_COEF_VEC = {
