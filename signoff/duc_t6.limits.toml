@@ -71,3 +71,7 @@ macro_mw.fakeregfile_64x64 = 1.0
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"
+max = 40246
