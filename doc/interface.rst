@@ -220,7 +220,7 @@ counts and is cleared in the same cycle counts from 0.
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``32'h4455_4301``
+     - bits 31:16 block code ``16'h4455``, bits 15:12 TAPS, bits 11:8 resampler polynomial order (3), bits 7:0 register map revision (``8'h01``)
    * - ``0x0001``
      - ``STATUS``
      - RO
@@ -285,6 +285,21 @@ counts and is cleared in the same cycle counts from 0.
      - ``CH_OVERFLOW_COUNT``
      - counter
      - payload words dropped with the buffer full
+
+The ``ID`` value tells the two levels apart by their tap count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - TAPS
+     - ``ID``
+   * - ``duc``
+     - 4
+     - ``32'h4455_4301``
+   * - ``duc_t6``
+     - 6
+     - ``32'h4455_6301``
 
 At reset ``CH_CTRL`` and ``CH_START`` are 0. A write to ``CH_STEP``,
 ``CH_MODULUS``, ``CH_MU_RECIP``, ``CH_MU_SHIFT`` or ``CH_GAIN`` of a running
@@ -370,7 +385,8 @@ For each output of the channel, in order:
 ``FARROW_COEF`` (18-bit signed, 16 fraction bits) depends on TAPS and comes
 from the generated package. TAPS is 4 in ``duc`` and 6 in the derivative
 block ``duc_t6``, whose ports, registers and cycle timing are those
-of ``duc`` (*Ruddock-DUC signal processing*, section Six-tap level duc_t6).
+of ``duc`` apart from the ``ID`` value (*Ruddock-DUC signal processing*,
+section Six-tap level duc_t6).
 The software sets ``s`` and ``R`` from M so that
 ``M >> s`` lies in [32768, 65535] and ``R = min(131071, floor(2^32 / (M >>
 s)))``. The software keeps N < M, so the resampler takes at most one sample

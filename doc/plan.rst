@@ -543,8 +543,10 @@ Derivative ``duc_t6``
 
 ``duc_t6`` is ``duc`` at TAPS = 6, built and signed off beside the released
 block as a level of its own. Its units, macros, clocks, resets, modes,
-register map, ports and instance names are those of ``duc``, and only its
-cell name differs, so that both blocks can stand in one chip library. The
+register map, ports and instance names are those of ``duc``. Only its
+cell name and its ``ID`` value differ. The cell name lets both blocks stand
+in one chip library, and the ``ID`` register carries the tap count
+(*Ruddock-DUC interface*, section Registers). The
 coefficients and their images are given in *Ruddock-DUC signal processing*,
 section Six-tap level duc_t6. The two extra taps add no cycle to the
 resampler, and the ``dac_frame`` offset is the same.

@@ -3,6 +3,7 @@
 `ifndef DUC_TOP
 `define DUC_TOP duc
 `endif
+`define LEVEL_NAME(top) `"top`"
 
 module duc_tb;
 
@@ -95,7 +96,16 @@ module duc_tb;
   localparam int CH_LEVEL = 7;
   localparam int CH_UNDERRUN = 8;
   localparam int CH_OVERFLOW = 9;
-  localparam logic [31:0] ID_VALUE = 32'h4455_4301;
+
+  // ID FIELDS
+  // Take the tap count from the level's name rather than the coefficient
+  // package. A level built with another level's package then reads a wrong ID.
+  localparam logic [8*16-1:0] LEVEL = `LEVEL_NAME(`DUC_TOP);
+  localparam logic [15:0] ID_CODE = 16'h4455;
+  localparam logic [3:0] ID_TAPS = LEVEL == "duc" ? 4'd4 : LEVEL == "duc_t6" ? 4'd6 : 4'd0;
+  localparam logic [3:0] ID_ORDER = 4'd3;                       // cubic Farrow
+  localparam logic [7:0] ID_REVISION = 8'h01;
+  localparam logic [31:0] ID_VALUE = {ID_CODE, ID_TAPS, ID_ORDER, ID_REVISION};
 
   localparam logic [31:0] STICKY_ALIGN_LOSS = 32'h1;
   localparam logic [31:0] STICKY_RB_DROP = 32'h2;

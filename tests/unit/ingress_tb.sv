@@ -1,9 +1,16 @@
 `timescale 1ps/1ps
 
+`ifndef DUC_TOP
+`define DUC_TOP duc
+`endif
+`define LEVEL_NAME(top) `"top`"
+
 module ingress_tb;
 
   localparam logic [31:0] MARKER = 32'hA5C3_3C5A;
-  localparam logic [31:0] ID_VALUE = 32'h4455_4301;
+  localparam logic [8*16-1:0] LEVEL = `LEVEL_NAME(`DUC_TOP);
+  localparam logic [3:0] ID_TAPS = LEVEL == "duc" ? 4'd4 : LEVEL == "duc_t6" ? 4'd6 : 4'd0;
+  localparam logic [31:0] ID_VALUE = {16'h4455, ID_TAPS, 4'd3, 8'h01};
   localparam int LANE_PERIOD = 5120;
   localparam int START_WORDS = 40;        // lane words before the stream starts
   localparam int FRAMES = 54;

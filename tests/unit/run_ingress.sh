@@ -2,10 +2,15 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${INGRESS_WORK:-$root/build/ingress}
+level=${LEVEL:-duc}
+work=${INGRESS_WORK:-$root/build/ingress-$level}
 simulator=${1:-all}
 
+# config_regs takes the ID value from the level's coefficient package.
+package=$root/rtl/${level}_coeffs_pkg.sv
+
 sources="$root/tb/models/ICGx1_ASAP7_75t_L.v
+$package
 $root/rtl/sync_cell.sv
 $root/rtl/reset_sync.sv
 $root/rtl/clock_gate.sv
@@ -36,7 +41,7 @@ run_verilator() {
   fi
   mkdir -p "$work/verilator"
   if ! verilator --binary --timing -j 2 --timescale 1ps/1ps \
-      --top-module ingress_tb --Mdir "$work/verilator" -o ingress_tb \
+      --top-module ingress_tb -DDUC_TOP="$level" --Mdir "$work/verilator" -o ingress_tb \
       $sources > "$work/verilator/build.log" 2>&1; then
     tail -20 "$work/verilator/build.log"
     echo "verilator: build FAIL"
@@ -54,7 +59,7 @@ run_icarus() {
     return
   fi
   mkdir -p "$work/icarus"
-  if ! iverilog -g2012 -s ingress_tb -o "$work/icarus/ingress_tb.vvp" \
+  if ! iverilog -g2012 -s ingress_tb -DDUC_TOP="$level" -o "$work/icarus/ingress_tb.vvp" \
       $sources > "$work/icarus/build.log" 2>&1; then
     tail -20 "$work/icarus/build.log"
     echo "icarus: build FAIL"
