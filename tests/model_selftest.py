@@ -115,6 +115,7 @@ def parse_probe_print(lines):
     hb = [0] * 12
     farrow = {}
     marker = None
+    ident = None
     for line in lines:
         fields = line.split()
         if fields[:1] == ["HB"]:
@@ -123,11 +124,13 @@ def parse_probe_print(lines):
             farrow[(int(fields[1]), int(fields[2]))] = int(fields[3])
         elif fields[:1] == ["MARKER"]:
             marker = int(fields[1], 16)
-    return hb, farrow, marker
+        elif fields[:1] == ["ID"]:
+            ident = int(fields[1], 16)
+    return hb, farrow, marker, ident
 
 
 def expected_probe(taps, hb, farrow):
-    return hb, {(k, t): farrow[k][t] for k in range(4) for t in range(taps)}, gen_coeffs.MARKER
+    return hb, {(k, t): farrow[k][t] for k in range(4) for t in range(taps)}, gen_coeffs.MARKER, gen_coeffs.id_value(taps)
 
 
 def run_tool(results, name, command, workdir):
@@ -166,16 +169,16 @@ def check_tools(results, package, cases, workdir, taps, hb, farrow):
     if run_tool(results, "yosys read_slang", ["yosys", "-q", "-p", script], workdir) is not None:
         netnames = json.loads((workdir / "probe.json").read_text())["modules"]["coeffs_probe"]["netnames"]
         values = {}
-        for name in ("hb", "farrow", "marker"):
+        for name in ("hb", "farrow", "marker", "ident"):
             bits = netnames[name]["bits"]
             values[name] = sum(1 << i for i, bit in enumerate(bits) if bit == "1")
             values[name + "_known"] = all(bit in ("0", "1") for bit in bits)
         found_hb = [signed18(values["hb"] >> (18 * k)) for k in range(12)]
         found_farrow = {(k, t): signed18(values["farrow"] >> (18 * (k * taps + t)))
                         for k in range(4) for t in range(taps)}
-        constant = values["hb_known"] and values["farrow_known"] and values["marker_known"]
+        constant = all(values[name + "_known"] for name in ("hb", "farrow", "marker", "ident"))
         results.record("yosys evaluates the package",
-                       constant and (found_hb, found_farrow, values["marker"]) == expected)
+                       constant and (found_hb, found_farrow, values["marker"], values["ident"]) == expected)
 
 
 # MODEL CASES

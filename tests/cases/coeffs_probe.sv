@@ -2,7 +2,8 @@
 module coeffs_probe (
   output logic [12*18-1:0]                     hb,
   output logic [4*duc_coeffs_pkg::TAPS*18-1:0] farrow,
-  output logic [31:0]                          marker
+  output logic [31:0]                          marker,
+  output logic [31:0]                          ident
 );
   import duc_coeffs_pkg::*;
 
@@ -27,4 +28,5 @@ module coeffs_probe (
   endgenerate
 
   assign marker = MARKER;
+  assign ident = ID_VALUE;
 endmodule

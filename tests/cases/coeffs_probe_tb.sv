@@ -5,13 +5,15 @@ module coeffs_probe_tb;
   logic [12*18-1:0]        hb;
   logic [4*TAPS*18-1:0]    farrow;
   logic [31:0]             marker;
+  logic [31:0]             ident;
 
-  coeffs_probe probe (.hb(hb), .farrow(farrow), .marker(marker));
+  coeffs_probe probe (.hb(hb), .farrow(farrow), .marker(marker), .ident(ident));
 
   initial begin
     #1;
     $display("TAPS %0d", TAPS);
     $display("MARKER %h", marker);
+    $display("ID %h", ident);
     for (int k = 0; k < 12; k++) begin
       $display("HB %0d %0d", k, $signed(hb[18*k +: 18]));
     end
