@@ -283,8 +283,9 @@ Six-tap level duc_t6
 ``rtl/duc.sv`` under its own module name, written by ``python3
 model/gen_level_top.py --name duc_t6``, and it takes the package that
 ``python3 model/gen_coeffs.py --taps 6 --out rtl/duc_t6_coeffs_pkg.sv``
-writes. Ports, registers, the ``ID`` value and the bit-exact processing are
-those of ``duc``, with six taps in the resampler history. The band fit gives
+writes. Ports, registers and the bit-exact processing are those of ``duc``,
+with six taps in the resampler history. The package also carries the
+``ID`` value, whose tap-count field reads 6 (``32'h4455_6301``). The band fit gives
 an error of -58.7 dB over the band, against -39.2 dB at four taps.
 
 .. _farrow-table-6:
