@@ -11,12 +11,26 @@ LEVELS := duc duc_t6
 DESIGN_JSON := $(if $(filter duc,$(LEVEL)),design.json,designs/$(LEVEL).json)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
+# ECO ROUNDS
+# A level with an ECO round builds its released layout from the function of
+# that release, described in designs/LEVEL_start.json, and patches the new
+# function into it in a build folder of its own. Every reader of the final
+# layout reads that folder.
+ECO_LEVELS := duc_t6
+ROUND := $(filter $(LEVEL),$(ECO_LEVELS))
+START_JSON := $(if $(ROUND),designs/$(LEVEL)_start.json,$(DESIGN_JSON))
+
 BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
+ECO := build/$(LEVEL)_eco
+FINAL := $(if $(ROUND),$(ECO),$(BUILD))
+FINAL_LOGS := $(FINAL)/logs
 OPENROAD := openroad -exit -no_init
 YOSYS := yosys
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+json_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+RTL_FILES := $(call json_files,$(START_JSON))
+ECO_RTL_FILES := $(call json_files,$(DESIGN_JSON))
 SDC_FILES := constraints/duc_func.sdc constraints/duc_shift.sdc constraints/duc_common.sdc
 FLOW_FILES := flow/setup.tcl $(wildcard flow/$(LEVEL).tcl)
 REPAIR_FILES := $(FLOW_FILES) flow/timing.tcl
@@ -43,7 +57,7 @@ eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-$(BUILD) $(LOGS) $(REPORTS):
+$(BUILD) $(LOGS) $(REPORTS) $(ECO)/logs $(ECO)/reports:
 	mkdir -p $@
 
 # CONTENT STAMPS
@@ -72,6 +86,7 @@ $(eval $(call stamp,gds,$(BUILD)/6_final.odb $(BUILD)/6_final.def flow/gds.py))
 # STAGES
 # Each stage logs its run time next to its log.
 RUN = /usr/bin/time -f "%e s, %M kB" -o $(LOGS)/$(1).time
+FINAL_RUN = /usr/bin/time -f "%e s, %M kB" -o $(FINAL_LOGS)/$(1).time
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.inputs
 	RTL_FILES="$(RTL_FILES)" $(call RUN,1_synth) $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
@@ -142,26 +157,81 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def: $(BUILD)/final.inputs
 $(BUILD)/6_final.gds: $(BUILD)/gds.inputs
 	$(call RUN,6_gds) python3 flow/gds.py $(BUILD)/6_final.def $@ $(LEVEL) $(KLAYOUT_TECH) $(GDS_LEFS) -- $(CELL_GDS) > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 
+# ECO ROUND
+# The round synthesizes the new function, compares that synthesis with the
+# release's, patches the changed cones into a copy of the released database
+# with spare cells and hold repair, routes what changed, and then runs the
+# final and GDS stages of the flow in its own folder. Its start is a copy of
+# the released database, so a second make never patches a patched block.
+ifneq ($(ROUND),)
+.PHONY: round
+
+round: $(ECO)/6_final.gds
+
+define eco_stamp
+$(ECO)/$(1).inputs: $(2) FORCE | $(ECO)/logs $(ECO)/reports
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+ECO_RUN = /usr/bin/time -f "%e s, %M kB" -o $(ECO)/logs/$(1).time
+
+$(eval $(call eco_stamp,synth,$(ECO_RTL_FILES) flow/synth.tcl $(FLOW_FILES)))
+$(eval $(call eco_stamp,start,$(BUILD)/6_final.odb))
+$(eval $(call eco_stamp,compare,$(BUILD)/1_synth.v $(ECO)/1_synth.v $(RTL_FILES) $(ECO_RTL_FILES) $(BUILD)/6_final.v flow/eco_compare.sh flow/eco_generic.tcl flow/eco_compare.py flow/eco_cone.py $(FLOW_FILES)))
+$(eval $(call eco_stamp,patch,$(ECO)/start.odb $(ECO)/eco_patch.json $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef flow/eco_patch.tcl flow/eco_patch_lines.py $(SDC_FILES) $(REPAIR_FILES)))
+$(eval $(call eco_stamp,final,$(ECO)/5_2_eco.odb flow/final.tcl $(SDC_FILES) $(REPAIR_FILES)))
+$(eval $(call eco_stamp,gds,$(ECO)/6_final.odb $(ECO)/6_final.def flow/gds.py))
+
+$(ECO)/1_synth.v: $(ECO)/synth.inputs
+	BUILD_DIR=$(ECO) RTL_FILES="$(ECO_RTL_FILES)" $(call ECO_RUN,1_synth) $(YOSYS) -c flow/synth.tcl > $(ECO)/logs/1_synth.log 2>&1 || (tail -20 $(ECO)/logs/1_synth.log; exit 1)
+	@grep -E "cells$$|Chip area" $(ECO)/reports/synth_stat.txt | head -2
+
+# The [frozen] start of signoff
+$(ECO)/start.odb: $(ECO)/start.inputs
+	cp $(BUILD)/6_final.odb $@
+
+$(ECO)/eco_patch.json $(ECO)/reports/eco_compare.txt &: $(ECO)/compare.inputs
+	$(call ECO_RUN,7_0_compare) bash flow/eco_compare.sh $(BUILD) $(ECO) "$(RTL_FILES)" "$(ECO_RTL_FILES)" > $(ECO)/logs/7_0_compare.log 2>&1 || (tail -20 $(ECO)/logs/7_0_compare.log; exit 1)
+	@cat $(ECO)/reports/eco_compare.txt | head -20
+
+# The patch stage also writes 7_1_patch.odb, placed and globally routed,
+# ahead of its detailed route.
+$(ECO)/5_2_eco.odb: $(ECO)/patch.inputs
+	BUILD_DIR=$(ECO) START_DIR=$(BUILD) $(call ECO_RUN,7_1_patch) $(OPENROAD) flow/eco_patch.tcl > $(ECO)/logs/7_1_patch.log 2>&1 || (tail -20 $(ECO)/logs/7_1_patch.log; exit 1)
+	@cat $(ECO)/reports/7_1_patch.record.txt
+	@grep "violations left" $(ECO)/logs/7_1_patch.log
+
+$(ECO)/6_final.odb $(ECO)/6_final.def: $(ECO)/final.inputs
+	BUILD_DIR=$(ECO) $(call ECO_RUN,6_final) $(OPENROAD) flow/final.tcl > $(ECO)/logs/6_final.log 2>&1 || (tail -20 $(ECO)/logs/6_final.log; exit 1)
+	@cat $(ECO)/reports/6_final.summary.txt
+
+$(ECO)/6_final.gds: $(ECO)/gds.inputs
+	$(call ECO_RUN,6_gds) python3 flow/gds.py $(ECO)/6_final.def $@ $(LEVEL) $(KLAYOUT_TECH) $(GDS_LEFS) -- $(CELL_GDS) > $(ECO)/logs/6_gds.log 2>&1 || (tail -20 $(ECO)/logs/6_gds.log; exit 1)
+endif
+
 # HAND-OFF
 # Every view that the chip top takes, built from the final database and the
 # files that the final stage writes next to it. Those files and the place
 # stage's chain order have no rule of their own, so they are taken as made
 # with the database.
-HANDOFF := $(BUILD)/handoff
-FINAL_SPEFS := $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef
+HANDOFF := $(FINAL)/handoff
+FINAL_SPEFS := $(FINAL)/6_final_SS.spef $(FINAL)/6_final_FF.spef
 MODES := func shift
 CORNERS := SS FF
 MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LEVEL)_$(mode)_$(corner).lib))
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(LEVEL).gds $(LEVEL).v $(LEVEL)_SS.spef $(LEVEL)_FF.spef \
   $(LEVEL)_func.sdc $(LEVEL)_shift.sdc clock_arrival.tsv $(LEVEL).lef $(MODELS) \
-  scan_chains.txt gray_report.txt)
-CHECK_VIEWS := $(BUILD)/check_views
+  scan_chains.txt gray_report.txt $(if $(ROUND),spare_cells.tsv))
+CHECK_VIEWS := $(FINAL)/check_views
 
 .PHONY: handoff update-views check-views
 
 handoff: $(HANDOFF)/contents.txt
 
-$(BUILD)/6_final.v $(FINAL_SPEFS) $(REPORTS)/4_cts.scan_chains.tsv: $(BUILD)/6_final.odb ;
+$(FINAL)/6_final.v $(FINAL_SPEFS): $(FINAL)/6_final.odb ;
+
+$(BUILD)/6_final.v $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef $(REPORTS)/4_cts.scan_chains.tsv: $(BUILD)/6_final.odb ;
 
 $(HANDOFF):
 	mkdir -p $@
@@ -169,34 +239,34 @@ $(HANDOFF):
 $(HANDOFF)/contents.txt: $(HANDOFF_FILES) flow/handoff_contents.sh
 	bash flow/handoff_contents.sh $(HANDOFF) > $@
 
-$(HANDOFF)/$(LEVEL).gds: $(BUILD)/6_final.gds | $(HANDOFF)
+$(HANDOFF)/$(LEVEL).gds: $(FINAL)/6_final.gds | $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/$(LEVEL).v: $(BUILD)/6_final.v | $(HANDOFF)
+$(HANDOFF)/$(LEVEL).v: $(FINAL)/6_final.v | $(HANDOFF)
 	! grep -q -E "(FILLER|TAPCELL)[A-Za-z0-9_]*_ASAP7" $<
 	cp $< $@
 
-$(HANDOFF)/$(LEVEL)_%.spef: $(BUILD)/6_final_%.spef | $(HANDOFF)
+$(HANDOFF)/$(LEVEL)_%.spef: $(FINAL)/6_final_%.spef | $(HANDOFF)
 	cp $< $@
 
 # Constraints with every port budget on a named reference pin
-HANDOFF_SDC_INPUTS := $(BUILD)/6_final.odb $(FINAL_SPEFS) flow/handoff_sdc.tcl $(SDC_FILES) $(FLOW_FILES)
+HANDOFF_SDC_INPUTS := $(FINAL)/6_final.odb $(FINAL_SPEFS) flow/handoff_sdc.tcl $(SDC_FILES) $(FLOW_FILES)
 
-$(HANDOFF)/$(LEVEL)_func.sdc $(HANDOFF)/clock_arrival.tsv &: $(HANDOFF_SDC_INPUTS) | $(HANDOFF) $(LOGS)
-	MODE=func OUTPUT=$(HANDOFF)/$(LEVEL)_func.sdc ARRIVALS=$(HANDOFF)/clock_arrival.tsv $(call RUN,6_handoff_func) $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/6_handoff_func.log 2>&1 || (tail -20 $(LOGS)/6_handoff_func.log; exit 1)
+$(HANDOFF)/$(LEVEL)_func.sdc $(HANDOFF)/clock_arrival.tsv &: $(HANDOFF_SDC_INPUTS) | $(HANDOFF) $(FINAL_LOGS)
+	BUILD_DIR=$(FINAL) MODE=func OUTPUT=$(HANDOFF)/$(LEVEL)_func.sdc ARRIVALS=$(HANDOFF)/clock_arrival.tsv $(call FINAL_RUN,6_handoff_func) $(OPENROAD) flow/handoff_sdc.tcl > $(FINAL_LOGS)/6_handoff_func.log 2>&1 || (tail -20 $(FINAL_LOGS)/6_handoff_func.log; exit 1)
 
-$(HANDOFF)/$(LEVEL)_shift.sdc: $(HANDOFF_SDC_INPUTS) | $(HANDOFF) $(LOGS)
-	MODE=shift OUTPUT=$@ $(call RUN,6_handoff_shift) $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/6_handoff_shift.log 2>&1 || (tail -20 $(LOGS)/6_handoff_shift.log; exit 1)
+$(HANDOFF)/$(LEVEL)_shift.sdc: $(HANDOFF_SDC_INPUTS) | $(HANDOFF) $(FINAL_LOGS)
+	BUILD_DIR=$(FINAL) MODE=shift OUTPUT=$@ $(call FINAL_RUN,6_handoff_shift) $(OPENROAD) flow/handoff_sdc.tcl > $(FINAL_LOGS)/6_handoff_shift.log 2>&1 || (tail -20 $(FINAL_LOGS)/6_handoff_shift.log; exit 1)
 
 # Abstract, and one timing model a mode and corner, each in a session of its own
 views: $(HANDOFF)/$(LEVEL).lef $(addprefix $(HANDOFF)/,$(MODELS))
 
-$(HANDOFF)/$(LEVEL).lef: $(BUILD)/6_final.odb flow/views.tcl flow/abstract_obstructions.py $(FLOW_FILES) | $(HANDOFF) $(LOGS)
-	VIEW=lef HANDOFF_DIR=$(HANDOFF) $(call RUN,6_views_lef) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_lef.log 2>&1 || (tail -20 $(LOGS)/6_views_lef.log; exit 1)
+$(HANDOFF)/$(LEVEL).lef: $(FINAL)/6_final.odb flow/views.tcl flow/abstract_obstructions.py $(FLOW_FILES) | $(HANDOFF) $(FINAL_LOGS)
+	BUILD_DIR=$(FINAL) VIEW=lef HANDOFF_DIR=$(HANDOFF) $(call FINAL_RUN,6_views_lef) $(OPENROAD) flow/views.tcl > $(FINAL_LOGS)/6_views_lef.log 2>&1 || (tail -20 $(FINAL_LOGS)/6_views_lef.log; exit 1)
 
 define timing_model
-$(HANDOFF)/$(LEVEL)_$(1)_$(2).lib: $(BUILD)/6_final.odb $(BUILD)/6_final_$(2).spef $(HANDOFF)/$(LEVEL)_$(1).sdc flow/views.tcl flow/liberty_order.py $(FLOW_FILES) | $(LOGS)
-	VIEW=$(2) MODE=$(1) HANDOFF_DIR=$(HANDOFF) $$(call RUN,6_views_$(1)_$(2)) $(OPENROAD) flow/views.tcl > $(LOGS)/6_views_$(1)_$(2).log 2>&1 || (tail -20 $(LOGS)/6_views_$(1)_$(2).log; exit 1)
+$(HANDOFF)/$(LEVEL)_$(1)_$(2).lib: $(FINAL)/6_final.odb $(FINAL)/6_final_$(2).spef $(HANDOFF)/$(LEVEL)_$(1).sdc flow/views.tcl flow/liberty_order.py $(FLOW_FILES) | $(FINAL_LOGS)
+	BUILD_DIR=$(FINAL) VIEW=$(2) MODE=$(1) HANDOFF_DIR=$(HANDOFF) $$(call FINAL_RUN,6_views_$(1)_$(2)) $(OPENROAD) flow/views.tcl > $(FINAL_LOGS)/6_views_$(1)_$(2).log 2>&1 || (tail -20 $(FINAL_LOGS)/6_views_$(1)_$(2).log; exit 1)
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 
@@ -206,13 +276,16 @@ update-views: views
 	mkdir -p views
 	cp $(HANDOFF)/$(LEVEL).lef $(addprefix $(HANDOFF)/,$(MODELS)) views/
 
-$(HANDOFF)/scan_chains.txt: $(BUILD)/6_final.odb $(REPORTS)/4_cts.scan_chains.tsv flow/scan_table.tcl $(FLOW_FILES) | $(HANDOFF) $(LOGS)
-	CHAINS=$(REPORTS)/4_cts.scan_chains.tsv OUTPUT=$@ $(OPENROAD) flow/scan_table.tcl > $(LOGS)/6_scan_table.log 2>&1 || (tail -20 $(LOGS)/6_scan_table.log; exit 1)
+$(HANDOFF)/scan_chains.txt: $(FINAL)/6_final.odb $(REPORTS)/4_cts.scan_chains.tsv flow/scan_table.tcl $(FLOW_FILES) | $(HANDOFF) $(FINAL_LOGS)
+	BUILD_DIR=$(FINAL) CHAINS=$(REPORTS)/4_cts.scan_chains.tsv OUTPUT=$@ $(OPENROAD) flow/scan_table.tcl > $(FINAL_LOGS)/6_scan_table.log 2>&1 || (tail -20 $(FINAL_LOGS)/6_scan_table.log; exit 1)
+
+$(HANDOFF)/spare_cells.tsv: $(FINAL)/6_final.odb flow/spare_table.tcl $(FLOW_FILES) | $(HANDOFF) $(FINAL_LOGS)
+	BUILD_DIR=$(FINAL) OUTPUT=$@ $(OPENROAD) flow/spare_table.tcl > $(FINAL_LOGS)/6_spare_table.log 2>&1 || (tail -20 $(FINAL_LOGS)/6_spare_table.log; exit 1)
 
 # A bus over its limits still gets its report, which says FAIL. The signoff
 # target judges it.
-$(HANDOFF)/gray_report.txt: $(BUILD)/6_final.odb $(FINAL_SPEFS) scripts/gray_report.tcl scripts/clock_tree.tcl $(SDC_FILES) $(FLOW_FILES) | $(HANDOFF) $(LOGS)
-	DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final_SS.spef SPEF_FF=$(BUILD)/6_final_FF.spef REPORT=$@ $(OPENROAD) scripts/gray_report.tcl > $(LOGS)/6_gray_report.log 2>&1 || grep -q "^gray_report: FAIL" $@ || (tail -20 $(LOGS)/6_gray_report.log; exit 1)
+$(HANDOFF)/gray_report.txt: $(FINAL)/6_final.odb $(FINAL_SPEFS) scripts/gray_report.tcl scripts/clock_tree.tcl $(SDC_FILES) $(FLOW_FILES) | $(HANDOFF) $(FINAL_LOGS)
+	DB=$(FINAL)/6_final.odb SPEF_SS=$(FINAL)/6_final_SS.spef SPEF_FF=$(FINAL)/6_final_FF.spef REPORT=$@ $(OPENROAD) scripts/gray_report.tcl > $(FINAL_LOGS)/6_gray_report.log 2>&1 || grep -q "^gray_report: FAIL" $@ || (tail -20 $(FINAL_LOGS)/6_gray_report.log; exit 1)
 
 # The views read as the chip top reads them, one timing model at a time,
 # in both modes at both corners
@@ -236,10 +309,10 @@ LAYOUT_IMAGE := doc/$(if $(filter duc,$(LEVEL)),layout.png,layout_$(LEVEL).png)
 
 image: $(LAYOUT_IMAGE)
 
-$(BUILD)/6_final.png: $(BUILD)/6_final.def flow/unit_picture.py
+$(FINAL)/6_final.png: $(FINAL)/6_final.def flow/unit_picture.py
 	python3 flow/unit_picture.py $< $@ $(GDS_LEFS)
 
-$(LAYOUT_IMAGE): $(BUILD)/6_final.png
+$(LAYOUT_IMAGE): $(FINAL)/6_final.png
 	cp $< $@
 
 # OWN CHECKS
@@ -249,7 +322,7 @@ $(LAYOUT_IMAGE): $(BUILD)/6_final.png
 # has folders of its own, because signoff empties its output folder.
 SIGNOFF_OUT := build/signoff-full/$(LEVEL)
 OWN_REPORTS := build/signoff-own/$(LEVEL)
-FINAL_VIEWS := DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final_SS.spef SPEF_FF=$(BUILD)/6_final_FF.spef
+FINAL_VIEWS := DB=$(FINAL)/6_final.odb SPEF_SS=$(FINAL)/6_final_SS.spef SPEF_FF=$(FINAL)/6_final_FF.spef
 OWN_CHECKS := check-clocks check-gray check-vt check-scan check-latency check-xprop check-floorplan check-views check-model
 
 .PHONY: $(OWN_CHECKS)
@@ -264,10 +337,10 @@ check-gray: | $(OWN_REPORTS)
 	$(FINAL_VIEWS) REPORT=$(OWN_REPORTS)/gray_report.txt $(OPENROAD) scripts/gray_report.tcl
 
 check-vt:
-	DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
+	DB=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
 
 check-scan:
-	bash scripts/scan_shift.sh $(BUILD)/6_final.odb $(REPORTS)/4_cts.scan_chains.tsv
+	bash scripts/scan_shift.sh $(FINAL)/6_final.odb $(REPORTS)/4_cts.scan_chains.tsv
 
 check-latency:
 	bash scripts/check_latency.sh
@@ -289,7 +362,7 @@ SIGNOFF_ARGS ?=
 
 # signoff refuses an output folder that holds files of others, so the own
 # checks write theirs next to it.
-signoff: $(BUILD)/6_final.gds views handoff
+signoff: $(FINAL)/6_final.gds views handoff
 	rm -rf $(OWN_REPORTS)
 	mkdir -p $(OWN_REPORTS)
 	status=0; \
@@ -297,7 +370,7 @@ signoff: $(BUILD)/6_final.gds views handoff
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(OWN_REPORTS)/$$check.log 2>&1 || { echo "$$check: FAIL"; status=1; }; \
 	done; \
-	DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/hold_buffers.tcl > $(OWN_REPORTS)/hold_buffers.log 2>&1 || { echo "hold_buffers: FAIL"; status=1; }; \
+	DB=$(FINAL)/6_final.odb $(OPENROAD) scripts/hold_buffers.tcl > $(OWN_REPORTS)/hold_buffers.log 2>&1 || { echo "hold_buffers: FAIL"; status=1; }; \
 	for log in $(OWN_REPORTS)/*.log; do tail -1 $$log; done; \
 	exit $$status
 

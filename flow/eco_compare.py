@@ -15,6 +15,7 @@ parser.add_argument("--new-generic", required=True, help="generic netlist of the
 parser.add_argument("--old", required=True, help="mapped synthesis of release 1.2")
 parser.add_argument("--new", required=True, help="mapped synthesis of the new RTL")
 parser.add_argument("--report", required=True, help="text report")
+parser.add_argument("--registers", required=True, help="list of the changed registers, one a line")
 arguments = parser.parse_args()
 started = time.time()
 
@@ -310,4 +311,6 @@ lines += ["", f"run time {seconds:.0f} s (generic netlists {generic_seconds:.0f}
 with open(arguments.report, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines[:22]))
+with open(arguments.registers, "w") as handle:
+    handle.write("".join(register + "\n" for register in changed))
 print(f"report in {arguments.report}")

@@ -21,6 +21,9 @@ entries=(
   "scan_chains.txt|scan chains with clock, ports, length, first and last flop|hand-off (flow/scan_table.tcl)"
   "gray_report.txt|spread and delay of every Gray pointer bus at SS and FF|hand-off (scripts/gray_report.tcl)"
 )
+if [[ -e $folder/spare_cells.tsv ]]; then
+  entries+=("spare_cells.tsv|spare cells of the ECO round with master, place and tie net|hand-off (flow/spare_table.tcl)")
+fi
 
 # The file column is one wider than the longest name.
 width=0

@@ -19,6 +19,10 @@ UNITS = [
 ]
 NEUTRAL = "c8c8c8"
 unit_of_prefix = {prefix: index for index, (_, _, prefixes) in enumerate(UNITS) for prefix in prefixes}
+
+# Spare cells of an ECO round, drawn on top in black
+SPARE_PREFIX = "spare_"
+SPARE_COLOUR = "000000"
 physical_only = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 # LEF SIZES
@@ -109,6 +113,7 @@ if missing:
 # buffer goes with the registers it connects to in the fewest steps. Clock
 # nets are not followed, which leaves the clock trees neutral.
 unit = {}
+spares = {name for name in cells if name.startswith(SPARE_PREFIX)}
 for name in cells:
     prefix = name.split(".")[0]
     if prefix in unit_of_prefix:
@@ -154,11 +159,13 @@ def cell_box(master, x, y, orientation):
         width, height = height, width
     return db.Box(x, y, x + width, y + height)
 
-NEUTRAL_LAYER, MACRO_LAYER, DIE_LAYER, PIN_LAYER, TEXT_LAYER = 10, 11, 12, 13, 14
+NEUTRAL_LAYER, MACRO_LAYER, DIE_LAYER, PIN_LAYER, TEXT_LAYER, SPARE_LAYER = 10, 11, 12, 13, 14, 15
 for name, (master, x, y, orientation) in cells.items():
     box = cell_box(master, x, y, orientation)
     if master.startswith("fake"):
         top.shapes(layer(MACRO_LAYER)).insert(box)
+    elif name in spares:
+        top.shapes(layer(SPARE_LAYER)).insert(box)
     else:
         top.shapes(layer(unit.get(name, NEUTRAL_LAYER))).insert(box)
 top.shapes(layer(DIE_LAYER)).insert(die)
@@ -225,6 +232,8 @@ for (side, text), points in groups.items():
 # LEGEND
 legend = [(text, index) for index, (text, _, _) in enumerate(UNITS)]
 legend += [("clock tree, unassigned", NEUTRAL_LAYER), ("SRAM macro", MACRO_LAYER)]
+if spares:
+    legend.append(("spare cells", SPARE_LAYER))
 swatch = round(4.0 * micron)
 gap = round(2.0 * micron)
 x = die.left
@@ -251,8 +260,9 @@ styles[MACRO_LAYER] = (0x202020, 1, 2)
 styles[DIE_LAYER] = (0x606060, 1, 1)
 styles[PIN_LAYER] = (0x202020, 0, 0)
 styles[TEXT_LAYER] = (0x202020, 0, 0)
+styles[SPARE_LAYER] = (int(SPARE_COLOUR, 16), 0, 0)
 view.clear_layers()
-for number in [NEUTRAL_LAYER] + list(range(len(UNITS))) + [MACRO_LAYER, DIE_LAYER, PIN_LAYER, TEXT_LAYER]:
+for number in [NEUTRAL_LAYER] + list(range(len(UNITS))) + [MACRO_LAYER, DIE_LAYER, PIN_LAYER, TEXT_LAYER, SPARE_LAYER]:
     colour, pattern, width = styles[number]
     node = lay.LayerPropertiesNode()
     node.source = f"{number}/0@1"

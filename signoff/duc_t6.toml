@@ -5,10 +5,34 @@ design = "designs/duc_t6.json"
 # set for blocks of a few thousand.
 patience = 4
 
+# The ECO round of release 1.3 writes the patched block into a folder of
+# its own, and its synthesis of the new RTL is the netlist that the patched
+# block must equal.
 [files]
-synth = "build/duc_t6/1_synth.v"
-odb = "build/duc_t6/6_final.odb"
-gds = "build/duc_t6/6_final.gds"
+synth = "build/duc_t6_eco/1_synth.v"
+odb = "build/duc_t6_eco/6_final.odb"
+gds = "build/duc_t6_eco/6_final.gds"
+
+# ECO ROUND
+# The layout of release 1.2 is held: no start cell moves, and the ports,
+# pins, outline and clock tree stay as they were.
+[frozen]
+start = "build/duc_t6_eco/start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "spare_*",
+  "_105767_", "_105768_", "_105769_", "_105770_", "_105771_",
+  "_105772_", "_105773_", "_105774_", "_105775_", "_105776_",
+  "_105777_", "_105778_", "_105779_", "_105780_", "_105781_",
+  "_105782_", "_105783_", "_105784_", "_105785_", "_105786_",
+]
+reason = "spare cells, 80 flip-flops among them, are added for later metal-only changes; the 20 gates named are the old cone of u_regs.push_data_q[13], swept once the patch drove its D pin"
+
+# Flat timing at a top has cost a block 4 to 6 ps of hold, so the block
+# keeps 6 ps at every corner.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
 
 # MODES
 [[mode]]
@@ -64,41 +88,41 @@ output_ns = [0.0, 0.424]
 # corners, renewed by make update-views, must equal those of every new build.
 [[rebuilt]]
 committed = "views/duc_t6.lef"
-built = "build/duc_t6/handoff/duc_t6.lef"
+built = "build/duc_t6_eco/handoff/duc_t6.lef"
 
 [[rebuilt]]
 committed = "views/duc_t6_func_SS.lib"
-built = "build/duc_t6/handoff/duc_t6_func_SS.lib"
+built = "build/duc_t6_eco/handoff/duc_t6_func_SS.lib"
 
 [[rebuilt]]
 committed = "views/duc_t6_func_FF.lib"
-built = "build/duc_t6/handoff/duc_t6_func_FF.lib"
+built = "build/duc_t6_eco/handoff/duc_t6_func_FF.lib"
 
 [[rebuilt]]
 committed = "views/duc_t6_shift_SS.lib"
-built = "build/duc_t6/handoff/duc_t6_shift_SS.lib"
+built = "build/duc_t6_eco/handoff/duc_t6_shift_SS.lib"
 
 [[rebuilt]]
 committed = "views/duc_t6_shift_FF.lib"
-built = "build/duc_t6/handoff/duc_t6_shift_FF.lib"
+built = "build/duc_t6_eco/handoff/duc_t6_shift_FF.lib"
 
 # The reading of the views fails on a shift model without the scan_en arcs,
 # and on an abstract that leaves the north edge open as release 1.0 did.
 [[fault]]
 name = "shift_model_without_scan_en"
-build = "python3 tests/cases/damage_model_arcs.py build/duc_t6/handoff/duc_t6_shift_SS.lib scan_en"
+build = "python3 tests/cases/damage_model_arcs.py build/duc_t6_eco/handoff/duc_t6_shift_SS.lib scan_en"
 command = "make LEVEL=duc_t6 check-views"
 says = "FAIL port scan_en: no constrained max path to core_clk"
 release = true
-needs = ["build/duc_t6/handoff/duc_t6.lef", "build/duc_t6/handoff/duc_t6.v", "build/duc_t6/handoff/duc_t6_func_SS.lib", "build/duc_t6/handoff/duc_t6_func_FF.lib", "build/duc_t6/handoff/duc_t6_shift_SS.lib", "build/duc_t6/handoff/duc_t6_shift_FF.lib"]
+needs = ["build/duc_t6_eco/handoff/duc_t6.lef", "build/duc_t6_eco/handoff/duc_t6.v", "build/duc_t6_eco/handoff/duc_t6_func_SS.lib", "build/duc_t6_eco/handoff/duc_t6_func_FF.lib", "build/duc_t6_eco/handoff/duc_t6_shift_SS.lib", "build/duc_t6_eco/handoff/duc_t6_shift_FF.lib"]
 
 [[fault]]
 name = "abstract_open_at_north_edge"
-build = "python3 tests/cases/damage_abstract_gap.py build/duc_t6/handoff/duc_t6.lef"
+build = "python3 tests/cases/damage_abstract_gap.py build/duc_t6_eco/handoff/duc_t6.lef"
 command = "make LEVEL=duc_t6 check-views"
 says = "FAIL abstract: M2 open inside the outline at x 0.000 to 245.160 um, from y 163.589 um"
 release = true
-needs = ["build/duc_t6/handoff/duc_t6.lef", "build/duc_t6/handoff/duc_t6.v", "build/duc_t6/handoff/duc_t6_func_SS.lib", "build/duc_t6/handoff/duc_t6_func_FF.lib", "build/duc_t6/handoff/duc_t6_shift_SS.lib", "build/duc_t6/handoff/duc_t6_shift_FF.lib"]
+needs = ["build/duc_t6_eco/handoff/duc_t6.lef", "build/duc_t6_eco/handoff/duc_t6.v", "build/duc_t6_eco/handoff/duc_t6_func_SS.lib", "build/duc_t6_eco/handoff/duc_t6_func_FF.lib", "build/duc_t6_eco/handoff/duc_t6_shift_SS.lib", "build/duc_t6_eco/handoff/duc_t6_shift_FF.lib"]
 
 # MACROS
 [[macro]]
@@ -203,32 +227,32 @@ needs = ["build/duc_t6/2_floorplan.odb", "build/duc_t6/3_place.odb"]
 
 [[fault]]
 name = "slvt_third"
-build = "DB=build/duc_t6/6_final.odb OUTPUT=build/duc_t6/6_final_slvt.odb openroad -exit -no_init tests/cases/damage_vt.tcl && mv build/duc_t6/6_final_slvt.odb build/duc_t6/6_final.odb"
+build = "DB=build/duc_t6_eco/6_final.odb OUTPUT=build/duc_t6_eco/6_final_slvt.odb openroad -exit -no_init tests/cases/damage_vt.tcl && mv build/duc_t6_eco/6_final_slvt.odb build/duc_t6_eco/6_final.odb"
 command = "make LEVEL=duc_t6 check-vt"
 says = "FAIL SLVT share 34.7% over 25%"
 release = true
-needs = ["build/duc_t6/6_final.odb"]
+needs = ["build/duc_t6_eco/6_final.odb"]
 
 [[fault]]
 name = "clock_leaf_slowed"
-build = "DB=build/duc_t6/6_final.odb OUTPUT=build/duc_t6/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_clock.tcl && mv build/duc_t6/6_final_damaged.odb build/duc_t6/6_final.odb"
+build = "DB=build/duc_t6_eco/6_final.odb OUTPUT=build/duc_t6_eco/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_clock.tcl && mv build/duc_t6_eco/6_final_damaged.odb build/duc_t6_eco/6_final.odb"
 command = "make LEVEL=duc_t6 check-clocks"
 says = "FAIL core_clk at ss: skew 166.9 ps over 80 ps"
 release = true
-needs = ["build/duc_t6/6_final.odb", "build/duc_t6/6_final_SS.spef", "build/duc_t6/6_final_FF.spef"]
+needs = ["build/duc_t6_eco/6_final.odb", "build/duc_t6_eco/6_final_SS.spef", "build/duc_t6_eco/6_final_FF.spef"]
 
 [[fault]]
 name = "gray_bit_delayed"
-build = "DB=build/duc_t6/6_final.odb OUTPUT=build/duc_t6/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_gray.tcl && mv build/duc_t6/6_final_damaged.odb build/duc_t6/6_final.odb"
+build = "DB=build/duc_t6_eco/6_final.odb OUTPUT=build/duc_t6_eco/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_gray.tcl && mv build/duc_t6_eco/6_final_damaged.odb build/duc_t6_eco/6_final.odb"
 command = "make LEVEL=duc_t6 check-gray"
 says = "FAIL lane1.rd_gray: delay 1088.5 ps at ss, over 700 ps"
 release = true
-needs = ["build/duc_t6/6_final.odb", "build/duc_t6/6_final_SS.spef", "build/duc_t6/6_final_FF.spef"]
+needs = ["build/duc_t6_eco/6_final.odb", "build/duc_t6_eco/6_final_SS.spef", "build/duc_t6_eco/6_final_FF.spef"]
 
 [[fault]]
 name = "scan_flops_swapped"
-build = "DB=build/duc_t6/6_final.odb OUTPUT=build/duc_t6/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_scan_order.tcl && mv build/duc_t6/6_final_damaged.odb build/duc_t6/6_final.odb"
+build = "DB=build/duc_t6_eco/6_final.odb OUTPUT=build/duc_t6_eco/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_scan_order.tcl && mv build/duc_t6_eco/6_final_damaged.odb build/duc_t6_eco/6_final.odb"
 command = "make LEVEL=duc_t6 check-scan"
 says = "scan_shift: chain 7 position 99 holds u_hb.run_step_q\\[1\\]$_SDFF_PP0_ in the netlist, not u_hb.u_sched.g_chan\\[3\\].inflight_q\\[4\\]$_SDFF_PP0_"
 release = true
-needs = ["build/duc_t6/6_final.odb", "build/duc_t6/reports/4_cts.scan_chains.tsv"]
+needs = ["build/duc_t6_eco/6_final.odb", "build/duc_t6/reports/4_cts.scan_chains.tsv"]
