@@ -179,7 +179,7 @@ ECO_RUN = /usr/bin/time -f "%e s, %M kB" -o $(ECO)/logs/$(1).time
 $(eval $(call eco_stamp,synth,$(ECO_RTL_FILES) flow/synth.tcl $(FLOW_FILES)))
 $(eval $(call eco_stamp,start,$(BUILD)/6_final.odb))
 $(eval $(call eco_stamp,compare,$(BUILD)/1_synth.v $(ECO)/1_synth.v $(RTL_FILES) $(ECO_RTL_FILES) $(BUILD)/6_final.v flow/eco_compare.sh flow/eco_generic.tcl flow/eco_compare.py flow/eco_cone.py $(FLOW_FILES)))
-$(eval $(call eco_stamp,patch,$(ECO)/start.odb $(ECO)/eco_patch.json $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef flow/eco_patch.tcl flow/eco_patch_lines.py $(SDC_FILES) $(REPAIR_FILES)))
+$(eval $(call eco_stamp,patch,$(ECO)/start.odb $(ECO)/eco_patch.json $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef flow/eco_patch.tcl flow/eco_patch_lines.py flow/eco_wires.tcl $(SDC_FILES) $(REPAIR_FILES)))
 $(eval $(call eco_stamp,final,$(ECO)/5_2_eco.odb flow/final.tcl $(SDC_FILES) $(REPAIR_FILES)))
 $(eval $(call eco_stamp,gds,$(ECO)/6_final.odb $(ECO)/6_final.def flow/gds.py))
 

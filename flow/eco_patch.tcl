@@ -252,9 +252,8 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
-# The patch cells are made legal with every start cell locked before the
-# global routes start. Moved later, 22 of their nets kept the routes of their
-# first places and were left open by the router.
+# The patch cells are made legal with every start cell locked, before the
+# timing setup.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -286,6 +285,20 @@ write_summary eco_patch $reports/7_1_patch.before.txt
 # 20,982 by less than 25 ps, so a larger margin would rebuild the block.
 set eco_hold_margin 12
 global_route -start_incremental
+
+# The incremental router routes again only the nets whose pins change after
+# its start. The patch cells were connected and placed before it, so each of
+# their pins is connected again here; without that, all 92 patch nets were
+# left without routes and open (runs/eco_round.rst).
+foreach inst $patch_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
 set count [llength [$block getInsts]]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 set func_buffers [expr {[llength [$block getInsts]] - $count}]
@@ -496,4 +509,12 @@ if {[file exists $reports/7_2_route.drc.rpt]} {
 }
 close $rerouted_handle
 puts "eco: $markers violations left after $attempts tries, $rerouted nets routed again"
+
+# A net that the global router never saw gets no wire and no violation.
+set ::eco_wires_sourced 1
+source flow/eco_wires.tcl
+set unwired [eco_unwired_nets $block]
+if {[llength $unwired]} {
+  error "eco: [llength $unwired] nets have no wire after the route: [lrange $unwired 0 9]"
+}
 write_db $build_dir/5_2_eco.odb
