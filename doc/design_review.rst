@@ -368,3 +368,99 @@ was shown with a failing case, and the plan carries every fix.
      - Release 1.2 record with its stage times in runs/signoff.rst: the
        release runs of both levels took 2 h 24 min and 2 h 34 min side by
        side, and peaked at 20.6 and 21.4 GB.
+
+ECO round on ``duc_t6``
+-----------------------
+
+Before the ECO round of release 1.3 began, its plan was reviewed against
+the requirements and the project at release 1.2. Each row was shown with a
+failing case, and the plan carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - One design description cannot both rebuild release 1.2 and judge the
+       new ``ID``. The synthesis stage takes its RTL from
+       ``designs/duc_t6.json`` and hashes it into its stamp, and signoff's
+       ``design``, CI's function part and the X and latency checks read the
+       same file. With release 1.2's RTL there, ``rtl`` and the new
+       register test fail on ``u_regs.push_data_q``; with the new RTL there,
+       every stage is built again from it.
+     - high
+     - ``designs/duc_t6_start.json`` describes release 1.2's function for
+       the start stages, with a package that keeps the four-tap ``ID``
+       (``rtl/duc_t6_start_coeffs_pkg.sv``). ``designs/duc_t6.json`` holds
+       the new RTL and is read by signoff, CI's function part and the
+       RTL-level checks. Both name the cell ``duc_t6``.
+     - The start synthesis and that of ``duc`` equal release 1.2's byte for
+       byte (runs/eco_round.rst); the registers run fails on release 1.2's
+       RTL and passes on both levels; signoff's ``design``, ``bench`` and
+       ``rtl`` pass on ``designs/duc_t6.json`` in the development run. The
+       start's databases and DEF against release 1.2's from a fresh clone:
+       open until the release run.
+   * - E2
+     - A stage after the final stage leaves every reader on the old block.
+       The GDS rule, the views, the clock, Gray, Vt and scan checks, the
+       hold buffer report, the planted faults and signoff's files all read
+       ``build/duc_t6/6_final.*`` and would judge release 1.2's block.
+       Writing over ``6_final.odb`` instead loses the start, and a second
+       make patches a patched block.
+     - high
+     - The round writes its results under the usual names into
+       ``build/duc_t6_eco/``, with the start database copied in as
+       ``start.odb``, and every reader of ``duc_t6`` reads that folder
+       (``FINAL`` in the Makefile). The patch stage always reads
+       ``start.odb``.
+     - The development run of try 4 judged ``build/duc_t6_eco``:
+       ``frozen`` against ``start.odb``, the views, the hand-off and the
+       faults (runs/eco_round.rst). A second ``make LEVEL=duc_t6 round``
+       after comment-only edits of the patch script gave a byte-identical
+       ``5_2_eco.odb``.
+   * - E3
+     - Repairing to +6 ps does not give +6 ps at sign-off. Release 1.2
+       repaired hold to a 10 ps margin in the flow's estimate, the flow
+       read +5.6 ps after routing and signoff +4.986 ps. Buffers only on
+       endpoints below +6 ps would land near +1 ps, and rerouting moves
+       untouched neighbours.
+     - high
+     - Hold is repaired to 12 ps in ``func`` and ``shift``, the routed
+       block is timed again with signoff's extraction, and a goal of
+       ``hold_slack_ns`` of at least 0.006 stands in
+       ``signoff/duc_t6.toml``.
+     - Try 4: hold +11.2 ps at FF as signoff measured it, goal 0.006
+       passed; the block of try 5 is not yet judged (runs/eco_round.rst).
+   * - E4
+     - ``[frozen]`` fails on the round's own changes. Placement counts a
+       removed cell and the clock tree an added flop, while the round
+       sweeps old gates, takes fill out for new cells and adds spare
+       flip-flops. The flow's ECO stage locks only cells that keep their
+       master, so resized start cells could move.
+     - medium
+     - Every start cell is locked during legalization, resized ones
+       included. Spares are named ``spare_*``, and the swept gates, fill and
+       spares stand under ``except`` with their reason.
+     - Try 4: ``frozen`` passed, 0 cells moved or resized, 20 removed
+       and 1,290 added, all under ``except``.
+   * - E5
+     - Time and ``equiv`` were budgeted from the wrong base. Release 1.2's
+       ``duc_t6`` took 1 h 30 min to GDS and 41 minutes of signoff; a fresh
+       clone rebuilds the start with its 1,893 s reroute, and a detailed
+       route costs about 19 minutes here however small the change. One ABC
+       run maps the whole flat design, so a new synthesis can map other
+       logic differently and leave ``equiv`` to prove two multiplier
+       structures equal.
+     - medium
+     - About 3.5 hours are planned for the round's make, and its release
+       run starts first. The new synthesis is compared with release 1.2's
+       cell by cell outside the changed cone before the patch
+       (``flow/eco_compare.py``).
+     - The comparison table and the ``equiv`` run before the patch
+       (109 s, one unproved register) in runs/eco_round.rst; ``equiv`` on
+       the patched block of try 4 took 286 s.

@@ -543,8 +543,9 @@ keeps the resampler's images 60 dB below a tone at every channel rate
 registers, clocks, resets, modes, budgets and behaviour at the ports are
 those of ``duc``, and so is the latency from the lanes to the converter
 bus: the two extra taps add no cycle, and channel 0 still follows the
-``dac_frame`` strobe by four cycles. The ``ID`` register reads the same
-value in both blocks. Its views carry the cell name ``duc_t6`` (files
+``dac_frame`` strobe by four cycles. Since release 1.3 the ``ID`` register
+reads ``32'h4455_6301`` in ``duc_t6`` and ``32'h4455_4301`` in ``duc``
+(section Release 1.3 of duc_t6). Its views carry the cell name ``duc_t6`` (files
 ``duc_t6.gds``, ``duc_t6.lef``, ``duc_t6_func_SS.lib`` and so on in
 ``build/duc_t6/handoff/``, LEF and Liberty also under ``views/``), so both
 blocks can stand in one chip library, and instance names inside are those
@@ -744,3 +745,88 @@ Gray pointer buses, from ``scripts/gray_report.tcl`` with the limits of
      - 36.4
      - 70.0
      - 15.0
+
+Release 1.3 of duc_t6
+---------------------
+
+Release 1.3 changes ``duc_t6`` by one ECO round on its released layout;
+``duc`` is unchanged. The round's block has not yet passed signoff: its
+last judged build (try 4 in runs/eco_round.rst) left the 92 nets of the
+``ID`` patch open. The figures below are from that build, and the views
+under ``views/`` were written from it.
+
+``ID`` register
+~~~~~~~~~~~~~~~
+
+``duc_t6`` reads ``32'h4455_6301`` from ``ID``: block code 0x4455, tap count
+6 in bits 15:12, polynomial order 3, revision 0x01. ``duc`` keeps
+``32'h4455_4301``. Software tells the blocks apart by bits 15:12.
+
+Timing models
+~~~~~~~~~~~~~
+
+The LEF abstract is byte-equal to release 1.2's, so the block drops into
+the same place in the top. The four Liberty models were written again from
+the patched block, one mode and corner a session. The round's hold buffers
+on input paths moved the input arcs, as ``scripts/compare_models.py``
+shows against release 1.2's models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - tables moved by 0.5 ps or more
+     - largest moves
+   * - ``func`` and ``shift`` at SS
+     - 159 of 961, 159 of 981
+     - ``lane0_data`` to ``lane3_data``, ``scan_in`` and ``rb_ready``:
+       setup up to +28.0 ps, hold down to -27.4 ps
+   * - ``func`` and ``shift`` at FF
+     - 144 of 961, 144 of 981
+     - the same pins: setup up to +12.9 ps, hold down to -12.6 ps
+
+So the lane inputs need up to 28 ps more setup at SS and give up to 27 ps
+more hold margin against their lane clocks. The port budgets in the
+hand-off SDC are unchanged and were met in the try 4 run.
+
+Spare cells
+~~~~~~~~~~~
+
+920 spare cells, 1.0% of the block, in 40 clusters of 23 on an 8 x 6 grid
+over the core (grid points within 5 um of a macro skipped). Each cluster
+holds NAND2x1 2, NOR2x1 2, AOI21x1 2, OAI21x1 2, AOI22x1 1, OAI22x1 1,
+AO22x1 1 (a 2:1 mux with an inverter on the select), INVx2 3, BUFx2 2,
+BUFx4 1, DFFHQNx1 2 and TIELOx1 4, all ``_ASAP7_75t_L``. Inputs are tied
+low to the cluster's TIELO cells (nets ``spare_C_tieK``), outputs are open,
+and every spare is named ``spare_C_K`` and marked do-not-touch.
+``spare_cells.tsv`` in the hand-off gives each cell's master, place,
+orientation and tie net. The cluster centres, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (y)
+     - clusters at x
+   * - 14.58
+     - 16.27, 46.64, 137.77, 168.14, 198.52, 228.89 (clusters 0 to 5)
+   * - 41.58
+     - the same six (6 to 11)
+   * - 68.58
+     - 16.27, 46.64, 77.02, 107.39, 137.77, 168.14, 198.52, 228.89 (12 to 19)
+   * - 95.58
+     - the same eight (20 to 27)
+   * - 122.58
+     - 16.27, 46.64, 137.77, 168.14, 198.52, 228.89 (28 to 33)
+   * - 149.58
+     - the same six (34 to 39)
+
+The gaps at x = 77 and 107 um in four rows are the macro columns.
+
+Figures
+~~~~~~~
+
+From the try 4 run (``make LEVEL=duc_t6 signoff``, development build):
+setup +29.8 ps at SS, hold +11.2 ps at FF in ``func`` and ``shift``
+(release 1.2: +5.0 ps), power 72.72 mW at SS against release 1.2's 72.7 mW
+(estimate), 95,504 cells after the flow (94,234 in release 1.2), of which
+920 spares and 278 new hold buffers, 56.4% utilization.

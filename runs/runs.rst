@@ -258,6 +258,26 @@ routing). The commit is that of the run's inputs.
      - 0
      - 90,006
      - 14,773 um2
+   * - ``duc_t6`` ECO round, development build, try 4 (runs/eco_round.rst)
+     - b5ac02e
+     - signoff: SIGNOFF FAIL, 92 patch nets open (routing, lvs, parasitics)
+     - +29.8 ps
+     - 0
+     - +11.2 ps at FF
+     - 0
+     - 0 (92 nets unrouted)
+     - 95,504
+     - 15,508 um2
+   * - ``duc``, release run for release 1.3
+     - b5ac02e
+     - signoff with ``--release``: SIGNOFF PASS
+     - +28.5 ps
+     - 0
+     - +7.2 ps at FF
+     - 0
+     - 0
+     - 90,006
+     - 14,773 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),
@@ -266,6 +286,6 @@ tree), ``routing.rst`` (routing and the ECO), ``power_grid.rst`` (the IR
 drop, the grid and the macro clock gates), ``scan_hold.rst`` (the chains
 stitched again after the tree and the ``scan_en`` tree), ``tone_snr.rst``
 (the model's tone SNR), ``handoff.rst`` (the hand-off views and SDC),
-``signoff.rst`` (the whole signoff runs, the release runs among them), ``duc_t6_layout.rst`` (the layout of ``duc_t6``), ``ci_time.rst`` (the time of
-``make ci``). The whole runs give signoff's
+``signoff.rst`` (the whole signoff runs, the release runs among them), ``duc_t6_layout.rst`` (the layout of ``duc_t6``), ``eco_round.rst``
+(the ECO round of ``duc_t6``), ``ci_time.rst`` (the time of ``make ci``). The whole runs give signoff's
 worst slack over modes and corners.

@@ -536,3 +536,25 @@ The LEF under ``views/`` is that of release 1.1, and each of the four
 Liberty models equals its release 1.1 model put through
 ``flow/liberty_order.py``. So ``duc`` at release 1.2 is the layout of
 release 1.1, with its timing models in sorted order.
+
+Release 1.3 runs
+----------------
+
+The ``ID`` change of release 1.3 touched ``rtl/config_regs.sv`` and
+``rtl/duc_coeffs_pkg.sv``, which ``duc`` reads, so ``duc``'s synthesis stamp
+changed though its synthesized netlist stayed byte for byte that of release
+1.2, and ``duc`` runs again whole in its release run.
+
+``duc`` ran at commit b5ac02e, in a fresh clone beside the locked limits
+with an empty ``build/``, ``make signoff SIGNOFF_ARGS="--release -j 7"``,
+beside the development build of ``duc_t6``'s round: ``SIGNOFF PASS duc: 31
+passed; not applicable: frozen, antenna, levels`` with lock, rebuilt (5 of
+5), faults (10 of 10) and record (19 of 19) judged, and every own check
+passed on the same build. It took 4 h 28 min (16,096 s) and peaked at
+20.5 GB. Its figures are those of release 1.2: setup +28.5 ps, hold
++7.2 ps at FF, power 69.55 mW (estimate), 86,442 synthesized cells. The
+commits after b5ac02e change no file that ``duc`` reads.
+
+The release run of ``duc_t6`` has not been made: the ECO round's try 4
+left 92 patch nets open (runs/eco_round.rst), and try 5 was not judged by
+signoff before this record was written.

@@ -14,8 +14,8 @@ The project builds two levels from the same RTL:
 
 | level | Farrow taps | what it is |
 |---|---|---|
-| `duc` | 4 | the released design of releases 1.0 and 1.1, unchanged in release 1.2 |
-| `duc_t6` | 6 | the six-tap derivative, new in release 1.2: the same ports, registers, clocks, modes, budgets and latency, with resampler images at least 70 dB down, on an outline of its own |
+| `duc` | 4 | the released design of releases 1.0 and 1.1, unchanged in releases 1.2 and 1.3 |
+| `duc_t6` | 6 | the six-tap derivative, new in release 1.2: the same ports, registers, clocks, modes, budgets and latency, with resampler images at least 70 dB down, on an outline of its own; release 1.3 (open) patches its released layout by an ECO round: an `ID` of its own, hold margin, spare cells |
 
 Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
 `build/duc_t6/`, with `designs/duc_t6.json`, `flow/duc_t6.tcl` and
@@ -28,8 +28,9 @@ Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
 
 ![placed cells of duc_t6 by unit](doc/layout_duc_t6.png)
 
-`duc_t6`: the final database of its first whole run (runs/duc_t6_layout.rst),
-drawn by `make LEVEL=duc_t6 image`.
+`duc_t6`: the patched database of the ECO round's development build, try 4
+(runs/eco_round.rst), drawn by `make LEVEL=duc_t6 image`, with the 920 spare
+cells in black.
 
 Placed cells are coloured by unit, the 12 SRAM macros are outlined, and the
 pins are ticks on their edges: lanes and read-back on the west, the
@@ -49,12 +50,28 @@ frozen, antenna, levels`, each with lock, rebuilt, faults (10 of 10 planted
 faults caught) and record judged, and every own check passed on the same
 builds (runs/signoff.rst, section Release 1.2 runs).
 
+**Release 1.3 is open.** It is an ECO round on `duc_t6`'s released layout
+(`make LEVEL=duc_t6 round`, into `build/duc_t6_eco/`): an `ID` value of its
+own, hold repaired to 12 ps, 920 spare cells, and only the changed nets
+routed again. `duc` ran its release run at b5ac02e and gave `SIGNOFF PASS
+duc: 31 passed` with `--release` (runs/signoff.rst, section Release 1.3
+runs). The round's development build of try 4 at b5ac02e gave `SIGNOFF FAIL
+duc_t6: 29 passed; failed: routing, lvs, parasitics`: the 92 nets of the
+`ID` patch were never given to the router (runs/eco_round.rst). The stage
+now connects the patch cells again after the incremental global route
+starts and checks every net for a wire (try 5); try 5 has not been judged
+by signoff, the views under `views/` are those of try 4, and `duc_t6`'s
+release run has not been made. Until then release 1.2 is the signed-off
+`duc_t6`, and its layout is what the start stages build.
+
 Figures that rest on the SRAM macros' typical-only views (every path that
 touches a macro, and the power and drop) are estimates.
 
 What is open is listed in `signoff/pending`, one row per miss with its
 figure. `duc` has one row, `model_tone_snr`, the model's tone-SNR bar at
-TAPS = 4, a bar of the project's own. `duc_t6` has no row.
+TAPS = 4, a bar of the project's own. `duc_t6` has three rows, `routing`, `lvs` and
+`parasitics`, each for the 92 open patch nets of the ECO round's try 4,
+until try 5 is judged.
 
 ### Targets of `duc`
 
@@ -115,6 +132,14 @@ those of `duc`; the die area has no locked goal yet (see the outline row).
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | first whole run of `duc_t6`, and CI |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built by `make LEVEL=duc_t6 handoff`, LEF and Liberty committed under `views/` and held by signoff's rebuilt check, read by `make LEVEL=duc_t6 check-views` in both modes at both corners | release 1.2 run |
 | sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19 | release 1.2 run |
+
+The ECO round of release 1.3 changes these rows on its development build of
+try 4 (runs/eco_round.rst), which signoff failed on 92 open patch nets:
+setup +29.8 ps, hold +11.2 ps at FF in both modes against a goal of
++6 ps, power 72.72 mW (estimate), 91,187 synthesized cells and 95,504 after
+the round, 920 of them spares, 56.4% utilization, `frozen` passed with 0
+cells moved or resized. The table above stays that of release 1.2 until the
+round is signed off.
 
 The project's own checks passed on the same builds of both levels: clock
 insertion and skew, the Gray buses, the SLVT share, the floorplan and scan
@@ -264,6 +289,15 @@ report or a failing test:
   `rtl/duc_t6_coeffs_pkg.sv`, and changes no file that `duc` reads. `duc`
   stays at TAPS = 4 with its outline and the test as a listed miss.
 
+- `duc_t6`'s own `ID` value (commit cca36de, release 1.3): the bench's
+  `registers` run, which builds the expected value from the specification's
+  fields and the level, fails on release 1.2's `duc_t6` (reads 44554301,
+  expected 44556301; runs/eco_round.rst). `rtl/config_regs.sv` reads the
+  value from the level's coefficient package, which `model/gen_coeffs.py`
+  writes from the fields. `duc`'s value and netlist are unchanged, and
+  release 1.2's function of `duc_t6` stays buildable through
+  `designs/duc_t6_start.json`.
+
 No RTL change was needed during the layout of `duc_t6`: its resampler's
 worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 
@@ -291,11 +325,22 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 - The tone figures are model figures with eight tones per rate; no
   modulated carrier was run, so the resampler's share of the ACLR is not
   measured.
-- `duc` and `duc_t6` read the same value from their `ID` register, so
-  software cannot tell them apart by it.
-- `duc_t6` holds at FF by +5.0 ps, against +7.2 ps for `duc`. Hold inside a
-  block has been seen 4 to 6 ps worse in flat timing at a top than in the
-  block alone, which would use most of that margin.
+- Released `duc_t6` (release 1.2) holds at FF by +5.0 ps, against +7.2 ps
+  for `duc`. Hold inside a block has been seen 4 to 6 ps worse in flat
+  timing at a top than in the block alone. The ECO round repairs to 12 ps
+  and read +11.2 ps in try 4, not yet signed off.
+- The ECO round repairs `shift` with its constraints read over those of
+  `func`, whose exceptions stay, so `shift` may get less repair than it
+  needs; signoff times each mode alone.
+- The ECO route stopped with DRT-1231 on nets that the round had not
+  touched when the nets of abutting start cells were given up too; the
+  cause beyond the ripped-up untouched nets was not found. The stage keeps
+  a guard that gives up the named nets' wires and tries again, at most
+  three times (runs/eco_round.rst).
+- The ECO round's incremental global route routes only nets whose pins
+  change after it starts; try 4 left all 92 patch nets open while the
+  router reported 0 violations. `flow/eco_wires.tcl` now checks for nets
+  without wires.
 - The guard bit drops the least significant bit of every input sample.
 - The IR drop model feeds each bump at one point, and the power of the SRAM
   macros is what their Liberty views and the specification's per-macro
