@@ -752,7 +752,7 @@ Release 1.3 of duc_t6
 Release 1.3 changes ``duc_t6`` by one ECO round on its released layout;
 ``duc`` is unchanged. The round's block has not yet passed signoff: its
 last judged build (try 4 in runs/eco_round.rst) left the 92 nets of the
-``ID`` patch open. The figures below are from that build, and the views
+``ID`` patch open, and so did try 5. The figures below are from that build, and the views
 under ``views/`` were written from it.
 
 ``ID`` register

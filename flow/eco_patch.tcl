@@ -64,6 +64,25 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $fillers fillers taken out"
 
+# TIMING
+read_libraries $repair_corners
+set ::clock_tree_built 1
+read_constraints func
+set_parasitic_model
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+apply_dont_use
+foreach corner $repair_corners {
+  read_spef -corner $corner $::env(START_DIR)/6_final_[string toupper $corner].spef
+}
+write_summary eco_patch $reports/7_1_patch.before.txt
+
+# The incremental global route starts before the patch. It routes again
+# only the nets that change after its start, so nets that the patch made
+# before it were never routed: 22 in try 3 and, with the patch cells
+# legalized before it, all 92 in try 4 (runs/eco_round.rst). Connecting
+# their pins again after the start did not change that in try 5.
+global_route -start_incremental
+
 # PATCH
 # The patch holds the fan-in cones of the registers whose next state
 # changed, as the new synthesis maps them. Their leaves are register
@@ -252,8 +271,7 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 
-# The patch cells are made legal with every start cell locked, before the
-# timing setup.
+# The patch cells are made legal with every start cell locked.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -266,39 +284,12 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# TIMING
-read_libraries $repair_corners
-set ::clock_tree_built 1
-read_constraints func
-set_parasitic_model
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-apply_dont_use
-foreach corner $repair_corners {
-  read_spef -corner $corner $::env(START_DIR)/6_final_[string toupper $corner].spef
-}
-write_summary eco_patch $reports/7_1_patch.before.txt
-
 # HOLD REPAIR
 # Both modes are repaired to 12 ps, twice the margin that flat timing at a
 # top needs, since new buffers and rerouted neighbours lose a few ps once
 # routed. At FF 1,781 endpoints of the start hold by less than 15 ps and
 # 20,982 by less than 25 ps, so a larger margin would rebuild the block.
 set eco_hold_margin 12
-global_route -start_incremental
-
-# The incremental router routes again only the nets whose pins change after
-# its start. The patch cells were connected and placed before it, so each of
-# their pins is connected again here; without that, all 92 patch nets were
-# left without routes and open (runs/eco_round.rst).
-foreach inst $patch_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-}
 set count [llength [$block getInsts]]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 set func_buffers [expr {[llength [$block getInsts]] - $count}]

@@ -36,7 +36,12 @@ Synthesis of both descriptions
 
 The synthesis of ``designs/duc_t6_start.json`` and that of ``duc`` came out
 byte for byte those of release 1.2 (``cmp`` against the release 1.2
-builds), so the start stages rebuild the released layout. The new RTL
+builds), so the start stages rebuild the released layout from the same
+netlist. Their databases and DEF have not yet been compared with release
+1.2's: the release 1.2 builds were lost with their machine, and a rebuild
+at 34fdbdb on the next machine was stopped during its detailed route to
+leave memory to the round. The LEF abstract of the round, which keeps every
+start cell in place, is byte-equal to release 1.2's. The new RTL
 synthesizes to 91,199 cells against 90,958.
 
 ``flow/eco_compare.py`` finds the registers whose next state changed from
@@ -144,11 +149,16 @@ The tries on the development builds:
    and placed before it, so the router was never given their nets and
    reported no violation for them. In try 3 the 70 nets whose cells the
    later legalization moved were routed.
-5. The stage now connects every pin of the patch cells again after the
-   incremental global route starts, and checks after the detailed route
+5. The stage then connected every pin of the patch cells again after the
+   incremental global route started, and checked after the detailed route
    that every signal net with two or more pins has a wire
-   (``flow/eco_wires.tcl``), which fails on the database of try 4 with 92
-   nets and would have failed try 3.
+   (``flow/eco_wires.tcl``). The check failed on the database of try 4
+   with 92 nets, and it stopped try 5 with the same 92 nets: reconnecting
+   pins did not make the router take them, though the route again ended
+   with 0 violations.
+6. The incremental global route now starts before the patch, so that the
+   patch nets are made after its start, as the hold buffers' and the
+   spares' nets are, which were routed in every try.
 
 Figures of try 4 (development build, 92 open patch nets)
 --------------------------------------------------------

@@ -553,8 +553,13 @@ passed; not applicable: frozen, antenna, levels`` with lock, rebuilt (5 of
 passed on the same build. It took 4 h 28 min (16,096 s) and peaked at
 20.5 GB. Its figures are those of release 1.2: setup +28.5 ps, hold
 +7.2 ps at FF, power 69.55 mW (estimate), 86,442 synthesized cells. The
-commits after b5ac02e change no file that ``duc`` reads.
+commits after b5ac02e change no input of a stage of ``duc``: their
+Makefile changes lie in the ECO round's rules, which only ``duc_t6`` has.
+``signoff run signoff/duc.toml --record`` on the same build then gave
+``SIGNOFF PASS duc: 30 passed; not applicable: frozen, antenna, levels,
+record`` in about 48 minutes beside the round, and wrote
+``runs/signoff.csv`` unchanged.
 
-The release run of ``duc_t6`` has not been made: the ECO round's try 4
-left 92 patch nets open (runs/eco_round.rst), and try 5 was not judged by
-signoff before this record was written.
+The release run of ``duc_t6`` has not been made: the ECO round's tries 4
+and 5 left the 92 patch nets unrouted (runs/eco_round.rst), and try 6 was
+not judged by signoff before this record was written.

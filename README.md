@@ -57,10 +57,11 @@ routed again. `duc` ran its release run at b5ac02e and gave `SIGNOFF PASS
 duc: 31 passed` with `--release` (runs/signoff.rst, section Release 1.3
 runs). The round's development build of try 4 at b5ac02e gave `SIGNOFF FAIL
 duc_t6: 29 passed; failed: routing, lvs, parasitics`: the 92 nets of the
-`ID` patch were never given to the router (runs/eco_round.rst). The stage
-now connects the patch cells again after the incremental global route
-starts and checks every net for a wire (try 5); try 5 has not been judged
-by signoff, the views under `views/` are those of try 4, and `duc_t6`'s
+`ID` patch were never given to the router (runs/eco_round.rst). Try 5, which
+connected the patch cells again after the incremental global route
+started, was stopped by the stage's new check for nets without wires with
+the same 92. The stage now starts the incremental route before the patch
+(try 6); try 6 has not been judged by signoff, the views under `views/` are those of try 4, and `duc_t6`'s
 release run has not been made. Until then release 1.2 is the signed-off
 `duc_t6`, and its layout is what the start stages build.
 
@@ -71,7 +72,7 @@ What is open is listed in `signoff/pending`, one row per miss with its
 figure. `duc` has one row, `model_tone_snr`, the model's tone-SNR bar at
 TAPS = 4, a bar of the project's own. `duc_t6` has three rows, `routing`, `lvs` and
 `parasitics`, each for the 92 open patch nets of the ECO round's try 4,
-until try 5 is judged.
+until try 6 is judged.
 
 ### Targets of `duc`
 
@@ -339,8 +340,9 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
   three times (runs/eco_round.rst).
 - The ECO round's incremental global route routes only nets whose pins
   change after it starts; try 4 left all 92 patch nets open while the
-  router reported 0 violations. `flow/eco_wires.tcl` now checks for nets
-  without wires.
+  router reported 0 violations, and reconnecting their pins after its start
+  did not help (try 5). `flow/eco_wires.tcl` now checks for nets without
+  wires, and the route starts before the patch (try 6, not yet judged).
 - The guard bit drops the least significant bit of every input sample.
 - The IR drop model feeds each bump at one point, and the power of the SRAM
   macros is what their Liberty views and the specification's per-macro
