@@ -435,7 +435,7 @@ failing case, and the plan carries every fix.
        ``hold_slack_ns`` of at least 0.006 stands in
        ``signoff/duc_t6.toml``.
      - Try 4: hold +11.2 ps at FF as signoff measured it, goal 0.006
-       passed; the block of try 6 is not yet judged (runs/eco_round.rst).
+       passed; signoff's slack check on try 6 read +11.1 ps (runs/eco_round.rst).
    * - E4
      - ``[frozen]`` fails on the round's own changes. Placement counts a
        removed cell and the clock tree an added flop, while the round

@@ -750,10 +750,12 @@ Release 1.3 of duc_t6
 ---------------------
 
 Release 1.3 changes ``duc_t6`` by one ECO round on its released layout;
-``duc`` is unchanged. The round's block has not yet passed signoff: its
-last judged build (try 4 in runs/eco_round.rst) left the 92 nets of the
-``ID`` patch open, and so did try 5. The figures below are from that build, and the views
-under ``views/`` were written from it.
+``duc`` is unchanged. The round's block has not yet passed a whole
+signoff run. Its build of try 6 (runs/eco_round.rst) passed signoff's
+routing, LVS, parasitics, slack and ``frozen`` checks; the views under
+``views/`` were written from it, and the figures below are from it unless
+they name try 4, the whole run before it, which left the 92 patch nets
+open.
 
 ``ID`` register
 ~~~~~~~~~~~~~~~
@@ -780,14 +782,14 @@ shows against release 1.2's models:
    * - ``func`` and ``shift`` at SS
      - 159 of 961, 159 of 981
      - ``lane0_data`` to ``lane3_data``, ``scan_in`` and ``rb_ready``:
-       setup up to +28.0 ps, hold down to -27.4 ps
+       setup up to +28.1 ps, hold down to -27.4 ps
    * - ``func`` and ``shift`` at FF
-     - 144 of 961, 144 of 981
+     - 145 of 961, 145 of 981
      - the same pins: setup up to +12.9 ps, hold down to -12.6 ps
 
 So the lane inputs need up to 28 ps more setup at SS and give up to 27 ps
 more hold margin against their lane clocks. The port budgets in the
-hand-off SDC are unchanged and were met in the try 4 run.
+hand-off SDC are unchanged and were met in the slack check on try 6.
 
 Spare cells
 ~~~~~~~~~~~
@@ -825,8 +827,8 @@ The gaps at x = 77 and 107 um in four rows are the macro columns.
 Figures
 ~~~~~~~
 
-From the try 4 run (``make LEVEL=duc_t6 signoff``, development build):
-setup +29.8 ps at SS, hold +11.2 ps at FF in ``func`` and ``shift``
-(release 1.2: +5.0 ps), power 72.72 mW at SS against release 1.2's 72.7 mW
-(estimate), 95,504 cells after the flow (94,234 in release 1.2), of which
+Signoff's slack check on try 6: setup +28.2 ps at SS, hold +11.1 ps at FF
+in ``func`` and ``shift`` (release 1.2: +5.0 ps). Power 72.72 mW at SS
+against release 1.2's 72.7 mW (estimate) is from the whole run of try 4,
+which has the same cells; 95,504 cells after the flow (94,234 in release 1.2), of which
 920 spares and 278 new hold buffers, 56.4% utilization.

@@ -160,6 +160,28 @@ The tries on the development builds:
    patch nets are made after its start, as the hold buffers' and the
    spares' nets are, which were routed in every try.
 
+   Try 6 routed from 1,440 to 0 violations in one try, and every signal
+   net has a wire. ``signoff run signoff/duc_t6.toml --only
+   routing,lvs,parasitics,slack,goals,frozen`` on it: ``lvs``,
+   ``parasitics``, ``routing``, ``slack`` and ``frozen`` passed every item
+   but one each, which said that nothing fails any more under the pending
+   rows of try 4 (the rows were then removed); of ``goals`` the hold goal
+   passed (``hold_slack_ns`` 0.011145), and the other goals had no figures
+   in a run with ``--only``. Setup +28.2 ps (``setup_slack_ns``
+   0.028225). The whole signoff run and the own
+   checks have not yet been run on try 6.
+
+Figures of try 6 (development build)
+------------------------------------
+
+Flow figures after the final stage: setup +28.2 ps at SS, hold +11.1 ps
+at FF and +19.0 ps at SS, 95,504 cells, 15,507.9 um2, 56.4%. Hold repair
+and spares as in try 4 (267 and 11 buffers, 920 spares). The stage took
+2,665 s (22.2 GB) beside a ``make ci`` run, the final stage 342 s and the
+GDS 21 s. The four models moved against release 1.2's as in try 4 (145 and
+159 of 961 ``func`` tables; at SS from -27.4 to +28.1 ps, at FF from
+-12.6 to +12.9 ps).
+
 Figures of try 4 (development build, 92 open patch nets)
 --------------------------------------------------------
 

@@ -268,6 +268,16 @@ routing). The commit is that of the run's inputs.
      - 0 (92 nets unrouted)
      - 95,504
      - 15,508 um2
+   * - ``duc_t6`` ECO round, development build, try 6 (runs/eco_round.rst)
+     - ea6c9af
+     - ECO stage to GDS; signoff ``--only`` routing, lvs, parasitics, slack, frozen passed
+     - +28.2 ps
+     - 0
+     - +11.1 ps at FF
+     - 0
+     - 0
+     - 95,504
+     - 15,508 um2
    * - ``duc``, release run for release 1.3
      - b5ac02e
      - signoff with ``--release``: SIGNOFF PASS

@@ -561,5 +561,6 @@ record`` in about 48 minutes beside the round, and wrote
 ``runs/signoff.csv`` unchanged.
 
 The release run of ``duc_t6`` has not been made: the ECO round's tries 4
-and 5 left the 92 patch nets unrouted (runs/eco_round.rst), and try 6 was
-not judged by signoff before this record was written.
+and 5 left the 92 patch nets unrouted (runs/eco_round.rst). Try 6 passed
+signoff's routing, LVS, parasitics, slack and ``frozen`` checks in a run
+with ``--only``; the whole run has not been made on it.

@@ -28,7 +28,7 @@ Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
 
 ![placed cells of duc_t6 by unit](doc/layout_duc_t6.png)
 
-`duc_t6`: the patched database of the ECO round's development build, try 4
+`duc_t6`: the patched database of the ECO round's development build, try 6
 (runs/eco_round.rst), drawn by `make LEVEL=duc_t6 image`, with the 920 spare
 cells in black.
 
@@ -57,22 +57,24 @@ routed again. `duc` ran its release run at b5ac02e and gave `SIGNOFF PASS
 duc: 31 passed` with `--release` (runs/signoff.rst, section Release 1.3
 runs). The round's development build of try 4 at b5ac02e gave `SIGNOFF FAIL
 duc_t6: 29 passed; failed: routing, lvs, parasitics`: the 92 nets of the
-`ID` patch were never given to the router (runs/eco_round.rst). Try 5, which
-connected the patch cells again after the incremental global route
-started, was stopped by the stage's new check for nets without wires with
-the same 92. The stage now starts the incremental route before the patch
-(try 6); try 6 has not been judged by signoff, the views under `views/` are those of try 4, and `duc_t6`'s
-release run has not been made. Until then release 1.2 is the signed-off
-`duc_t6`, and its layout is what the start stages build.
+`ID` patch were never given to the router, and try 5 left the same 92
+(runs/eco_round.rst). Try 6, at ea6c9af, starts the incremental global
+route before the patch: `signoff run --only
+routing,lvs,parasitics,slack,goals,frozen` passed routing, LVS,
+parasitics, slack, `frozen` and the hold goal on it (hold +11.1 ps at FF,
+setup +28.2 ps). The views under `views/` and the picture are those of try
+6. The whole signoff run, the own checks and `duc_t6`'s release run have
+not been made on it, so release 1.3 is not signed off; until it is,
+release 1.2 is the signed-off `duc_t6`, and its layout is what the start
+stages build.
 
 Figures that rest on the SRAM macros' typical-only views (every path that
 touches a macro, and the power and drop) are estimates.
 
 What is open is listed in `signoff/pending`, one row per miss with its
 figure. `duc` has one row, `model_tone_snr`, the model's tone-SNR bar at
-TAPS = 4, a bar of the project's own. `duc_t6` has three rows, `routing`, `lvs` and
-`parasitics`, each for the 92 open patch nets of the ECO round's try 4,
-until try 6 is judged.
+TAPS = 4, a bar of the project's own. `duc_t6` has no row; its three rows for the open
+patch nets of try 4 were removed once try 6 passed those checks.
 
 ### Targets of `duc`
 
@@ -134,12 +136,13 @@ those of `duc`; the die area has no locked goal yet (see the outline row).
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built by `make LEVEL=duc_t6 handoff`, LEF and Liberty committed under `views/` and held by signoff's rebuilt check, read by `make LEVEL=duc_t6 check-views` in both modes at both corners | release 1.2 run |
 | sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19 | release 1.2 run |
 
-The ECO round of release 1.3 changes these rows on its development build of
-try 4 (runs/eco_round.rst), which signoff failed on 92 open patch nets:
-setup +29.8 ps, hold +11.2 ps at FF in both modes against a goal of
-+6 ps, power 72.72 mW (estimate), 91,187 synthesized cells and 95,504 after
-the round, 920 of them spares, 56.4% utilization, `frozen` passed with 0
-cells moved or resized. The table above stays that of release 1.2 until the
+The ECO round of release 1.3 changes these rows (runs/eco_round.rst). On
+its development build of try 6, signoff's slack check read setup +28.2 ps
+and hold +11.1 ps at FF in both modes against a goal of +6 ps, and
+`frozen` passed with 0 cells moved or resized; 95,504 cells after the
+round, 920 of them spares, 56.4% utilization. The whole run of try 4, with
+the same cells and 92 open patch nets, read power 72.72 mW (estimate) and
+91,187 synthesized cells. The table above stays that of release 1.2 until the
 round is signed off.
 
 The project's own checks passed on the same builds of both levels: clock
@@ -329,7 +332,8 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 - Released `duc_t6` (release 1.2) holds at FF by +5.0 ps, against +7.2 ps
   for `duc`. Hold inside a block has been seen 4 to 6 ps worse in flat
   timing at a top than in the block alone. The ECO round repairs to 12 ps
-  and read +11.2 ps in try 4, not yet signed off.
+  and read +11.1 ps at FF in signoff's slack check on try 6, not yet in a
+  whole signoff run.
 - The ECO round repairs `shift` with its constraints read over those of
   `func`, whose exceptions stay, so `shift` may get less repair than it
   needs; signoff times each mode alone.
@@ -342,7 +346,13 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
   change after it starts; try 4 left all 92 patch nets open while the
   router reported 0 violations, and reconnecting their pins after its start
   did not help (try 5). `flow/eco_wires.tcl` now checks for nets without
-  wires, and the route starts before the patch (try 6, not yet judged).
+  wires, and the route starts before the patch (try 6, routed clean).
+- `duc_t6`'s start databases and DEF have not yet been compared byte for
+  byte with release 1.2's: those builds were lost with their machine. Its
+  start synthesis equals release 1.2's, and the round's LEF abstract is
+  byte-equal to release 1.2's.
+- `make ci` took 34 min 26 s in a fresh clone at ea6c9af beside the ECO
+  round's detailed route, over the 20-minute aim.
 - The guard bit drops the least significant bit of every input sample.
 - The IR drop model feeds each bump at one point, and the power of the SRAM
   macros is what their Liberty views and the specification's per-macro
