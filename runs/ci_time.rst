@@ -270,6 +270,17 @@ ended 3 min 46 s and 8 min 16 s after the start. The two placements beside
 a third 8-thread job are what held this run above 20 minutes; the figure
 with the machine to itself is the one at 97bcca9.
 
+Release 1.3, at ea6c9af
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` ran in a fresh clone at ea6c9af with an empty ``build/`` and
+passed (exit 0) in 2,066 s (34 min 26 s), peaking at 2.3 GB, while the
+8-thread ECO stage of ``duc_t6`` (its detailed route) shared the machine.
+Both levels' function parts ended in ``SIGNOFF PARTIAL`` with 5 checks
+passed, and their early runs likewise. The stage times of this run were not
+broken down, and ``make ci`` was not run with the machine to itself at this
+commit, so the figure with no other load is still the one at 97bcca9.
+
 Not checked
 ~~~~~~~~~~~
 
