@@ -403,8 +403,9 @@ failing case, and the plan carries every fix.
        byte (runs/eco_round.rst); the registers run fails on release 1.2's
        RTL and passes on both levels; signoff's ``design``, ``bench`` and
        ``rtl`` pass on ``designs/duc_t6.json`` in the development run. The
-       start's databases and DEF against release 1.2's from a fresh clone:
-       open until the release run.
+       release run's start stages at 040378a gave release 1.2's netlist,
+       databases and DEF byte for byte, against a rebuild of 34fdbdb in a
+       second fresh clone (runs/eco_round.rst).
    * - E2
      - A stage after the final stage leaves every reader on the old block.
        The GDS rule, the views, the clock, Gray, Vt and scan checks, the

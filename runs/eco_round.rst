@@ -37,12 +37,47 @@ Synthesis of both descriptions
 The synthesis of ``designs/duc_t6_start.json`` and that of ``duc`` came out
 byte for byte those of release 1.2 (``cmp`` against the release 1.2
 builds), so the start stages rebuild the released layout from the same
-netlist. Their databases and DEF have not yet been compared with release
-1.2's: the release 1.2 builds were lost with their machine, and a rebuild
-at 34fdbdb on the next machine was stopped during its detailed route to
-leave memory to the round. The LEF abstract of the round, which keeps every
-start cell in place, is byte-equal to release 1.2's. The new RTL
-synthesizes to 91,199 cells against 90,958.
+netlist. The LEF abstract of the round, which keeps every start cell in
+place, is byte-equal to release 1.2's. The new RTL synthesizes to 91,199
+cells against 90,958.
+
+The start stages' files were compared with release 1.2's from fresh
+clones: ``make LEVEL=duc_t6 final`` at release 1.2's commit 34fdbdb in one
+clone, beside the release run of release 1.3 at 040378a in another, each
+with an empty ``build/`` and 8 threads. ``cmp`` found every file equal
+byte for byte; the SPEFs differ only in their ``*DATE`` line. The first 16
+hex digits of each file's SHA-256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file of ``build/duc_t6/``
+     - SHA-256, both builds
+   * - ``1_synth.v``
+     - ``09a365e2883bff57``
+   * - ``2_floorplan.odb``
+     - ``51ad5faa7cb5b48c``
+   * - ``3_place.odb``
+     - ``ceea2259de1bcf8c``
+   * - ``4_cts.odb``
+     - ``c3ffc9f5cca6fe63``
+   * - ``5_1_grt.odb``
+     - ``107bb603a98be384``
+   * - ``5_route.odb``
+     - ``b38619dca9014d2a``
+   * - ``5_2_eco.odb``
+     - ``4d004d9a11120e6f``
+   * - ``6_final.odb``
+     - ``a9050b64846c68d2``
+   * - ``6_final.def``
+     - ``f4e52641a037b9b2``
+   * - ``6_final.v``
+     - ``f8add5ca6f22e881``
+
+Only the synthesis stamp differs between the two, since the start
+description lists its own coefficient package; its netlist is the same.
+The rebuild of release 1.2 took 10,596 s to the final database (21.7 GB),
+beside the release run.
 
 ``flow/eco_compare.py`` finds the registers whose next state changed from
 the generic netlists of both descriptions, before technology mapping, where

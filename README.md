@@ -347,10 +347,6 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
   router reported 0 violations, and reconnecting their pins after its start
   did not help (try 5). `flow/eco_wires.tcl` now checks for nets without
   wires, and the route starts before the patch (try 6, routed clean).
-- `duc_t6`'s start databases and DEF have not yet been compared byte for
-  byte with release 1.2's: those builds were lost with their machine. Its
-  start synthesis equals release 1.2's, and the round's LEF abstract is
-  byte-equal to release 1.2's.
 - `make ci` took 34 min 26 s in a fresh clone at ea6c9af beside the ECO
   round's detailed route, over the 20-minute aim.
 - The guard bit drops the least significant bit of every input sample.
