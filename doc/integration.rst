@@ -547,7 +547,9 @@ bus: the two extra taps add no cycle, and channel 0 still follows the
 reads ``32'h4455_6301`` in ``duc_t6`` and ``32'h4455_4301`` in ``duc``
 (section Release 1.3 of duc_t6). Its views carry the cell name ``duc_t6`` (files
 ``duc_t6.gds``, ``duc_t6.lef``, ``duc_t6_func_SS.lib`` and so on in
-``build/duc_t6/handoff/``, LEF and Liberty also under ``views/``), so both
+``build/duc_t6_eco/handoff/`` since release 1.3, the ECO round's folder;
+``build/duc_t6/handoff/`` in release 1.2; LEF and Liberty also under
+``views/``), so both
 blocks can stand in one chip library, and instance names inside are those
 of ``duc``.
 

@@ -170,8 +170,10 @@ for ``duc`` and cuts ``duc_t6`` at y = 163.589 um.
      - ``FAIL 1 of 178 clock gates take SE from elsewhere than scan_en, first u_buf1.u_bank1.u_gate.u_icg``
      - the same
    * - ``slvt_third``
-     - ``FAIL SLVT share 34.7% over 25%``
-     - by hand on a copy of the final database, then the release 1.2 run
+     - ``FAIL SLVT share 34.3% over 25%`` (release 1.2: 34.7%)
+     - by hand on a copy of the final database, then the release 1.2 run;
+       since release 1.3 by hand on the ECO round's database of the
+       release run at 040378a
    * - ``clock_leaf_slowed``
      - ``FAIL core_clk at ss: skew 166.9 ps over 80 ps``
      - the same
@@ -192,3 +194,16 @@ The faults of ``duc`` print the lines of release 1.1 with the level-aware
 checks. In the release 1.2 runs at 34fdbdb, the faults check caught 10 of
 10 on each level, the six release faults of ``duc_t6`` among them
 (runs/signoff.rst, section Release 1.2 runs).
+
+Release 1.3
+-----------
+
+The release run of ``duc_t6`` at 040378a caught 9 of 10 faults. The build
+of ``slvt_third`` failed, which is no catch: ``tests/cases/damage_vt.tcl``
+swapped every third logic cell for its SLVT twin, and OpenROAD refused a
+new master for a spare cell of the ECO round (``[ERROR ODB-0368] Attempt
+to change master of dont_touch instance spare_39_22``). The damage now
+passes over do-not-touch cells. On a copy of that run's patched database
+it swapped 30,889 cells, and ``make LEVEL=duc_t6 check-vt`` then printed
+``FAIL SLVT share 34.3% over 25%``, the fault's line since. ``duc`` has no
+do-not-touch cell, so its damage swaps the same cells as before.

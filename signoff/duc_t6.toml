@@ -229,7 +229,7 @@ needs = ["build/duc_t6/2_floorplan.odb", "build/duc_t6/3_place.odb"]
 name = "slvt_third"
 build = "DB=build/duc_t6_eco/6_final.odb OUTPUT=build/duc_t6_eco/6_final_slvt.odb openroad -exit -no_init tests/cases/damage_vt.tcl && mv build/duc_t6_eco/6_final_slvt.odb build/duc_t6_eco/6_final.odb"
 command = "make LEVEL=duc_t6 check-vt"
-says = "FAIL SLVT share 34.7% over 25%"
+says = "FAIL SLVT share 34.3% over 25%"
 release = true
 needs = ["build/duc_t6_eco/6_final.odb"]
 
