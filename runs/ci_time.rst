@@ -281,6 +281,20 @@ passed, and their early runs likewise. The stage times of this run were not
 broken down, and ``make ci`` was not run with the machine to itself at this
 commit, so the figure with no other load is still the one at 97bcca9.
 
+At c7fe5bb, the release 1.3 commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` ran in a fresh clone at c7fe5bb with an empty ``build/`` and
+an empty ``HOME``, and passed (exit 0) in 2,048 s (34 min 8 s), peaking at
+2.3 GB, while the release run of ``duc_t6`` shared the machine with its
+synthesis, placement and clock tree stages. Both levels' function parts
+and early runs ended in ``SIGNOFF PARTIAL`` with 5 checks passed, and the
+model self-tests, the latency and X checks and the floorplan checks passed.
+Synthesis took 282 s (``duc``) and 305 s (``duc_t6``), placement 1,135 s
+and 1,274 s, against 585 s and 656 s at 97bcca9: three placements ran at
+once. The early run of ``duc_t6`` ended last. The figure with no other
+load is still the one at 97bcca9.
+
 Not checked
 ~~~~~~~~~~~
 

@@ -74,6 +74,9 @@ hex digits of each file's SHA-256:
    * - ``6_final.v``
      - ``f8add5ca6f22e881``
 
+The release run at c7fe5bb, in a third fresh clone, gave the same SHA-256
+for every file of the table (runs/signoff.rst, section Release 1.3 runs).
+
 Only the synthesis stamp differs between the two, since the start
 description lists its own coefficient package; its netlist is the same.
 The rebuild of release 1.2 took 10,596 s to the final database (21.7 GB),

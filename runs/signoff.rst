@@ -560,7 +560,62 @@ Makefile changes lie in the ECO round's rules, which only ``duc_t6`` has.
 record`` in about 48 minutes beside the round, and wrote
 ``runs/signoff.csv`` unchanged.
 
-The release run of ``duc_t6`` has not been made: the ECO round's tries 4
-and 5 left the 92 patch nets unrouted (runs/eco_round.rst). Try 6 passed
-signoff's routing, LVS, parasitics, slack and ``frozen`` checks in a run
-with ``--only``; the whole run has not been made on it.
+``duc_t6``'s first release run, at 040378a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=duc_t6 signoff SIGNOFF_ARGS="--release -j 7"`` in a fresh
+clone beside the locked limits with an empty ``build/``, from the start
+stages through the ECO round to the own checks in one make, gave:
+
+.. code-block:: text
+
+   FAIL  faults       9 of 10 items passed, 1138 s
+   SIGNOFF FAIL duc_t6 (not signed off): 31 passed; failed: faults; not applicable: antenna, levels
+
+The build of the planted fault ``slvt_third`` stopped with ``[ERROR
+ODB-0368] Attempt to change master of dont_touch instance spare_39_22``,
+which signoff counts as no catch (runs/faults.rst, section Release 1.3);
+commit c7fe5bb makes the damage pass over do-not-touch cells. Every other
+check passed, ``frozen`` (7 of 7, 693 s) and ``equiv`` (6 of 6, 421 s)
+among them, with lock 2 of 2, rebuilt 5 of 5 and record 19 of 19; ``rtl``
+took 2,293 s and ``drc`` ran the deck on 85 of 425 windows, with 127,197
+markers in the 17 unjudged rules. The same two mutants survived. Figures
+from its ``report.json``: 91,187 synthesized cells, die 40,245 um2, cell
+area 15,508 um2, wire 649,120 um, power 72.725 mW (estimate), setup slack
++28.225 ps, hold slack +11.145 ps; the final summary read setup +28.2 ps,
+hold +19.0 ps at SS and +11.1 ps at FF, 95,504 cells, 9,799 buffers, SLVT
+2.0%, 56.4%, as in try 6 of the development build. The machine was
+replaced while the own checks ran, so their results were lost with it.
+
+Stage times of that run, at 8 threads: synthesis 216 s, floorplan 21 s,
+placement 1,345 s, clock tree 480 s, global route 401 s, detailed route
+3,793 s (20.1 GB), ECO 3,596 s (21.5 GB), final 318 s; then the round:
+synthesis 205 s, comparison 142 s, patch stage 2,168 s (22.9 GB, its
+detailed route 21 min 22 s, ``0 violations left after 1 tries``, 866 nets
+routed again), final 397 s, GDS 29 s, LEF view 20 s. Its start stages gave
+release 1.2's files byte for byte (runs/eco_round.rst). The LEF equals
+``views/duc_t6.lef``, and the rebuilt check found the four models equal to
+the committed ones.
+
+``duc_t6``'s release run, at c7fe5bb
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same command in a new fresh clone at c7fe5bb, with an empty
+``build/``, one make from synthesis to the own checks and no fast-forward,
+started at 01:14 UTC on 2026-12-23. Its start stages again gave the
+SHA-256 of every file in the table of runs/eco_round.rst, and the round's
+final summary equals that of the run at 040378a and of try 6 (setup
++28.2 ps, hold +11.1 ps at FF, 95,504 cells, 920 spares, 866 nets routed
+again). The LEF and the four Liberty models equal those under ``views/``,
+and the picture drawn from its database equals ``doc/layout_duc_t6.png``.
+``scripts/scan_en_report.tcl`` on its build: ``scan_en`` setup +2,751.4 ps
+at SS and +2,983.0 ps at FF, hold +83.9 ps at SS and +45.0 ps at FF.
+
+Stage times, at 8 threads: synthesis 298 s, floorplan 33 s, placement
+1,249 s, clock tree 437 s and its ``shift`` report 176 s, global route
+449 s, detailed route 3,224 s (19.8 GB), ECO 3,549 s (21.7 GB), final 320 s; then
+the round: synthesis 241 s, comparison 148 s, patch stage 2,564 s
+(22.5 GB, its detailed route 25 min 12 s), final 342 s, GDS 27 s. The
+first 34 minutes shared the machine with ``make ci`` (runs/ci_time.rst).
+
+Its verdict had not come when this record was committed.

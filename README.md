@@ -15,7 +15,7 @@ The project builds two levels from the same RTL:
 | level | Farrow taps | what it is |
 |---|---|---|
 | `duc` | 4 | the released design of releases 1.0 and 1.1, unchanged in releases 1.2 and 1.3 |
-| `duc_t6` | 6 | the six-tap derivative, new in release 1.2: the same ports, registers, clocks, modes, budgets and latency, with resampler images at least 70 dB down, on an outline of its own; release 1.3 (open) patches its released layout by an ECO round: an `ID` of its own, hold margin, spare cells |
+| `duc_t6` | 6 | the six-tap derivative, new in release 1.2: the same ports, registers, clocks, modes, budgets and latency, with resampler images at least 70 dB down, on an outline of its own; release 1.3 patches its released layout by an ECO round: an `ID` of its own, hold margin, spare cells |
 
 Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
 `build/duc_t6/`, with `designs/duc_t6.json`, `flow/duc_t6.tcl` and
@@ -28,9 +28,10 @@ Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
 
 ![placed cells of duc_t6 by unit](doc/layout_duc_t6.png)
 
-`duc_t6`: the patched database of the ECO round's development build, try 6
-(runs/eco_round.rst), drawn by `make LEVEL=duc_t6 image`, with the 920 spare
-cells in black.
+`duc_t6`: the patched database of the ECO round, drawn by `make
+LEVEL=duc_t6 image`, with the 920 spare cells in black. The picture drawn
+from the release 1.3 run's database at c7fe5bb is byte for byte the one
+committed from the development build of try 6 (runs/eco_round.rst).
 
 Placed cells are coloured by unit, the 12 SRAM macros are outlined, and the
 pins are ticks on their edges: lanes and read-back on the west, the
@@ -40,41 +41,34 @@ nearest named cells through the signal nets, so the clock trees stay grey.
 
 ## Status
 
-**SIGNOFF PASS for both levels, release 1.2 (commit 34fdbdb).** At that
-commit `make LEVEL=duc_t6 signoff SIGNOFF_ARGS=--release` and `make signoff
-SIGNOFF_ARGS=--release` ran side by side, each in a fresh clone beside the
-locked limits with an empty `build/`, from synthesis to the own checks in
-one make. They gave `SIGNOFF PASS duc_t6: 31 passed; not applicable:
-frozen, antenna, levels` and `SIGNOFF PASS duc: 31 passed; not applicable:
-frozen, antenna, levels`, each with lock, rebuilt, faults (10 of 10 planted
-faults caught) and record judged, and every own check passed on the same
-builds (runs/signoff.rst, section Release 1.2 runs).
+**Release 1.3 is open; release 1.2 (commit 34fdbdb) is the signed-off
+release of both levels.** Release 1.3 is an ECO round on `duc_t6`'s
+released layout (`make LEVEL=duc_t6 round`, into `build/duc_t6_eco/`): an
+`ID` value of its own, hold repaired to 12 ps, 920 spare cells, and only
+the changed nets routed again. `duc` ran its release run at b5ac02e and
+gave `SIGNOFF PASS duc: 31 passed` with `--release` (runs/signoff.rst,
+section Release 1.3 runs); no later commit changes an input of its stages.
 
-**Release 1.3 is open.** It is an ECO round on `duc_t6`'s released layout
-(`make LEVEL=duc_t6 round`, into `build/duc_t6_eco/`): an `ID` value of its
-own, hold repaired to 12 ps, 920 spare cells, and only the changed nets
-routed again. `duc` ran its release run at b5ac02e and gave `SIGNOFF PASS
-duc: 31 passed` with `--release` (runs/signoff.rst, section Release 1.3
-runs). The round's development build of try 4 at b5ac02e gave `SIGNOFF FAIL
-duc_t6: 29 passed; failed: routing, lvs, parasitics`: the 92 nets of the
-`ID` patch were never given to the router, and try 5 left the same 92
-(runs/eco_round.rst). Try 6, at ea6c9af, starts the incremental global
-route before the patch: `signoff run --only
-routing,lvs,parasitics,slack,goals,frozen` passed routing, LVS,
-parasitics, slack, `frozen` and the hold goal on it (hold +11.1 ps at FF,
-setup +28.2 ps). The views under `views/` and the picture are those of try
-6. The whole signoff run, the own checks and `duc_t6`'s release run have
-not been made on it, so release 1.3 is not signed off; until it is,
-release 1.2 is the signed-off `duc_t6`, and its layout is what the start
-stages build.
+`duc_t6`'s first release run, at 040378a, gave `SIGNOFF FAIL duc_t6: 31
+passed; failed: faults`: the damage of the planted fault `slvt_third`
+stopped on a do-not-touch spare cell, which signoff counts as no catch.
+Every other check passed, `frozen` and `equiv` among them. Commit c7fe5bb
+fixes the damage, and the release run at c7fe5bb, in a fresh clone with
+an empty `build/`, had built the start stages (release 1.2's files byte
+for byte again), the round and the views (equal to `views/`), and passed
+lock, rebuilt, size, structure, design, bench, coverage, equiv, frozen,
+placement, lvs, gatesim, crossings, grid, power, electrical, parasitics,
+corners, slack, macros and ir when this was written; its verdict was still
+to come. Until it passes, the figures of the round are those of its
+development build of try 6 and of the run at 040378a, which built the
+same layout.
 
 Figures that rest on the SRAM macros' typical-only views (every path that
 touches a macro, and the power and drop) are estimates.
 
 What is open is listed in `signoff/pending`, one row per miss with its
 figure. `duc` has one row, `model_tone_snr`, the model's tone-SNR bar at
-TAPS = 4, a bar of the project's own. `duc_t6` has no row; its three rows for the open
-patch nets of try 4 were removed once try 6 passed those checks.
+TAPS = 4, a bar of the project's own. `duc_t6` has no row.
 
 ### Targets of `duc`
 
