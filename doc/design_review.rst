@@ -436,7 +436,10 @@ failing case, and the plan carries every fix.
        ``hold_slack_ns`` of at least 0.006 stands in
        ``signoff/duc_t6.toml``.
      - Try 4: hold +11.2 ps at FF as signoff measured it, goal 0.006
-       passed; signoff's slack check on try 6 read +11.1 ps (runs/eco_round.rst).
+       passed; signoff's slack check on try 6 read +11.1 ps
+       (runs/eco_round.rst), and the release 1.3 run at c7fe5bb read
+       +11.145 ps at FF in ``func`` and ``shift``, goals 3 of 3
+       (runs/signoff.rst).
    * - E4
      - ``[frozen]`` fails on the round's own changes. Placement counts a
        removed cell and the clock tree an added flop, while the round
@@ -448,7 +451,9 @@ failing case, and the plan carries every fix.
        included. Spares are named ``spare_*``, and the swept gates, fill and
        spares stand under ``except`` with their reason.
      - Try 4: ``frozen`` passed, 0 cells moved or resized, 20 removed
-       and 1,290 added, all under ``except``.
+       and 1,290 added, all under ``except``. The release 1.3 run at
+       c7fe5bb: ``frozen`` 7 of 7 with the same counts and 1,075 nets with
+       changed wires (runs/signoff.rst).
    * - E5
      - Time and ``equiv`` were budgeted from the wrong base. Release 1.2's
        ``duc_t6`` took 1 h 30 min to GDS and 41 minutes of signoff; a fresh
@@ -464,4 +469,5 @@ failing case, and the plan carries every fix.
        (``flow/eco_compare.py``).
      - The comparison table and the ``equiv`` run before the patch
        (109 s, one unproved register) in runs/eco_round.rst; ``equiv`` on
-       the patched block of try 4 took 286 s.
+       the patched block of try 4 took 286 s, and 402 s in the release 1.3
+       run at c7fe5bb (runs/signoff.rst).

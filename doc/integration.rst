@@ -752,12 +752,11 @@ Release 1.3 of duc_t6
 ---------------------
 
 Release 1.3 changes ``duc_t6`` by one ECO round on its released layout;
-``duc`` is unchanged. The round's block has not yet passed a whole
-signoff run. Its build of try 6 (runs/eco_round.rst) passed signoff's
-routing, LVS, parasitics, slack and ``frozen`` checks; the views under
-``views/`` were written from it, and the figures below are from it unless
-they name try 4, the whole run before it, which left the 92 patch nets
-open.
+``duc`` is unchanged. Its release run at commit c7fe5bb gave SIGNOFF PASS
+with ``--release`` on the patched block (runs/signoff.rst, section Release
+1.3 runs). The views under ``views/`` were written from the round's
+development build of try 6, and the release run wrote them again equal
+byte for byte; the figures below are from the release run.
 
 ``ID`` register
 ~~~~~~~~~~~~~~~
@@ -791,7 +790,7 @@ shows against release 1.2's models:
 
 So the lane inputs need up to 28 ps more setup at SS and give up to 27 ps
 more hold margin against their lane clocks. The port budgets in the
-hand-off SDC are unchanged and were met in the slack check on try 6.
+hand-off SDC are unchanged and were met in the slack check of the release 1.3 run.
 
 Spare cells
 ~~~~~~~~~~~
@@ -829,8 +828,10 @@ The gaps at x = 77 and 107 um in four rows are the macro columns.
 Figures
 ~~~~~~~
 
-Signoff's slack check on try 6: setup +28.2 ps at SS, hold +11.1 ps at FF
-in ``func`` and ``shift`` (release 1.2: +5.0 ps). Power 72.72 mW at SS
-against release 1.2's 72.7 mW (estimate) is from the whole run of try 4,
-which has the same cells; 95,504 cells after the flow (94,234 in release 1.2), of which
-920 spares and 278 new hold buffers, 56.4% utilization.
+Signoff in the release 1.3 run: setup +28.2 ps at SS, hold +11.1 ps at FF
+in ``func`` and ``shift`` (release 1.2: +5.0 ps), power 72.7 mW at SS over
+the workload's steady window against release 1.2's 72.7 mW (72.725 against
+72.693 mW, estimates), IR drop 2.30% (estimate). 95,504 cells after the
+round (94,234 in release 1.2), of which 920 spares and 278 new hold
+buffers, 56.4% utilization. ``scan_en`` in ``shift``: setup +2,751.4 ps at
+SS, hold +45.0 ps at FF (``scripts/scan_en_report.tcl``).

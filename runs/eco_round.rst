@@ -209,6 +209,27 @@ The tries on the development builds:
    0.028225). The whole signoff run and the own
    checks have not yet been run on try 6.
 
+Release run at c7fe5bb
+----------------------
+
+The release 1.3 run (runs/signoff.rst, section Release 1.3 runs) built the
+round from an empty ``build/`` in one make and gave ``SIGNOFF PASS duc_t6:
+32 passed``. Its patch matches try 6 in every count: 582,226 fill cells
+out, 92 patch cells, 20 gates swept, 0 start cells resized, 267 hold
+buffers in ``func`` and 11 in ``shift``, 920 spares in 40 clusters, 866
+nets given up, and ``eco: 0 violations left after 1 tries, 866 nets
+routed again``. Before repair, with the start's SPEF, hold was +5.6 ps at
+FF in both modes; after the round signoff read +11.145 ps at FF in
+``func`` and ``shift`` and +17.4 ps at SS, setup +28.225 ps. ``frozen``
+passed 7 of 7 (606 s): 1,290 cells added, 20 removed, 0 resized, 0 moved,
+1,075 nets with changed wires. ``equiv`` passed 6 of 6 in 402 s, ``rtl``
+6 of 6 in 2,504 s. Power 72.725 mW at SS (estimate), against 72.693 mW in
+release 1.2. Stage times at 8 threads: synthesis 241 s, comparison 148 s,
+patch stage 2,564 s (22.5 GB; its detailed route 25 min 12 s), final
+342 s, GDS 27 s, against the 1,893 s whole reroute of release 1.2's ECO
+stage. The run at 040378a built the same round with a patch stage of
+2,168 s (its detailed route 21 min 22 s).
+
 Figures of try 6 (development build)
 ------------------------------------
 

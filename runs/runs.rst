@@ -288,6 +288,26 @@ routing). The commit is that of the run's inputs.
      - 0
      - 90,006
      - 14,773 um2
+   * - ``duc_t6``, release run for release 1.3
+     - c7fe5bb
+     - signoff with ``--release``: SIGNOFF PASS
+     - +28.2 ps
+     - 0
+     - +11.1 ps at FF
+     - 0
+     - 0
+     - 95,504
+     - 15,508 um2
+   * - ``duc_t6``, first release run for release 1.3
+     - 040378a
+     - signoff with ``--release``: SIGNOFF FAIL on faults (9 of 10)
+     - +28.2 ps
+     - 0
+     - +11.1 ps at FF
+     - 0
+     - 0
+     - 95,504
+     - 15,508 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),
