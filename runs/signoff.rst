@@ -639,5 +639,13 @@ the round: synthesis 241 s, comparison 148 s, patch stage 2,564 s
 (22.5 GB, its detailed route 25 min 12 s), final 342 s, GDS 27 s. The
 first 34 minutes shared the machine with ``make ci`` (runs/ci_time.rst).
 
-The own checks of the same build were still running when this record
-was committed.
+Every own check passed on the same build: clock insertion and skew, the
+Gray buses, the SLVT share (2.0%), the scan shift through all 16 chains
+with their clock tree order, the latency, the X check, the floorplan
+targets, the reading of the views in both modes at both corners and the
+model self-test (``0 failed, 0 listed misses``). ``scripts/hold_buffers.tcl``
+counted 3,398 hold buffers among 95,504 cells, 538 of them on scan inputs.
+The whole make took 19,774 s (5 h 29 min) from an empty ``build/`` to the
+end of the own checks, and peaked at 22.5 GB (the patch stage). Its start
+stages ran at the pace of the run at 040378a; the make ran alone but for
+``make ci`` in its first 34 minutes.

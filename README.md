@@ -48,8 +48,9 @@ stages through the ECO round (`build/duc_t6_eco/`) to the own checks in one
 make with no fast-forward, and gave `SIGNOFF PASS duc_t6: 32 passed; not
 applicable: antenna, levels`, with lock, rebuilt (5 of 5), faults (10 of
 10 caught), record (19 of 19), `frozen` (7 of 7) and `equiv` (6 of 6)
-judged (runs/signoff.rst, section Release 1.3 runs). The own checks of the
-same build were still running when this was committed.
+judged (runs/signoff.rst, section Release 1.3 runs). Every own check
+passed on the same build, and the whole make took 5 h 29 min (19,774 s)
+and peaked at 22.5 GB.
 `duc`
 ran its release run at b5ac02e and gave `SIGNOFF PASS duc: 31 passed; not
 applicable: frozen, antenna, levels` with `--release`; no later commit
@@ -405,7 +406,9 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
   sort can differ from the committed one in order alone (runs/handoff.rst).
 - The chains still cost hold buffers on scan inputs where a chain passes
   from one clock leaf to another within the same 10 ps band: 417 in
-  `duc` and 420 in `duc_t6` (`scripts/hold_buffers.tcl`, release 1.2 runs).
+  `duc` and 420 in `duc_t6` (`scripts/hold_buffers.tcl`, release 1.2 runs),
+  and 538 of 3,398 in `duc_t6` after the round's repair to 12 ps (release
+  1.3 run).
 - `make ci` runs both levels side by side and took 16 min 33 s in a fresh
   clone at 97bcca9, under the 20-minute aim. Its longest chain is the
   synthesis, placement and early run of `duc_t6`, and beside an 8-thread
