@@ -50,12 +50,10 @@ applicable: antenna, levels`, with lock, rebuilt (5 of 5), faults (10 of
 10 caught), record (19 of 19), `frozen` (7 of 7) and `equiv` (6 of 6)
 judged (runs/signoff.rst, section Release 1.3 runs). Every own check
 passed on the same build, and the whole make took 5 h 29 min (19,774 s)
-and peaked at 22.5 GB.
-`duc`
-ran its release run at b5ac02e and gave `SIGNOFF PASS duc: 31 passed; not
-applicable: frozen, antenna, levels` with `--release`; no later commit
-changes an input of its stages, and its figures and views are those of
-release 1.2.
+and peaked at 22.5 GB. `duc` ran its release run at b5ac02e and gave
+`SIGNOFF PASS duc: 31 passed; not applicable: frozen, antenna, levels`
+with `--release`; no later commit changes an input of its stages, and
+its figures and views are those of release 1.2.
 
 `duc_t6`'s first release run, at 040378a, gave `SIGNOFF FAIL duc_t6: 31
 passed; failed: faults`: the damage of the planted fault `slvt_third`
