@@ -645,7 +645,9 @@ with their clock tree order, the latency, the X check, the floorplan
 targets, the reading of the views in both modes at both corners and the
 model self-test (``0 failed, 0 listed misses``). ``scripts/hold_buffers.tcl``
 counted 3,398 hold buffers among 95,504 cells, 538 of them on scan inputs.
-The whole make took 19,774 s (5 h 29 min) from an empty ``build/`` to the
+``runs/signoff.csv`` was not written again: its ``duc_t6`` rows are
+those of release 1.2, within the record check's bars of the round's
+figures. The whole make took 19,774 s (5 h 29 min) from an empty ``build/`` to the
 end of the own checks, and peaked at 22.5 GB (the patch stage). Its start
 stages ran at the pace of the run at 040378a; the make ran alone but for
 ``make ci`` in its first 34 minutes.

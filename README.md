@@ -383,6 +383,10 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 - The planted fault `slvt_third` once failed to build on the round's
   do-not-touch spares (release run at 040378a); its damage now passes over
   do-not-touch cells, so the spares are never swapped to SLVT by it.
+- `runs/signoff.csv` still holds release 1.2's rows for `duc_t6` (hold
+  +4.986 ps among them): signoff's record check passed on the release 1.3
+  run within its 2% bars, and `--record` was not run on the round's build,
+  so the file does not give the round's figures (the targets table does).
 - The guard bit drops the least significant bit of every input sample.
 - The IR drop model feeds each bump at one point, and the power of the SRAM
   macros is what their Liberty views and the specification's per-macro
