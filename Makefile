@@ -15,9 +15,11 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # A level with an ECO round builds its released layout from the function of
 # that release, described in designs/LEVEL_start.json, and patches the new
 # function into it in a build folder of its own. Every reader of the final
-# layout reads that folder.
-ECO_LEVELS := duc_t6
+# layout reads that folder. Only duc_t6's round adds spare cells.
+ECO_LEVELS := duc duc_t6
+SPARE_LEVELS := duc_t6
 ROUND := $(filter $(LEVEL),$(ECO_LEVELS))
+SPARES := $(filter $(LEVEL),$(SPARE_LEVELS))
 START_JSON := $(if $(ROUND),designs/$(LEVEL)_start.json,$(DESIGN_JSON))
 
 BUILD := build/$(LEVEL)
@@ -160,7 +162,7 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.inputs
 # ECO ROUND
 # The round synthesizes the new function, compares that synthesis with the
 # release's, patches the changed cones into a copy of the released database
-# with spare cells and hold repair, routes what changed, and then runs the
+# with hold repair (and spare cells where the level has them), routes what changed, and then runs the
 # final and GDS stages of the flow in its own folder. Its start is a copy of
 # the released database, so a second make never patches a patched block.
 ifneq ($(ROUND),)
@@ -178,7 +180,7 @@ ECO_RUN = /usr/bin/time -f "%e s, %M kB" -o $(ECO)/logs/$(1).time
 
 $(eval $(call eco_stamp,synth,$(ECO_RTL_FILES) flow/synth.tcl $(FLOW_FILES)))
 $(eval $(call eco_stamp,start,$(BUILD)/6_final.odb))
-$(eval $(call eco_stamp,compare,$(BUILD)/1_synth.v $(ECO)/1_synth.v $(RTL_FILES) $(ECO_RTL_FILES) $(BUILD)/6_final.v flow/eco_compare.sh flow/eco_generic.tcl flow/eco_compare.py flow/eco_cone.py $(FLOW_FILES)))
+$(eval $(call eco_stamp,compare,$(BUILD)/1_synth.v $(ECO)/1_synth.v $(RTL_FILES) $(ECO_RTL_FILES) $(BUILD)/6_final.v flow/eco_compare.sh flow/eco_generic.tcl flow/eco_equiv.tcl flow/eco_compare.py flow/eco_cone.py $(FLOW_FILES)))
 $(eval $(call eco_stamp,patch,$(ECO)/start.odb $(ECO)/eco_patch.json $(BUILD)/6_final_SS.spef $(BUILD)/6_final_FF.spef flow/eco_patch.tcl flow/eco_patch_lines.py flow/eco_wires.tcl $(SDC_FILES) $(REPAIR_FILES)))
 $(eval $(call eco_stamp,final,$(ECO)/5_2_eco.odb flow/final.tcl $(SDC_FILES) $(REPAIR_FILES)))
 $(eval $(call eco_stamp,gds,$(ECO)/6_final.odb $(ECO)/6_final.def flow/gds.py))
@@ -222,7 +224,7 @@ CORNERS := SS FF
 MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(LEVEL)_$(mode)_$(corner).lib))
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(LEVEL).gds $(LEVEL).v $(LEVEL)_SS.spef $(LEVEL)_FF.spef \
   $(LEVEL)_func.sdc $(LEVEL)_shift.sdc clock_arrival.tsv $(LEVEL).lef $(MODELS) \
-  scan_chains.txt gray_report.txt $(if $(ROUND),spare_cells.tsv))
+  scan_chains.txt gray_report.txt $(if $(SPARES),spare_cells.tsv))
 CHECK_VIEWS := $(FINAL)/check_views
 
 .PHONY: handoff update-views check-views

@@ -101,7 +101,8 @@
       "+test=registers +seed=7",
       "+test=buffer +seed=8",
       "+test=skew +seed=9",
-      "+test=farrow_carry +seed=11"
+      "+test=farrow_carry +seed=11",
+      "+test=core_reset_bus +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

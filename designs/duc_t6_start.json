@@ -19,7 +19,7 @@
     "rtl/hb_sched.sv",
     "rtl/lane_align.sv",
     "rtl/lane_rx.sv",
-    "rtl/out_stage.sv",
+    "rtl/out_stage_start.sv",
     "rtl/rb_fifo.sv",
     "rtl/reset_sync.sv",
     "rtl/rst_tree.sv",

@@ -12,6 +12,7 @@ GENERIC_STATE = re.compile(r"^(\$_DFF|\$_SDFF|\$_DFFE|\$_SDFFE|\$_DFFSR|\$_ALDFF
 parser = argparse.ArgumentParser()
 parser.add_argument("--old-generic", required=True, help="generic netlist of release 1.2's RTL (JSON)")
 parser.add_argument("--new-generic", required=True, help="generic netlist of the new RTL (JSON)")
+parser.add_argument("--equiv", required=True, help="both generic netlists after equiv_make and equiv_simple (JSON)")
 parser.add_argument("--old", required=True, help="mapped synthesis of release 1.2")
 parser.add_argument("--new", required=True, help="mapped synthesis of the new RTL")
 parser.add_argument("--report", required=True, help="text report")
@@ -151,7 +152,72 @@ only_old = sorted(set(old_state) - set(new_state))
 only_new = sorted(set(new_state) - set(old_state))
 if only_old or only_new:
     fail(f"registers in one generic netlist only: release 1.2 {only_old[:10]}, new {only_new[:10]}")
-changed = sorted(name for name in new_state if new_state[name] != old_state[name])
+different = sorted(name for name in new_state if new_state[name] != old_state[name])
+
+
+# A register whose cone differs in structure keeps its next state unless an
+# unproven signal reaches it within the clock cycle. Proofs of equiv_simple
+# lean on the signals matched around them, so every register forward of an
+# unproven one counts as changed.
+def unproven_reach(path):
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+        module = design["modules"]["equiv"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"cannot read the equivalence netlist {path}: {error}")
+    cells = module["cells"]
+    equivs = {name: data for name, data in cells.items() if data["type"] == "$equiv"}
+    if not equivs:
+        fail(f"{path} holds no $equiv cell")
+    unproven = [data for data in equivs.values() if data["connections"]["A"] != data["connections"]["B"]]
+    loads = collections.defaultdict(list)
+    outputs = {}
+    for name, data in cells.items():
+        directions = data.get("port_directions")
+        state = GENERIC_STATE.match(data["type"])
+        for pin, bits in data["connections"].items():
+            if state:
+                is_output = False
+            elif directions is not None:
+                is_output = directions[pin] == "output"
+            elif data["type"].startswith("$"):
+                is_output = pin in ("Y", "Q")
+            else:
+                fail(f"{path}: cell {name} ({data['type']}) has pins of unknown direction")
+            if is_output:
+                outputs.setdefault(name, []).extend(bits)
+            else:
+                for bit in bits:
+                    loads[bit].append(name)
+    port_bits = {}
+    for port, data in module["ports"].items():
+        if data["direction"] == "output":
+            for index, bit in enumerate(data["bits"]):
+                port_bits.setdefault(bit, []).append(f"output {port}[{index}]")
+    reached = set()
+    seen = set()
+    work = [bit for data in unproven for bit in data["connections"]["Y"]]
+    while work:
+        bit = work.pop()
+        if bit in seen:
+            continue
+        seen.add(bit)
+        reached.update(port_bits.get(bit, []))
+        for cell in loads.get(bit, []):
+            kind = cells[cell]["type"]
+            if GENERIC_STATE.match(kind):
+                reached.add(re.sub(r"_(gold|gate)$", "", cell))
+            else:
+                work += outputs.get(cell, [])
+    return len(equivs), len(unproven), reached
+
+
+equiv_count, unproven_count, reached = unproven_reach(arguments.equiv)
+changed = [name for name in different if name in reached]
+proven = [name for name in different if name not in reached]
+print(f"equivalence: {unproven_count} of {equiv_count} matched signals unproven; "
+      f"{len(different)} registers differ in structure, {len(proven)} of them proven to keep their next state")
 if not changed:
     fail("no register's next state changed")
 print("changed:", " ".join(changed))
@@ -283,9 +349,14 @@ lines = [
     f"release 1.2 synthesis  {arguments.old}  {len(old_keys)} cells",
     f"new synthesis          {arguments.new}  {len(new_keys)} cells",
     "",
-    "Registers whose next state changed (generic netlists):",
+    f"Registers whose cone differs in structure (generic netlists): {len(different)}",
+    f"Matched signals that equiv_simple left unproven: {unproven_count} of {equiv_count}",
+    "",
+    "Registers whose next state changed:",
 ]
 lines += [f"  {register}" for register in changed]
+lines += ["", "Registers that differ in structure only, next state proven equal:"]
+lines += [f"  {register}" for register in proven]
 lines += [
     "",
     "Cells of the new synthesis with an identical cell in release 1.2's:",

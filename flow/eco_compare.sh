@@ -14,9 +14,14 @@ new_pid=$!
 wait $start_pid || { tail -20 $eco/logs/7_0_generic_start.log; exit 1; }
 wait $new_pid || { tail -20 $eco/logs/7_0_generic_new.log; exit 1; }
 
+# EQUIVALENCE OF THE NEXT STATES
+mkdir -p $eco/equiv
+START_GENERIC=$eco/generic_start/generic.json NEW_GENERIC=$eco/generic_new/generic.json TOP=${LEVEL:?} OUTPUT_DIR=$eco/equiv \
+  yosys -c flow/eco_equiv.tcl > $eco/logs/7_0_equiv.log 2>&1 || { tail -20 $eco/logs/7_0_equiv.log; exit 1; }
+
 # COMPARISON
 python3 flow/eco_compare.py --old-generic $eco/generic_start/generic.json --new-generic $eco/generic_new/generic.json \
-  --old $start/1_synth.v --new $eco/1_synth.v --report $eco/reports/eco_compare.txt --registers $eco/reports/eco_registers.txt
+  --equiv $eco/equiv/equiv.json --old $start/1_synth.v --new $eco/1_synth.v --report $eco/reports/eco_compare.txt --registers $eco/reports/eco_registers.txt
 
 # PATCH
 mapfile -t registers < $eco/reports/eco_registers.txt

@@ -157,7 +157,7 @@ foreach line [split $patch_lines \n] {
         error "eco: register $instance is not in the start database"
       }
       set iterm [$inst findITerm $pin]
-      lappend old_d_nets [$iterm getNet]
+      lappend old_d_nets [[$iterm getNet] getName]
       $iterm disconnect
       $iterm connect [patch_net $name]
       dict set touched [[$iterm getNet] getName] 1
@@ -171,12 +171,17 @@ puts "eco: [llength $patch_cells] patch cells, [dict size $patch_nets] patch net
 
 # SWEEP
 # Gates that drove only the replaced cones are removed, back to the first
-# gate with another load.
+# gate with another load. The work list holds net names, since cones that
+# share a gate put its nets on the list more than once, and a handle to a
+# destroyed net corrupts the heap.
 set swept {}
 set work $old_d_nets
 while {[llength $work]} {
-  set net [lindex $work 0]
+  set net [$block findNet [lindex $work 0]]
   set work [lrange $work 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
   if {[load_count $net] > 0 || [$net isSpecial]} {
     dict set touched [$net getName] 1
     continue
@@ -194,7 +199,7 @@ while {[llength $work]} {
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend work [$iterm getNet]
+        lappend work [[$iterm getNet] getName]
       }
     }
     lappend swept [$inst getName]
@@ -285,11 +290,13 @@ foreach inst $held {
 }
 
 # HOLD REPAIR
-# Both modes are repaired to 12 ps, twice the margin that flat timing at a
+# duc_t6 repairs both modes to 12 ps, twice the margin that flat timing at a
 # top needs, since new buffers and rerouted neighbours lose a few ps once
-# routed. At FF 1,781 endpoints of the start hold by less than 15 ps and
+# routed. At FF 1,781 endpoints of its start hold by less than 15 ps and
 # 20,982 by less than 25 ps, so a larger margin would rebuild the block.
-set eco_hold_margin 12
+# duc repairs only what its patch breaks, at 5 ps, below the 7.2 ps that
+# every endpoint of its start holds at FF.
+set eco_hold_margin [dict get [dict create duc 5 duc_t6 12] $design]
 set count [llength [$block getInsts]]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 set func_buffers [expr {[llength [$block getInsts]] - $count}]
@@ -305,17 +312,18 @@ set shift_buffers [expr {[llength [$block getInsts]] - $count}]
 read_constraints func
 
 # SPARES
-# Clusters on a grid over the standard-cell area, each with the gates that a
-# logic fix needs. ASAP7 has no 2:1 mux cell, so the AO22 serves as one with
-# an inverter on the select. Inputs are tied low, outputs left open.
+# duc_t6 gets clusters on a grid over the standard-cell area, each with the
+# gates that a logic fix needs. ASAP7 has no 2:1 mux cell, so the AO22 serves
+# as one with an inverter on the select. Inputs are tied low, outputs left
+# open.
 set spare_kinds {
   NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 2 OAI21x1_ASAP7_75t_L 2
   AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 INVx2_ASAP7_75t_L 3
   BUFx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 1 DFFHQNx1_ASAP7_75t_L 2
 }
 set spare_ties_per_cluster 4
-set columns 8
-set rows 6
+set columns [dict get [dict create duc 0 duc_t6 8] $design]
+set rows [dict get [dict create duc 0 duc_t6 6] $design]
 set macros_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

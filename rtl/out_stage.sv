@@ -150,9 +150,11 @@ module out_stage
     end
   end
 
+  // The data take the reset at the same edge as dac_valid, so a slot that
+  // the reset empties carries no sample.
   always_ff @(posedge clk) begin
-    dac_i <= slot_live ? slot_data[31:16] : 16'd0;
-    dac_q <= slot_live ? slot_data[15:0] : 16'd0;
+    dac_i <= (slot_live && !rst) ? slot_data[31:16] : 16'd0;
+    dac_q <= (slot_live && !rst) ? slot_data[15:0] : 16'd0;
   end
 
 endmodule

@@ -5,10 +5,62 @@ design = "design.json"
 # set for blocks of a few thousand.
 patience = 4
 
+# The ECO round of release 1.4 writes the patched block into a folder of
+# its own, and its synthesis of the new RTL is the netlist that the patched
+# block must equal.
 [files]
-synth = "build/duc/1_synth.v"
-odb = "build/duc/6_final.odb"
-gds = "build/duc/6_final.gds"
+synth = "build/duc_eco/1_synth.v"
+odb = "build/duc_eco/6_final.odb"
+gds = "build/duc_eco/6_final.gds"
+
+# ECO ROUND
+# The layout of release 1.2 is held: no start cell moves, and the ports,
+# pins, outline and clock tree stay as they were.
+[frozen]
+start = "build/duc_eco/start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "place6352", "place6353", "_112700_", "_112702_", "_112705_",
+  "_112707_", "_112709_", "_112715_", "_112717_", "_112718_",
+  "_112719_", "_112720_", "_112721_", "_112722_", "_112723_",
+  "_112724_", "_112725_", "_112726_", "_112727_", "_112728_",
+  "_112729_", "_112730_", "_112732_", "_112733_", "_112735_",
+  "_112736_", "_112737_", "_112738_", "_112739_", "_112740_",
+  "_112741_", "_112742_", "_112743_", "_112744_", "_112745_",
+  "_112746_", "_112747_", "_112748_", "_112749_", "_112750_",
+  "_112751_", "_112752_", "_112754_", "_112755_", "_112756_",
+  "_112757_", "_112758_", "_112759_", "_112760_", "_112761_",
+  "_112762_", "_112764_", "_112765_", "_112766_", "_112767_",
+  "_112768_", "_112769_", "_112770_", "_112771_", "_112773_",
+  "_112774_", "_112775_", "_112776_", "_112777_", "_112778_",
+  "_112779_", "_112780_", "_112782_", "_112784_", "_112785_",
+  "_112786_", "_112787_", "_112788_", "_112789_", "_112790_",
+  "_112791_", "_112792_", "_112793_", "_112794_", "_112795_",
+  "_112796_", "_112797_", "_112799_", "_112800_", "_112802_",
+  "_112803_", "_112804_", "_112805_", "_112806_", "_112807_",
+  "_112809_", "_112810_", "_112811_", "_112812_", "_112813_",
+  "_112814_", "_112815_", "_112816_", "_112817_", "_112818_",
+  "_112819_", "_112820_", "_112822_", "_112823_", "_112824_",
+  "_112825_", "_112826_", "_112827_", "_112828_", "_112829_",
+  "_112830_", "_112832_", "_112833_", "_112834_", "_112835_",
+  "_112836_", "_112837_", "_112838_", "_112839_", "_112841_",
+  "_112842_", "_112843_", "_112844_", "_112845_", "_112846_",
+  "_112847_", "_112848_", "_112850_", "_112852_", "_112853_",
+  "_112854_", "_112855_", "_112856_", "_112857_", "_112858_",
+  "_112859_", "_112860_", "_112861_", "_112862_", "_112863_",
+  "_112864_", "_112865_", "_112866_", "_112867_", "_112868_",
+  "_112869_", "_112870_", "_112871_", "_112872_", "_112873_",
+  "_112874_", "_112875_", "_112876_", "_112877_", "_112878_",
+  "_112879_", "_112880_", "_112881_", "_112882_", "_112883_",
+  "_112884_", "_112885_", "_112886_", "_112887_", "_112888_",
+  "_112889_", "_112890_", "_112891_", "_112892_", "_112893_",
+  "_112894_", "_112895_", "_112896_", "_112897_", "_112898_",
+  "_112899_", "_112900_", "_112901_", "_112902_", "_112903_",
+  "_112904_", "_112905_", "_112906_", "_147529_", "_147530_",
+  "_147531_", "_147532_", "_147533_", "_147534_", "_147535_",
+  "_147536_", "_147537_", "_147538_", "_147539_", "_147540_",
+]
+reason = "the 195 gates named are the old cones of dac_i and dac_q, swept once the patch drove their D pins with the data reset of release 1.4"
 
 # MODES
 [[mode]]
@@ -64,41 +116,41 @@ output_ns = [0.0, 0.424]
 # corners, renewed by make update-views, must equal those of every new build.
 [[rebuilt]]
 committed = "views/duc.lef"
-built = "build/duc/handoff/duc.lef"
+built = "build/duc_eco/handoff/duc.lef"
 
 [[rebuilt]]
 committed = "views/duc_func_SS.lib"
-built = "build/duc/handoff/duc_func_SS.lib"
+built = "build/duc_eco/handoff/duc_func_SS.lib"
 
 [[rebuilt]]
 committed = "views/duc_func_FF.lib"
-built = "build/duc/handoff/duc_func_FF.lib"
+built = "build/duc_eco/handoff/duc_func_FF.lib"
 
 [[rebuilt]]
 committed = "views/duc_shift_SS.lib"
-built = "build/duc/handoff/duc_shift_SS.lib"
+built = "build/duc_eco/handoff/duc_shift_SS.lib"
 
 [[rebuilt]]
 committed = "views/duc_shift_FF.lib"
-built = "build/duc/handoff/duc_shift_FF.lib"
+built = "build/duc_eco/handoff/duc_shift_FF.lib"
 
 # The reading of the views fails on a shift model without the scan_en arcs,
 # and on an abstract that leaves the north edge open as release 1.0 did.
 [[fault]]
 name = "shift_model_without_scan_en"
-build = "python3 tests/cases/damage_model_arcs.py build/duc/handoff/duc_shift_SS.lib scan_en"
+build = "python3 tests/cases/damage_model_arcs.py build/duc_eco/handoff/duc_shift_SS.lib scan_en"
 command = "make check-views"
 says = "FAIL port scan_en: no constrained max path to core_clk"
 release = true
-needs = ["build/duc/handoff/duc.lef", "build/duc/handoff/duc.v", "build/duc/handoff/duc_func_SS.lib", "build/duc/handoff/duc_func_FF.lib", "build/duc/handoff/duc_shift_SS.lib", "build/duc/handoff/duc_shift_FF.lib"]
+needs = ["build/duc_eco/handoff/duc.lef", "build/duc_eco/handoff/duc.v", "build/duc_eco/handoff/duc_func_SS.lib", "build/duc_eco/handoff/duc_func_FF.lib", "build/duc_eco/handoff/duc_shift_SS.lib", "build/duc_eco/handoff/duc_shift_FF.lib"]
 
 [[fault]]
 name = "abstract_open_at_north_edge"
-build = "python3 tests/cases/damage_abstract_gap.py build/duc/handoff/duc.lef"
+build = "python3 tests/cases/damage_abstract_gap.py build/duc_eco/handoff/duc.lef"
 command = "make check-views"
 says = "FAIL abstract: M2 open inside the outline at x 0.000 to 241.542 um, from y 161.159 um"
 release = true
-needs = ["build/duc/handoff/duc.lef", "build/duc/handoff/duc.v", "build/duc/handoff/duc_func_SS.lib", "build/duc/handoff/duc_func_FF.lib", "build/duc/handoff/duc_shift_SS.lib", "build/duc/handoff/duc_shift_FF.lib"]
+needs = ["build/duc_eco/handoff/duc.lef", "build/duc_eco/handoff/duc.v", "build/duc_eco/handoff/duc_func_SS.lib", "build/duc_eco/handoff/duc_func_FF.lib", "build/duc_eco/handoff/duc_shift_SS.lib", "build/duc_eco/handoff/duc_shift_FF.lib"]
 
 # MACROS
 [[macro]]
@@ -203,32 +255,32 @@ needs = ["build/duc/2_floorplan.odb", "build/duc/3_place.odb"]
 
 [[fault]]
 name = "slvt_third"
-build = "DB=build/duc/6_final.odb OUTPUT=build/duc/6_final_slvt.odb openroad -exit -no_init tests/cases/damage_vt.tcl && mv build/duc/6_final_slvt.odb build/duc/6_final.odb"
+build = "DB=build/duc_eco/6_final.odb OUTPUT=build/duc_eco/6_final_slvt.odb openroad -exit -no_init tests/cases/damage_vt.tcl && mv build/duc_eco/6_final_slvt.odb build/duc_eco/6_final.odb"
 command = "make check-vt"
 says = "FAIL SLVT share 34.8% over 25%"
 release = true
-needs = ["build/duc/6_final.odb"]
+needs = ["build/duc_eco/6_final.odb"]
 
 [[fault]]
 name = "clock_leaf_slowed"
-build = "DB=build/duc/6_final.odb OUTPUT=build/duc/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_clock.tcl && mv build/duc/6_final_damaged.odb build/duc/6_final.odb"
+build = "DB=build/duc_eco/6_final.odb OUTPUT=build/duc_eco/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_clock.tcl && mv build/duc_eco/6_final_damaged.odb build/duc_eco/6_final.odb"
 command = "make check-clocks"
-says = "FAIL core_clk at ss: skew 159.2 ps over 80 ps"
+says = "FAIL core_clk at ss: skew 159.9 ps over 80 ps"
 release = true
-needs = ["build/duc/6_final.odb", "build/duc/6_final_SS.spef", "build/duc/6_final_FF.spef"]
+needs = ["build/duc_eco/6_final.odb", "build/duc_eco/6_final_SS.spef", "build/duc_eco/6_final_FF.spef"]
 
 [[fault]]
 name = "gray_bit_delayed"
-build = "DB=build/duc/6_final.odb OUTPUT=build/duc/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_gray.tcl && mv build/duc/6_final_damaged.odb build/duc/6_final.odb"
+build = "DB=build/duc_eco/6_final.odb OUTPUT=build/duc_eco/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_gray.tcl && mv build/duc_eco/6_final_damaged.odb build/duc_eco/6_final.odb"
 command = "make check-gray"
 says = "FAIL lane1.rd_gray: delay 1085.7 ps at ss, over 700 ps"
 release = true
-needs = ["build/duc/6_final.odb", "build/duc/6_final_SS.spef", "build/duc/6_final_FF.spef"]
+needs = ["build/duc_eco/6_final.odb", "build/duc_eco/6_final_SS.spef", "build/duc_eco/6_final_FF.spef"]
 
 [[fault]]
 name = "scan_flops_swapped"
-build = "DB=build/duc/6_final.odb OUTPUT=build/duc/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_scan_order.tcl && mv build/duc/6_final_damaged.odb build/duc/6_final.odb"
+build = "DB=build/duc_eco/6_final.odb OUTPUT=build/duc_eco/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_scan_order.tcl && mv build/duc_eco/6_final_damaged.odb build/duc_eco/6_final.odb"
 command = "make check-scan"
 says = "scan_shift: chain 7 position 99 holds chan_step\\[38\\]$_DFF_P_ in the netlist, not chan_mu_recip\\[24\\]$_DFF_P_"
 release = true
-needs = ["build/duc/6_final.odb", "build/duc/reports/4_cts.scan_chains.tsv"]
+needs = ["build/duc_eco/6_final.odb", "build/duc/reports/4_cts.scan_chains.tsv"]

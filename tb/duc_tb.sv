@@ -2093,6 +2093,75 @@ module duc_tb;
     end
   endtask
 
+  // CORE RESET BUS
+  // The bus monitor ignores the first 32 cycles after core_rst_n falls, while
+  // the reset reaches the port registers. An empty slot must carry zero data
+  // in those cycles too, so this check covers every cycle from the fall until
+  // all four channels produce again.
+  bit     reset_watch = 1'b0;
+  longint reset_slots = 0;
+  longint reset_low_slots = 0;                 // slots checked with core_rst_n low
+
+  always @(negedge core_clk) begin
+    string when;
+    int    rotation;
+    if (reset_watch && dac_valid !== 1'b1) begin
+      reset_slots++;
+      when = "after";
+      if (core_rst_n === 1'b0) begin
+        reset_low_slots++;
+        when = "in";
+      end
+      rotation = int'(((cycle - phase_zero) % 4 + 4) % 4);
+      if (dac_valid !== 1'b0 || dac_i !== 16'h0 || dac_q !== 16'h0)
+        fail($sformatf("dac_valid %b with data (%0d, %0d) on dac_channel %0d %s core reset, slot %0d of the last rotation",
+                       dac_valid, $signed(dac_i), $signed(dac_q), dac_channel, when, rotation));
+    end
+  end
+
+  // Round k asserts the reset 0.2 ns into a slot of channel k.
+  task automatic test_core_reset_bus();
+    int     frame;
+    int     slot;
+    longint low_before;
+    for (int c = 0; c < 4; c++)
+      configure_nominal(c, c % 3);
+    start_enabled(4'hF);
+    wait_producing(4'hF, 8000);
+    wait_cycles(300);
+
+    for (int round = 0; round < 4; round++) begin
+      wait_reads(8000);
+      do begin
+        @(negedge core_clk);
+        slot = int'(((cycle + 1 - phase_zero) % 4 + 4) % 4);
+      end while (slot != round);
+      low_before = reset_low_slots;
+      core_reset_assert();
+      reset_watch = 1'b1;
+      wait_cycles(60);
+      core_reset_release(round, 1'b0, 8, frame);
+      if (reset_low_slots == low_before)
+        fail($sformatf("core reset round %0d checked no slot with core_rst_n low", round));
+
+      resume_after_loss(frame, REG_STICKY, CHECK_EXACT, 0, 32'hFFFF_FFFF);
+      void'(queue_read(REG_DROPPED, CHECK_EXACT, dropped_expected, 32'hFFFF_FFFF));
+      void'(queue_read(REG_ALIGN_LOSS, CHECK_EXACT, 0, 32'hFFFF_FFFF));
+      wait_reads(8000);
+      for (int c = 0; c < 4; c++)
+        configure_nominal(c, (c + round + 1) % 3);
+      start_enabled(4'hF);
+      wait_producing(4'hF, 8000);
+      reset_watch = 1'b0;
+      wait_cycles(400);
+    end
+
+    $display("core_reset_bus: 4 resets, %0d empty slots checked, %0d with core_rst_n low", reset_slots,
+             reset_low_slots);
+    if (reset_slots == 0)
+      fail("no empty slot was checked around the core resets");
+  endtask
+
   task automatic test_lane_reset();
     configure_nominal(0, 2);
     configure_nominal(1, 2);
@@ -2469,6 +2538,8 @@ module duc_tb;
       test_mixed();
     else if (test_name == "core_reset")
       test_core_reset();
+    else if (test_name == "core_reset_bus")
+      test_core_reset_bus();
     else if (test_name == "lane_reset")
       test_lane_reset();
     else if (test_name == "lane_stop_reset")
