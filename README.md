@@ -14,8 +14,8 @@ The project builds two levels from the same RTL:
 
 | level | Farrow taps | what it is |
 |---|---|---|
-| `duc` | 4 | the released design of releases 1.0 and 1.1, unchanged in releases 1.2 and 1.3 |
-| `duc_t6` | 6 | the six-tap derivative, new in release 1.2: the same ports, registers, clocks, modes, budgets and latency, with resampler images at least 70 dB down, on an outline of its own; release 1.3 patches its released layout by an ECO round: an `ID` of its own, hold margin, spare cells |
+| `duc` | 4 | the released design of releases 1.0 and 1.1, unchanged in releases 1.2 and 1.3; release 1.4 patches its released layout by an ECO round: the converter bus data take the core reset with `dac_valid` |
+| `duc_t6` | 6 | the six-tap derivative, new in release 1.2: the same ports, registers, clocks, modes, budgets and latency, with resampler images at least 70 dB down, on an outline of its own; release 1.3 patches its released layout by an ECO round: an `ID` of its own, hold margin, spare cells; release 1.4 runs that round again from release 1.2's layout with the data reset of `duc` added |
 
 Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
 `build/duc_t6/`, with `designs/duc_t6.json`, `flow/duc_t6.tcl` and
@@ -23,15 +23,16 @@ Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
 
 ![placed cells of duc by unit](doc/layout.png)
 
-`duc`: the final database of the fifth whole run (runs/signoff.rst), drawn by
-`make image`.
+`duc`: the patched database of its release 1.4 ECO round, drawn by `make
+image` from the development build (runs/reset_round.rst). The round added
+258 cells of the output stage to the layout of the fifth whole run
+(runs/signoff.rst).
 
 ![placed cells of duc_t6 by unit](doc/layout_duc_t6.png)
 
-`duc_t6`: the patched database of the ECO round, drawn by `make
-LEVEL=duc_t6 image`, with the 920 spare cells in black. The picture drawn
-from the release 1.3 run's database at c7fe5bb is byte for byte the one
-committed from the development build of try 6 (runs/eco_round.rst).
+`duc_t6`: the patched database of its release 1.4 ECO round, drawn by
+`make LEVEL=duc_t6 image` from the development build, with the 920 spare
+cells in black (runs/reset_round.rst).
 
 Placed cells are coloured by unit, the 12 SRAM macros are outlined, and the
 pins are ticks on their edges: lanes and read-back on the west, the
@@ -41,25 +42,26 @@ nearest named cells through the signal nets, so the clock trees stay grey.
 
 ## Status
 
-**SIGNOFF PASS for both levels, release 1.3 (commit c7fe5bb).** At that
-commit `make LEVEL=duc_t6 signoff SIGNOFF_ARGS="--release -j 7"` ran in a
-fresh clone beside the locked limits with an empty `build/`, from the start
-stages through the ECO round (`build/duc_t6_eco/`) to the own checks in one
-make with no fast-forward, and gave `SIGNOFF PASS duc_t6: 32 passed; not
-applicable: antenna, levels`, with lock, rebuilt (5 of 5), faults (10 of
-10 caught), record (19 of 19), `frozen` (7 of 7) and `equiv` (6 of 6)
-judged (runs/signoff.rst, section Release 1.3 runs). Every own check
-passed on the same build, and the whole make took 5 h 29 min (19,774 s)
-and peaked at 22.5 GB. `duc` ran its release run at b5ac02e and gave
-`SIGNOFF PASS duc: 31 passed; not applicable: frozen, antenna, levels`
-with `--release`; no later commit changes an input of its stages, and
-its figures and views are those of release 1.2.
+**Release 1.4 is open: its release runs are going.** Release 1.4 mends
+the converter bus at core reset entry on both levels: `dac_i` and `dac_q`
+now take the reset at the same edge as `dac_valid`, and the new bench run
+`test=core_reset_bus` fails on the released output stage and passes on the
+new one (runs/reset_round.rst). Each level's released layout is patched by
+an ECO round. At commit 6a4b350 both development rounds ended with no
+router violation and passed `frozen`, `equiv`, `lvs`, `parasitics`,
+`routing`, `slack`, `corners`, `clocks`, `crossings` and `gatesim` under
+`signoff run --only`; the function checks (lock, design, bench, coverage,
+mutants) passed on both levels. Until the release runs give their
+verdicts, the last signed-off state is release 1.3 (commit c7fe5bb), below.
 
-`duc_t6`'s first release run, at 040378a, gave `SIGNOFF FAIL duc_t6: 31
-passed; failed: faults`: the damage of the planted fault `slvt_third`
-stopped on a do-not-touch spare cell, which signoff counts as no catch.
-Commit c7fe5bb makes the damage pass over do-not-touch cells and changes
-no stage input.
+At release 1.3, `make LEVEL=duc_t6 signoff SIGNOFF_ARGS="--release -j 7"`
+ran in a fresh clone beside the locked limits with an empty `build/`, from
+the start stages through the ECO round (`build/duc_t6_eco/`) to the own
+checks in one make with no fast-forward, and gave `SIGNOFF PASS duc_t6: 32
+passed; not applicable: antenna, levels` (runs/signoff.rst, section
+Release 1.3 runs). `duc` ran its release run at b5ac02e and gave `SIGNOFF
+PASS duc: 31 passed; not applicable: frozen, antenna, levels` with
+`--release`.
 
 Figures that rest on the SRAM macros' typical-only views (every path that
 touches a macro, and the power and drop) are estimates.
