@@ -19,7 +19,9 @@ Views
 -----
 
 ``make handoff`` collects the views of the final database in
-``build/duc/handoff/``, together with a list file that names every file in
+``build/duc_eco/handoff/`` (``build/duc/handoff/`` before release 1.4,
+whose ECO round writes the final database into a folder of its own),
+together with a list file that names every file in
 the folder and the stage that wrote it. The LEF and the four Liberty models
 are also committed under ``views/``, and the sign-off holds them equal to
 every new build.
@@ -835,3 +837,74 @@ the workload's steady window against release 1.2's 72.7 mW (72.725 against
 round (94,234 in release 1.2), of which 920 spares and 278 new hold
 buffers, 56.4% utilization. ``scan_en`` in ``shift``: setup +2,751.4 ps at
 SS, hold +45.0 ps at FF (``scripts/scan_en_report.tcl``).
+
+Release 1.4
+-----------
+
+Release 1.4 changes both blocks by an ECO round on their released layouts
+(runs/reset_round.rst). The views under ``views/`` were written from the
+rounds' development builds, and the release runs wrote them again equal
+byte for byte.
+
+Converter bus in core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dac_i`` and ``dac_q`` take the core reset at the same edge as
+``dac_valid``, the second rising edge of ``core_clk`` after ``core_rst_n``
+falls (the first brings the reset to the output stage's leaf of the reset
+tree). Up to release 1.3 the data registers loaded the slot's sample at that edge, so
+one slot with ``dac_valid`` = 0 carried data. A top that qualifies the data
+with ``dac_valid`` saw no difference.
+
+Timing models
+~~~~~~~~~~~~~
+
+The LEF abstracts are byte-equal to release 1.3's. The rounds rewired the
+D pins of the 32 data registers and rerouted the nets around them, so the
+output arcs of the converter bus moved, and a few inputs with them, as
+``scripts/compare_models.py`` shows against the models of release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - ``duc``: tables moved by 0.5 ps or more
+     - ``duc_t6``
+   * - ``func`` at SS
+     - 72 of 961, ``dac_q`` +1.1 to +3.6 ps, ``dac_frame`` setup up to +2.1 ps
+     - 50 of 961, ``dac_valid`` +2.9 ps, ``dac_i`` -1.4 to +2.3 ps
+   * - ``func`` at FF
+     - 50 of 961, ``dac_q`` +0.6 to +2.0 ps
+     - 34 of 961, ``dac_valid`` +1.5 ps, ``dac_i`` -0.6 to +1.2 ps
+
+The ``shift`` models moved alike, with ``scan_en`` setup up to +1.1 ps on
+``duc``.
+
+Figures
+~~~~~~~
+
+Signoff in the release 1.4 runs (runs/signoff.rst, section Release 1.4
+runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``duc``
+     - ``duc_t6``
+   * - setup at SS, hold at FF
+     - +28.5 ps, +7.2 ps
+     - +28.1 ps, +11.1 ps
+   * - cells after the round, cell area
+     - 90,069, 14,777 um2
+     - 95,569, 15,512 um2
+   * - power at SS, steady window (estimate)
+     - 69.6 mW
+     - 72.7 mW
+   * - IR drop, worst rail (estimate)
+     - 2.32%
+     - 2.46%
+   * - ``scan_en`` in ``shift``: setup at SS, hold at FF
+     - +2,769.3 ps, +39.9 ps
+     - +2,751.4 ps, +45.0 ps
+

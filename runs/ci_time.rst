@@ -295,6 +295,19 @@ and 1,274 s, against 585 s and 656 s at 97bcca9: three placements ran at
 once. The early run of ``duc_t6`` ended last. The figure with no other
 load is still the one at 97bcca9.
 
+At 6a4b350, the release 1.4 commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` ran in a fresh clone at 6a4b350 with an empty ``build/`` and
+an empty ``HOME``, and passed (exit 0) in 1,096 s (18 min 16 s), peaking at
+2.3 GB, while the release run of ``duc_t6`` shared the machine with its
+ECO round's patch stage (8 threads). Both levels' function parts, now with
+the bench run ``test=core_reset_bus``, and both early runs ended in
+``SIGNOFF PARTIAL`` with 5 checks passed, and the model self-tests, the
+latency and X checks and the floorplan checks passed. The placements of
+both levels are now those of the released functions
+(``designs/LEVEL_start.json``).
+
 Not checked
 ~~~~~~~~~~~
 

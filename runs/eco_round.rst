@@ -6,7 +6,9 @@ Release 1.3 makes one ECO round on the released database of ``duc_t6``: its
 patch with the rest of the layout held, plus spare cells for later
 metal-only changes. The round runs after the final stage, in
 ``build/duc_t6_eco/`` (``make LEVEL=duc_t6 round``), from a copy of the
-released database as its start.
+released database as its start. Release 1.4 runs the round again with the
+data reset of the converter bus added to its function, and gives ``duc`` a
+round of its own (runs/reset_round.rst).
 
 Failing register test
 ---------------------

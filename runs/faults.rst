@@ -59,7 +59,7 @@ Results
      - ``build/signoff-release``
    * - ``clock_leaf_slowed`` (eight buffers ahead of the ``dac_valid`` register's clock pin)
      - ``check-clocks``
-     - ``FAIL core_clk at ss: skew 159.2 ps over 80 ps``
+     - ``FAIL core_clk at ss: skew 159.9 ps over 80 ps`` (159.2 ps before the release 1.4 round)
      - yes
      - ``build/signoff-release``
    * - ``gray_bit_delayed`` (twelve delay cells after bit 2 of lane 1's read pointer)
@@ -175,8 +175,9 @@ for ``duc`` and cuts ``duc_t6`` at y = 163.589 um.
        since release 1.3 by hand on the ECO round's database of the
        release run at 040378a
    * - ``clock_leaf_slowed``
-     - ``FAIL core_clk at ss: skew 166.9 ps over 80 ps``
-     - the same
+     - ``FAIL core_clk at ss: skew 167.8 ps over 80 ps`` (166.9 ps before the release 1.4 round)
+     - the same; since release 1.4 by hand on the development round's
+       database (runs/reset_round.rst)
    * - ``gray_bit_delayed``
      - ``FAIL lane1.rd_gray: delay 1088.5 ps at ss, over 700 ps``
      - the same

@@ -205,3 +205,11 @@ the change was not traced), and the SLVT, Gray bus and scan order faults
 read as before. The ``says`` lines of the two clock faults
 were set to the new figures.
 
+Release runs
+------------
+
+Both levels' release runs at 6a4b350 gave SIGNOFF PASS with ``--release``
+(``duc``: 32 passed, ``frozen`` judged for the first time; ``duc_t6``: 32
+passed), and every own check passed on the same builds (runs/signoff.rst,
+section Release 1.4 runs). Their rounds equal the development rounds byte
+for byte.

@@ -308,6 +308,26 @@ routing). The commit is that of the run's inputs.
      - 0
      - 95,504
      - 15,508 um2
+   * - ``duc``, release run for release 1.4 (ECO round)
+     - 6a4b350
+     - signoff with ``--release``: SIGNOFF PASS
+     - +28.5 ps
+     - 0
+     - +7.2 ps at FF
+     - 0
+     - 0
+     - 90,069
+     - 14,777 um2
+   * - ``duc_t6``, release run for release 1.4 (ECO round)
+     - 6a4b350
+     - signoff with ``--release``: SIGNOFF PASS
+     - +28.1 ps
+     - 0
+     - +11.1 ps at FF
+     - 0
+     - 0
+     - 95,569
+     - 15,512 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),
@@ -317,5 +337,6 @@ drop, the grid and the macro clock gates), ``scan_hold.rst`` (the chains
 stitched again after the tree and the ``scan_en`` tree), ``tone_snr.rst``
 (the model's tone SNR), ``handoff.rst`` (the hand-off views and SDC),
 ``signoff.rst`` (the whole signoff runs, the release runs among them), ``duc_t6_layout.rst`` (the layout of ``duc_t6``), ``eco_round.rst``
-(the ECO round of ``duc_t6``), ``ci_time.rst`` (the time of ``make ci``). The whole runs give signoff's
+(the ECO round of ``duc_t6``), ``reset_round.rst`` (the data reset rounds of
+both levels), ``ci_time.rst`` (the time of ``make ci``). The whole runs give signoff's
 worst slack over modes and corners.

@@ -651,3 +651,110 @@ figures. The whole make took 19,774 s (5 h 29 min) from an empty ``build/`` to t
 end of the own checks, and peaked at 22.5 GB (the patch stage). Its start
 stages ran at the pace of the run at 040378a; the make ran alone but for
 ``make ci`` in its first 34 minutes.
+
+Release 1.4 runs
+----------------
+
+Release 1.4 patches the data reset of the converter bus into both levels by
+ECO rounds (runs/reset_round.rst). Each level ran in a clone of its own,
+beside the locked limits. The start stages were built there from an empty
+``build/`` at commit 625125b (release 1.3's documents), with ``make
+LEVEL=... final``; both gave release 1.2's databases (``duc_t6``'s
+``5_route.odb``, ``6_final.odb``, ``6_final.def`` and ``6_final.v`` with
+the SHA-256 of the table in runs/eco_round.rst). Each clone then moved to
+6a4b350 and ran ``make LEVEL=... signoff SIGNOFF_ARGS="--release -j 7"``.
+Of the start stages' inputs, 6a4b350 changes only the start descriptions'
+file lists, where ``rtl/out_stage_start.sv`` stands for the output stage of
+625125b, so the start synthesis ran again, gave the same netlist byte for
+byte, and no later start stage ran again. The round, the views, signoff and
+the own checks then ran in the same make.
+
+``duc_t6``
+~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 234 s
+   PASS  frozen       7 of 7 items passed, 331 s
+   PASS  gatesim      24 of 24 items passed, 851 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 480 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc_t6: 32 passed; not applicable: antenna, levels
+
+Every other check passed (``rtl`` 6 of 6 in 1,225 s, ``slack`` 42 of 42,
+``drc`` 3 of 3 with the deck on 85 of 425 windows and 127,358 markers in
+the 17 unjudged rules, ``mutants`` with the same two survivors). Figures
+from its ``report.json``: 91,454 synthesized cells, 95,569 placed cells,
+cell area 15,512 um2, 56.4%, wire 650,248 um, setup +28.147 ps (``func`` at
+SS), hold +11.145 ps at FF and +17.664 ps at SS in both modes, ``shift``
+setup +331.977 ps, power 72.747 mW (estimate), IR drop 2.46% VDD (15.5 mV,
+at ``clkbuf_0_core_clk``) and 2.10% VSS (estimates; 2.30% in release 1.3).
+``frozen`` counted 1,548 cells added, 213 removed, 0 resized, 0 moved and
+1,721 nets with changed wires. The round's databases, patch and views equal
+those of the development build byte for byte (``5_2_eco.odb``
+``28066759c26d101c``, ``6_final.odb`` ``de3945433d2454fd``), and so does the
+picture drawn from it. ``scripts/scan_en_report.tcl`` on its build:
+``scan_en`` setup +2,751.4 ps at SS and +2,982.9 ps at FF, hold +83.8 ps at
+SS and +45.0 ps at FF.
+
+Every own check passed on the same build: clock insertion and skew (core
+75.7 ps skew and 334.8 ps insertion at SS), the Gray buses, the SLVT share
+(2.0%), the scan shift with the clock tree order, the latency, the X check,
+the floorplan targets, the reading of the views and the model self-test
+(``0 failed, 0 listed misses``). ``scripts/hold_buffers.tcl`` counted 3,398
+hold buffers among 95,569 cells, 538 of them on scan inputs.
+
+Stage times at 8 threads: start stages at 625125b 6,037 s to the final
+database (placement 700 s, detailed route 2,198 s at 19.9 GB, ECO 2,014 s at
+21.4 GB); at 6a4b350 start synthesis again 131 s, round synthesis 138 s,
+comparison 307 s, patch stage 1,065 s (22.3 GB), final 173 s, GDS 12 s. The
+make at 6a4b350 took 5,059 s to the end of the own checks and peaked at
+22.3 GB; ``make ci`` and ``duc``'s run shared the machine.
+
+``duc``
+~~~~~~~
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 190 s
+   PASS  frozen       7 of 7 items passed, 281 s
+   PASS  gatesim      24 of 24 items passed, 1036 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 462 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc: 32 passed; not applicable: antenna, levels
+
+``frozen`` is judged on ``duc`` for the first time. Every other check
+passed (``rtl`` 6 of 6 in 1,426 s, ``drc`` with the deck on 85 of 425
+windows and 124,612 markers in the 17 unjudged rules, ``mutants`` with the
+same two survivors). Figures from its ``report.json``: 86,432 synthesized
+cells, 90,069 placed cells, cell area 14,777 um2, 56.2%, wire 609,041 um,
+setup +28.475 ps (``func`` at SS), hold +7.226 ps at FF and +17.126 ps at
+SS in both modes, ``shift`` setup +356.620 ps, power 69.571 mW (estimate),
+IR drop 2.32% VDD (14.6 mV) and 1.86% VSS (estimates). ``frozen`` counted
+258 cells added, 195 removed, 0 resized, 0 moved and 628 nets with changed
+wires. The round's databases and views equal those of the development
+build byte for byte (``6_final.odb`` ``87d012b912e0bc8e``), and so does the
+picture. ``scripts/scan_en_report.tcl``: ``scan_en`` setup +2,769.3 ps at
+SS and +2,994.4 ps at FF, hold +80.5 ps at SS and +39.9 ps at FF.
+
+Every own check passed on the same build: clock insertion and skew (core
+60.1 ps skew and 322.2 ps insertion at SS), the Gray buses, the SLVT share
+(2.1%), the scan shift, the latency, the X check, the floorplan targets,
+the reading of the views and the model self-test (``0 failed, 3 listed
+misses``, the three rates of ``model_tone_snr``). ``scripts/hold_buffers.tcl``
+counted 3,166 hold buffers among 90,069 cells, as in release 1.2.
+
+Stage times at 8 threads: start stages at 625125b 5,753 s to the final
+database (placement 615 s, detailed route 2,122 s at 19.2 GB, ECO 1,970 s
+at 20.7 GB); at 6a4b350 start synthesis again 97 s, round synthesis 106 s,
+comparison 200 s, patch stage 950 s (21.2 GB), final 176 s, GDS 12 s. The
+make at 6a4b350 took 4,501 s to the end of the own checks and peaked at
+21.2 GB, beside ``duc_t6``'s run.
+
+``runs/signoff.csv`` was not written again for either level.

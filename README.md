@@ -42,26 +42,25 @@ nearest named cells through the signal nets, so the clock trees stay grey.
 
 ## Status
 
-**Release 1.4 is open: its release runs are going.** Release 1.4 mends
-the converter bus at core reset entry on both levels: `dac_i` and `dac_q`
-now take the reset at the same edge as `dac_valid`, and the new bench run
+**SIGNOFF PASS for both levels, release 1.4 (commit 6a4b350).** Release
+1.4 mends the converter bus at core reset entry: `dac_i` and `dac_q` now
+take the reset at the same edge as `dac_valid`, and the new bench run
 `test=core_reset_bus` fails on the released output stage and passes on the
 new one (runs/reset_round.rst). Each level's released layout is patched by
-an ECO round. At commit 6a4b350 both development rounds ended with no
-router violation and passed `frozen`, `equiv`, `lvs`, `parasitics`,
-`routing`, `slack`, `corners`, `clocks`, `crossings` and `gatesim` under
-`signoff run --only`; the function checks (lock, design, bench, coverage,
-mutants) passed on both levels. Until the release runs give their
-verdicts, the last signed-off state is release 1.3 (commit c7fe5bb), below.
-
-At release 1.3, `make LEVEL=duc_t6 signoff SIGNOFF_ARGS="--release -j 7"`
-ran in a fresh clone beside the locked limits with an empty `build/`, from
-the start stages through the ECO round (`build/duc_t6_eco/`) to the own
-checks in one make with no fast-forward, and gave `SIGNOFF PASS duc_t6: 32
-passed; not applicable: antenna, levels` (runs/signoff.rst, section
-Release 1.3 runs). `duc` ran its release run at b5ac02e and gave `SIGNOFF
-PASS duc: 31 passed; not applicable: frozen, antenna, levels` with
-`--release`.
+an ECO round (`build/duc_eco/`, `build/duc_t6_eco/`). At 6a4b350 `make
+LEVEL=... signoff SIGNOFF_ARGS="--release -j 7"` gave `SIGNOFF PASS duc:
+32 passed; not applicable: antenna, levels` and `SIGNOFF PASS duc_t6: 32
+passed; not applicable: antenna, levels`, with lock, rebuilt (5 of 5),
+faults (10 of 10 caught), record (19 of 19), `frozen` (7 of 7) and `equiv`
+(6 of 6) judged on both, and every own check passed on the same builds
+(runs/signoff.rst, section Release 1.4 runs). Each ran in a clone of its
+own beside the locked limits, whose start stages were built from an empty
+`build/` at 625125b; the clone then moved to 6a4b350, which changes no
+start stage's output (the start synthesis ran again and gave the same
+netlist), and one make ran the round, the views, signoff and the own
+checks. The makes at 6a4b350 took 4,501 s (`duc`) and 5,059 s (`duc_t6`),
+side by side, and peaked at 21.2 and 22.3 GB. `make ci` passed at 6a4b350
+in 18 min 16 s (runs/ci_time.rst).
 
 Figures that rest on the SRAM macros' typical-only views (every path that
 touches a macro, and the power and drop) are estimates.
@@ -72,66 +71,68 @@ TAPS = 4, a bar of the project's own. `duc_t6` has no row.
 
 ### Targets of `duc`
 
-Figures are from the fifth whole run and the release runs, which built the
-same database byte for byte (runs/signoff.rst), unless the table names
-another source.
+Figures are from the release 1.4 run at 6a4b350 on the ECO round's patched
+block (runs/signoff.rst, section Release 1.4 runs), unless the table names
+another source. Its start is the database of the fifth whole run, which the
+later release runs built byte for byte.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941.176 ps | setup slack +28.5 ps, worst mode and corner | fifth whole run |
-| hold | met at every corner | +7.2 ps at FF | fifth whole run |
-| scan shift, 250 MHz | met, `scan_en` with 400 ps outside the block | setup +356.6 ps at SS, hold +7.2 ps at FF; through `scan_en` +2,770.7 ps setup, +39.2 ps hold at FF | fifth whole run; `scan_en` paths in runs/scan_hold.rst |
-| routing | no violations, signals on M2 to M7 | 0 router violations, no global-route overflow, signals on M2 to M7 | fifth whole run |
-| DRC and LVS | no class of error beyond a stock block's | pass (deck on 85 of 425 windows), pass | fifth whole run |
-| static IR drop | 3% per rail at SS | 2.32% VDD (14.6 mV), 1.86% VSS (11.7 mV), estimate | fifth whole run |
-| power at SS | | 69.6 mW over the workload's steady window, of which 23.8 mW in the SRAM macros, estimate | fifth whole run |
-| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 60.1 ps skew and 322.0 ps insertion at SS; lanes at most 9.0 ps skew and 159.2 ps insertion | `scripts/clock_report.tcl`, release 1.1 run |
-| port registers | signoff's clocks check, within 5% of the period of their mean | core port registers at most 34.9 ps from their mean at SS (limit 47.1 ps), lanes at most 6.6 ps | fifth whole run |
+| core clock, SS 0.63 V 100 C | 941.176 ps | setup slack +28.5 ps, worst mode and corner | release 1.4 run |
+| hold | met at every corner | +7.2 ps at FF in `func` and `shift`, +17.1 ps at SS | release 1.4 run |
+| scan shift, 250 MHz | met, `scan_en` with 400 ps outside the block | setup +356.6 ps at SS, hold +7.2 ps at FF; through `scan_en` +2,769.3 ps setup at SS, +39.9 ps hold at FF | release 1.4 run, `scan_en` by `scripts/scan_en_report.tcl` on its build |
+| routing | no violations, signals on M2 to M7 | 0 router violations, signals on M2 to M7; the round routed 431 nets again (628 nets with changed wires in `frozen`) | release 1.4 run |
+| DRC and LVS | no class of error beyond a stock block's | pass (deck on 85 of 425 windows), pass | release 1.4 run |
+| static IR drop | 3% per rail at SS | 2.32% VDD (14.6 mV), 1.86% VSS (11.7 mV), estimate | release 1.4 run |
+| power at SS | | 69.6 mW over the workload's steady window, of which 23.8 mW in the SRAM macros, estimate | release 1.4 run |
+| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 60.1 ps skew and 322.2 ps insertion at SS; lanes at most 9.0 ps skew and 159.2 ps insertion | `scripts/clock_report.tcl`, release 1.4 run |
+| port registers | signoff's clocks check, within 5% of the period of their mean | passed (clocks 34 of 34), signoff's figure `port_skew_ns` 0.038 | release 1.4 run |
 | Gray bus spread and delay | 120 ps, 700 ps | at most 55.6 ps spread and 145.4 ps delay at SS, all eight buses (doc/integration.rst) | `scripts/gray_report.tcl`, release 1.1 run |
 | throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` |
 | lane to buffer latency | at most 10 core cycles | 3 | `scripts/check_latency.sh` |
-| size | about 48,000 placed cells (estimate), TAPS 4 to 8; the limits' 96,000 | 86,442 synthesized, 90,006 after the flow at TAPS = 4, 3,166 of them hold buffers | fifth whole run |
-| utilization at start | 54% | 54.0% at floorplan, 56.2% after routing | fifth whole run |
-| die outline | 1.5:1, long side west to east, at most 39,065 um2 | 241.542 x 161.730 um, 39,065 um2 | fifth whole run |
-| SLVT share | at most 25% of cells | 2.1% | `scripts/check_vt.tcl` |
-| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | fifth whole run, and CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | fifth whole run, and CI |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built by `make handoff`, Liberty for `func` and `shift` at SS and FF, read by `make check-views` in both modes at both corners | release 1.1 run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, faults 10 of 10 caught | release 1.1 run; release 1.2 run, with the same figures |
+| size | about 48,000 placed cells (estimate), TAPS 4 to 8; the limits' 96,000 | 86,432 synthesized (signoff's count), 90,069 after the round at TAPS = 4, of which 258 patch cells and 3,166 hold buffers | release 1.4 run |
+| utilization at start | 54% | 54.0% at floorplan, 56.2% after the round | release 1.4 run |
+| die outline | 1.5:1, long side west to east, at most 39,065 um2 | 241.542 x 161.730 um, 39,065 um2 | release 1.4 run |
+| SLVT share | at most 25% of cells | 2.1% | `scripts/check_vt.tcl`, release 1.4 run |
+| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | release 1.4 run, and CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release 1.4 run, and CI |
+| `frozen` | ports, pins, pin order, outline, placement and clock tree of the start kept | 7 of 7: 258 cells added, 195 removed, 0 resized, 0 moved, all under `except` | release 1.4 run |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built into `build/duc_eco/handoff/`; LEF byte-equal to release 1.3's, the four Liberty models equal to `views/`, read by `make check-views` in both modes at both corners | release 1.4 run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19, `frozen` 7 of 7, `equiv` 6 of 6 (190 s), bench 19 of 19 and gatesim 24 of 24 with `test=core_reset_bus` | release 1.4 run |
 
 ### Targets of `duc_t6`
 
-Figures are from the release 1.3 run at c7fe5bb (runs/signoff.rst,
-section Release 1.3 runs) on the ECO round's patched block, unless the
+Figures are from the release 1.4 run at 6a4b350 (runs/signoff.rst,
+section Release 1.4 runs) on the ECO round's patched block, unless the
 table names another source. The targets are those of `duc`, with the
 round's own goals: hold at FF at least +6 ps in both modes
 (`signoff/duc_t6.toml`) and the locked die area of at most 40,246 um2.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941.176 ps | setup slack +28.2 ps, worst mode and corner (release 1.2: +29.7 ps) | release 1.3 run |
-| hold | met at every corner; the round's goal +6 ps at FF | +11.1 ps at FF in `func` and `shift`, +17.4 ps at SS (release 1.2: +5.0 ps) | release 1.3 run |
-| scan shift, 250 MHz | met, `scan_en` with 400 ps outside the block | setup +332.0 ps at SS, hold +11.1 ps at FF; through `scan_en` +2,751.4 ps setup at SS, +45.0 ps hold at FF (`scripts/scan_en_report.tcl` on the same build) | release 1.3 run |
-| routing | no violations, signals on M2 to M7 | 0 router violations, signals on M2 to M7; the round routed only 866 nets again (1,075 nets with changed wires in `frozen`) | release 1.3 run |
-| DRC and LVS | no class of error beyond a stock block's | pass (deck on 85 of 425 windows), pass | release 1.3 run |
-| static IR drop | 3% per rail at SS | 2.30% worst rail (14.5 mV), estimate | release 1.3 run |
-| power at SS | beside release 1.2's 72.7 mW | 72.7 mW over the workload's steady window, of which 23.8 mW in the SRAM macros, estimate | release 1.3 run |
-| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 75.6 ps skew and 334.7 ps insertion at SS; lanes at most 9.5 ps skew and 159.0 ps insertion | `scripts/clock_report.tcl`, release 1.3 run |
-| port registers | signoff's clocks check, within 5% of the period of their mean | passed (clocks 34 of 34) | release 1.3 run |
-| Gray bus spread and delay | 120 ps, 700 ps | passed, `scripts/gray_report.tcl` (doc/integration.rst) | release 1.3 run |
+| core clock, SS 0.63 V 100 C | 941.176 ps | setup slack +28.1 ps, worst mode and corner (release 1.3: +28.2 ps) | release 1.4 run |
+| hold | met at every corner; the round's goal +6 ps at FF | +11.1 ps at FF in `func` and `shift`, +17.7 ps at SS (release 1.2: +5.0 ps) | release 1.4 run |
+| scan shift, 250 MHz | met, `scan_en` with 400 ps outside the block | setup +332.0 ps at SS, hold +11.1 ps at FF; through `scan_en` +2,751.4 ps setup at SS, +45.0 ps hold at FF (`scripts/scan_en_report.tcl` on the same build) | release 1.4 run |
+| routing | no violations, signals on M2 to M7 | 0 router violations, signals on M2 to M7; the round routed only 1,299 nets again (1,721 nets with changed wires in `frozen`) | release 1.4 run |
+| DRC and LVS | no class of error beyond a stock block's | pass (deck on 85 of 425 windows), pass | release 1.4 run |
+| static IR drop | 3% per rail at SS | 2.46% VDD (15.5 mV, at the core clock's root buffer), 2.10% VSS (13.2 mV), estimate (release 1.3: 2.30%) | release 1.4 run |
+| power at SS | beside release 1.2's 72.7 mW | 72.7 mW over the workload's steady window, of which 23.8 mW in the SRAM macros, estimate | release 1.4 run |
+| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 75.7 ps skew and 334.8 ps insertion at SS; lanes at most 9.5 ps skew and 159.0 ps insertion | `scripts/clock_report.tcl`, release 1.4 run |
+| port registers | signoff's clocks check, within 5% of the period of their mean | passed (clocks 34 of 34) | release 1.4 run |
+| Gray bus spread and delay | 120 ps, 700 ps | passed, `scripts/gray_report.tcl` (doc/integration.rst) | release 1.4 run |
 | tone SNR, model | at least 60 dB at each rate, eight tones | 70.4, 70.6 and 65.6 dB at 30.72, 61.44 and 122.88 Msps; resampler images at most -80.2, -76.2 and -70.2 dBc | `make LEVEL=duc_t6 check-model` (runs/tone_snr.rst) |
-| throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` on `duc_t6`, release 1.3 run |
+| throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` on `duc_t6`, release 1.4 run |
 | lane to buffer latency | at most 10 core cycles | 3 | `scripts/check_latency.sh` on `duc_t6` |
-| `ID` | the level's own value | `32'h4455_6301`, tap count 6 in bits 15:12; bench run `test=registers` | release 1.3 run |
-| size | the measured size of `duc`, TAPS 6 for the derivative; the limits' 96,000 | 91,187 synthesized (signoff's count), 95,504 after the round, of which 920 spares and 278 new hold buffers | release 1.3 run |
-| utilization at start | 54% | 54.0% at floorplan, 56.4% after the round | release 1.3 run |
-| die outline | 1.5:1, long side west to east, 54% at start; locked goal at most 40,246 um2 | 245.160 x 164.160 um, 40,245 um2, core 243.000 x 162.000 um, as in release 1.2 | release 1.3 run |
-| `frozen` | ports, pins, pin order, outline, placement and clock tree of the start kept | 7 of 7: 1,290 cells added, 20 removed, 0 resized, 0 moved, all under `except` | release 1.3 run |
-| SLVT share | at most 25% of cells | 2.0% | `scripts/check_vt.tcl`, release 1.3 run |
-| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | release 1.3 run, and CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release 1.3 run, and CI |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report, spare cells | built into `build/duc_t6_eco/handoff/`; LEF byte-equal to release 1.2's, the four Liberty models equal to `views/` and held by signoff's rebuilt check, read by `make LEVEL=duc_t6 check-views` in both modes at both corners | release 1.3 run |
-| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19, `frozen` 7 of 7, `equiv` 6 of 6 (402 s) | release 1.3 run |
+| `ID` | the level's own value | `32'h4455_6301`, tap count 6 in bits 15:12; bench run `test=registers` | release 1.4 run |
+| size | the measured size of `duc`, TAPS 6 for the derivative; the limits' 96,000 | 91,454 synthesized (signoff's count), 95,569 after the round, of which 920 spares, 350 patch cells and 278 new hold buffers | release 1.4 run |
+| utilization at start | 54% | 54.0% at floorplan, 56.4% after the round | release 1.4 run |
+| die outline | 1.5:1, long side west to east, 54% at start; locked goal at most 40,246 um2 | 245.160 x 164.160 um, 40,245 um2, core 243.000 x 162.000 um, as in release 1.2 | release 1.4 run |
+| `frozen` | ports, pins, pin order, outline, placement and clock tree of the start kept | 7 of 7: 1,548 cells added, 213 removed, 0 resized, 0 moved, all under `except` | release 1.4 run |
+| SLVT share | at most 25% of cells | 2.0% | `scripts/check_vt.tcl`, release 1.4 run |
+| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | release 1.4 run, and CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release 1.4 run, and CI |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report, spare cells | built into `build/duc_t6_eco/handoff/`; LEF byte-equal to release 1.2's, the four Liberty models equal to `views/` and held by signoff's rebuilt check, read by `make LEVEL=duc_t6 check-views` in both modes at both corners | release 1.4 run |
+| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19, `frozen` 7 of 7, `equiv` 6 of 6 (234 s), bench 19 of 19 and gatesim 24 of 24 with `test=core_reset_bus` | release 1.4 run |
 
 The project's own checks passed on the same builds of both levels: clock
 insertion and skew, the Gray buses, the SLVT share, the floorplan and scan
@@ -140,6 +141,38 @@ scan shift through all 16 chains of the final netlist compared with their
 clock tree order, the four-state X check, the lane-to-buffer latency, the
 model self-test and the reading of the hand-off views. Each of them has a
 planted fault that signoff judges, ten for each level (runs/faults.rst).
+
+## Release 1.4
+
+Release 1.4 is commit 6a4b350. It mends the converter bus at core reset
+entry on both levels and patches each level's released layout by an ECO
+round (runs/reset_round.rst). Its release runs are described under Status.
+
+What changed for the chip team (doc/integration.rst, section Release 1.4):
+
+- From the edge at which `dac_valid` falls after `core_rst_n` is asserted,
+  `dac_i` and `dac_q` are 0 too. Before, the first slot with `dac_valid` =
+  0 carried the sample that was due in it, once in every core reset amid
+  traffic. Nothing else changes at the ports, and the read-back port keeps
+  its behaviour (`rb_valid` falls with `core_rst_n`, `rb_data` holds its
+  beat until the unit's reset two edges later).
+- Both LEF abstracts are byte-equal to release 1.3's, so the blocks drop
+  into the same places. The four Liberty models of each level were
+  written again from the patched blocks: the converter bus outputs and a
+  few scan and frame inputs moved by at most 3.6 ps.
+- `duc` now has an ECO round too, and its hand-off is built into
+  `build/duc_eco/handoff/`. Its round adds 258 cells and no spare cell.
+  `duc_t6`'s round runs again from release 1.2's layout with both
+  changes, and keeps release 1.3's hold margin and its 920 spares.
+
+What the rounds did to the layouts: every start cell stayed in place with
+its master; `duc` gained 258 patch cells and lost 195 swept gates, with
+431 nets routed again; `duc_t6` gained 350 patch cells, 278 hold buffers
+and 920 spares and lost 213 swept gates, with 1,299 nets routed again. Both
+routes ended with no violation in one try.
+
+Listed misses at the release: `duc`: `model_tone_snr`, as at releases 1.0
+to 1.3. `duc_t6`: none.
 
 ## Release 1.3
 
@@ -333,6 +366,15 @@ report or a failing test:
   release 1.2's function of `duc_t6` stays buildable through
   `designs/duc_t6_start.json`.
 
+- the converter bus data reset (commit 6a4b350, release 1.4): the bench
+  run `test=core_reset_bus`, which checks every empty slot around four core
+  resets amid traffic, fails on the released output stage of both levels,
+  which loaded `dac_i` and `dac_q` at the edge where `dac_valid` fell to 0
+  (runs/reset_round.rst). `rtl/out_stage.sv` qualifies the data registers
+  with the reset. The released function of each level stays buildable
+  through `designs/duc_start.json` and `designs/duc_t6_start.json`, which
+  list the released output stage, `rtl/out_stage_start.sv`.
+
 No RTL change was needed during the layout of `duc_t6`: its resampler's
 worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 
@@ -363,7 +405,7 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 - Release 1.2's `duc_t6` held at FF by +5.0 ps. Hold inside a block has
   been seen 4 to 6 ps worse in flat timing at a top than in the block
   alone. The ECO round repairs to 12 ps and signoff read +11.1 ps at FF in
-  both modes in the release 1.3 run; a top that costs more than 5 ps of
+  both modes in the release 1.3 and 1.4 runs; a top that costs more than 5 ps of
   hold still needs its own repair.
 - The ECO round repairs `shift` with its constraints read over those of
   `func`, whose exceptions stay, so `shift` may get less repair than it
@@ -379,22 +421,42 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
   did not help (try 5). `flow/eco_wires.tcl` now checks for nets without
   wires, and the route starts before the patch (try 6 and the release 1.3 run, routed clean).
 - `make ci` took 34 min 26 s at ea6c9af and 34 min 8 s at c7fe5bb, each in
-  a fresh clone beside an 8-thread layout run, over the 20-minute aim; it
-  was not timed with the machine to itself at release 1.3
-  (runs/ci_time.rst).
+  a fresh clone beside an 8-thread layout run, over the 20-minute aim, and
+  18 min 16 s at 6a4b350 beside an ECO patch stage; it was not timed with
+  the machine to itself since release 1.2 (runs/ci_time.rst).
 - The planted fault `slvt_third` once failed to build on the round's
   do-not-touch spares (release run at 040378a); its damage now passes over
   do-not-touch cells, so the spares are never swapped to SLVT by it.
-- `runs/signoff.csv` still holds release 1.2's rows for `duc_t6` (hold
-  +4.986 ps among them): signoff's record check passed on the release 1.3
-  run within its 2% bars, and `--record` was not run on the round's build,
-  so the file does not give the round's figures (the targets table does).
+- `runs/signoff.csv` still holds release 1.2's rows of both levels (hold
+  +4.986 ps on `duc_t6` among them): signoff's record check passed on the
+  release 1.3 and 1.4 runs within its 2% bars, and `--record` was not run
+  on the rounds' builds, so the file does not give the rounds' figures (the
+  targets tables do).
+- The release 1.4 runs built their start stages at 625125b and moved to
+  6a4b350 in the same clones before the rounds; no make from an empty
+  `build/` at 6a4b350 alone was run. `duc_t6`'s start files carry release
+  1.2's SHA-256. `duc`'s start netlist equals that of 625125b byte for byte,
+  and its later start files were not compared with an earlier release's.
+- The ECO round's comparison proves next states equal with
+  `equiv_simple -seq 1` and patches every register forward of an unproven
+  signal. A cone that it wrongly judged unchanged would leave the patched
+  block unequal to the new synthesis, which only signoff's `equiv` check
+  would then show; both rounds of release 1.4 passed it.
+- `rtl/out_stage_start.sv` repeats `rtl/out_stage.sv` but for the data
+  reset, so that the start stages rebuild the released layouts; a change to
+  the output stage must go into `rtl/out_stage.sv` alone.
+- After `core_rst_n` falls, `rb_data` holds its last beat for two edges
+  while `rb_valid` is already 0. The read-back rule allows it, and no check
+  asks for zero data there.
+- The planted clock fault reads 159.9 ps of skew on `duc` and 167.8 ps on
+  `duc_t6` after the release 1.4 rounds, 0.7 and 0.9 ps more than before;
+  the cause was not traced.
 - The guard bit drops the least significant bit of every input sample.
 - The IR drop model feeds each bump at one point, and the power of the SRAM
   macros is what their Liberty views and the specification's per-macro
   figures give. Both the drop and the power are estimates.
 - The signoff drc check runs the deck on 85 windows of the die, a different
-  draw in each run; in the release 1.2 runs 85 of 425 windows on each level, with 124,606 (`duc`) and 127,406 (`duc_t6`) markers, and 127,197 in `duc_t6`'s release 1.3 run, in the 17 rules that stock blocks break too, which signoff does not judge.
+  draw in each run; in the release 1.2 runs 85 of 425 windows on each level, with 124,606 (`duc`) and 127,406 (`duc_t6`) markers, 127,197 in `duc_t6`'s release 1.3 run and 127,358 in its release 1.4 run, in the 17 rules that stock blocks break too, which signoff does not judge.
 - Each own check has one planted fault. The older damage cases of the
   floorplan, outline, placement and scan checks in `tests/cases/` are not
   listed as faults and were not run for releases 1.1 and 1.2.
@@ -424,11 +486,11 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `duc_coeffs_pkg.sv` and `duc_t6_coeffs_pkg.sv` are generated by `model/gen_coeffs.py`, and `duc_t6.sv` by `model/gen_level_top.py` |
-| `designs/` | the design JSON of each derivative level (`duc` uses `design.json`) |
+| `designs/` | the design JSON of each derivative level (`duc` uses `design.json`), and of each level's released function, the start of its ECO round (`LEVEL_start.json`) |
 | `tb/` | the top-level testbench `duc_tb` and simulation models of the two SRAM macros and the clock gate cell |
 | `model/` | coefficient generator, level top generator, bit-accurate channel model, half-band scheduler cycle model |
 | `constraints/` | SDC for `func` and `shift`, in ps and fF, shared by both levels |
-| `flow/` | Tcl flow: synthesis, floorplan and grid, scan, placement, clock tree, routing, ECO, final, hand-off views, picture; `flow/duc_t6.tcl` holds the outline of `duc_t6` |
+| `flow/` | Tcl flow: synthesis, floorplan and grid, scan, placement, clock tree, routing, ECO, final, hand-off views, picture, and the ECO round (`eco_*`); `flow/duc_t6.tcl` holds the outline of `duc_t6` |
 | `scripts/` | the project's own checks (Gray buses, clocks, Vt share, scan shift, latency, X propagation, floorplan, hand-off views), the hold buffer report and the IR grid experiment |
 | `signoff/` | sign-off configuration and locked limits of each level, and the pending list |
 | `views/` | the LEF abstract and the Liberty models of `func` and `shift` at SS and FF of each level, written by `make update-views` |
@@ -451,8 +513,9 @@ Each command takes `LEVEL=duc_t6` for the derivative.
 |---|---|
 | `make ci` | the test command, for both levels side by side: `signoff run --only lock,design,bench,coverage,mutants`, the model self-test, the latency and X checks, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan and placement into `build/LEVEL/` |
+| `make round` | the released layout into `build/LEVEL/` from `designs/LEVEL_start.json`, then the ECO round that patches the new function into a copy of it, in `build/LEVEL_eco/` |
 | `make signoff` | every stage to GDS, the hand-off views, the whole `signoff` run (into `build/signoff-full/LEVEL`) and the project's own checks (into `build/signoff-own/LEVEL`); `SIGNOFF_ARGS=--record` rewrites the level's rows of `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` judges the release bars |
-| `make handoff` | every view of the chip top into `build/LEVEL/handoff/`, with `contents.txt` naming each file and the stage that wrote it |
+| `make handoff` | every view of the chip top into `build/LEVEL_eco/handoff/`, with `contents.txt` naming each file and the stage that wrote it |
 | `make check-views` | reads the LEF, each Liberty model and the netlist as the chip top does, in both modes at both corners, times the block's ports against their budgets (`scan_en` in `shift`), and fails where the abstract leaves part of the outline open |
 | `make check-clocks`, `check-gray`, `check-vt`, `check-scan`, `check-latency`, `check-xprop`, `check-floorplan`, `check-model` | the project's own checks, one at a time, on what is already built; `make signoff` runs them all |
 | `make update-views` | copies the LEF and Liberty of the hand-off into `views/`, which the rebuilt check holds to every new build |
@@ -470,8 +533,10 @@ of its inputs changes.
 - TAPS is 4 for `duc`. The first synthesis showed that no TAPS value comes
   near the 48,000-cell estimate, and four comes nearest
   (runs/first_synthesis.rst). The planned size is now the measured
-  synthesized count, 86,442 cells. `duc_t6` synthesizes to 90,958 cells in
-  Yosys's count (90,946 in signoff's) from release 1.2's function, and to
-  91,199 (91,187 in signoff's) from release 1.3's, with its own `ID`.
+  synthesized count, 86,442 cells at release 1.0 and 86,444 in Yosys's
+  count from release 1.4's function. `duc_t6` synthesizes to 90,958 cells
+  in Yosys's count (90,946 in signoff's) from release 1.2's function, to
+  91,199 (91,187 in signoff's) from release 1.3's, with its own `ID`, and
+  to 91,466 (91,454 in signoff's) from release 1.4's.
 - The SRAM macros have a typical view only. Figures that rest on them are
   estimates, and the constraints derate them by 10%.
