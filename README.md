@@ -24,15 +24,16 @@ Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
 ![placed cells of duc by unit](doc/layout.png)
 
 `duc`: the patched database of its release 1.4 ECO round, drawn by `make
-image` from the development build (runs/reset_round.rst). The round added
-258 cells of the output stage to the layout of the fifth whole run
-(runs/signoff.rst).
+image` from the development build, byte for byte the picture of the release
+1.4 run's database (runs/reset_round.rst). The round added 258 cells of the
+output stage to the layout of the fifth whole run (runs/signoff.rst).
 
 ![placed cells of duc_t6 by unit](doc/layout_duc_t6.png)
 
 `duc_t6`: the patched database of its release 1.4 ECO round, drawn by
-`make LEVEL=duc_t6 image` from the development build, with the 920 spare
-cells in black (runs/reset_round.rst).
+`make LEVEL=duc_t6 image` from the development build, byte for byte the
+picture of the release 1.4 run's database, with the 920 spare cells in
+black (runs/reset_round.rst).
 
 Placed cells are coloured by unit, the 12 SRAM macros are outlined, and the
 pins are ticks on their edges: lanes and read-back on the west, the
@@ -170,6 +171,13 @@ its master; `duc` gained 258 patch cells and lost 195 swept gates, with
 431 nets routed again; `duc_t6` gained 350 patch cells, 278 hold buffers
 and 920 spares and lost 213 swept gates, with 1,299 nets routed again. Both
 routes ended with no violation in one try.
+
+Every released layout stays buildable. `make final` and `make LEVEL=duc_t6
+final` build the layouts of release 1.2 into `build/duc/` and
+`build/duc_t6/`, the starts of the rounds. Release 1.3's patched layout of
+`duc_t6` is built at commit c7fe5bb (`make LEVEL=duc_t6 round`); the
+current round of `duc_t6` uses the same scripts with the data reset added,
+so no script of an earlier round is left unused.
 
 Listed misses at the release: `duc`: `model_tone_snr`, as at releases 1.0
 to 1.3. `duc_t6`: none.
@@ -456,7 +464,7 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
   macros is what their Liberty views and the specification's per-macro
   figures give. Both the drop and the power are estimates.
 - The signoff drc check runs the deck on 85 windows of the die, a different
-  draw in each run; in the release 1.2 runs 85 of 425 windows on each level, with 124,606 (`duc`) and 127,406 (`duc_t6`) markers, 127,197 in `duc_t6`'s release 1.3 run and 127,358 in its release 1.4 run, in the 17 rules that stock blocks break too, which signoff does not judge.
+  draw in each run; in the release 1.2 runs 85 of 425 windows on each level, with 124,606 (`duc`) and 127,406 (`duc_t6`) markers, 127,197 in `duc_t6`'s release 1.3 run, and 124,612 and 127,358 in the release 1.4 runs, in the 17 rules that stock blocks break too, which signoff does not judge.
 - Each own check has one planted fault. The older damage cases of the
   floorplan, outline, placement and scan checks in `tests/cases/` are not
   listed as faults and were not run for releases 1.1 and 1.2.
