@@ -435,11 +435,6 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 - The planted fault `slvt_third` once failed to build on the round's
   do-not-touch spares (release run at 040378a); its damage now passes over
   do-not-touch cells, so the spares are never swapped to SLVT by it.
-- `runs/signoff.csv` still holds release 1.2's rows of both levels (hold
-  +4.986 ps on `duc_t6` among them): signoff's record check passed on the
-  release 1.3 and 1.4 runs within its 2% bars, and `--record` was not run
-  on the rounds' builds, so the file does not give the rounds' figures (the
-  targets tables do).
 - The release 1.4 runs built their start stages at 625125b and moved to
   6a4b350 in the same clones before the rounds; no make from an empty
   `build/` at 6a4b350 alone was run. `duc_t6`'s start files carry release
