@@ -760,7 +760,7 @@ make at 6a4b350 took 4,501 s to the end of the own checks and peaked at
 ``signoff run signoff/LEVEL.toml --record -j 7`` then ran on both release
 builds side by side and gave ``SIGNOFF PASS duc: 31 passed; not
 applicable: antenna, levels, record`` and the same for ``duc_t6``, in
-about 40 minutes each. Their rows replace those of release 1.2 in
+1,549 s and 1,669 s. Their rows replace those of release 1.2 in
 ``runs/signoff.csv``: ``duc`` changed in cell area, power, synthesized
 cells and wire length, and ``duc_t6`` also in hold (+4.986 to +11.145 ps)
 and setup.
