@@ -40,10 +40,14 @@ item marked "not written yet" does not exist yet.
        had 2 ps to spare.
      - high
      - Port budgets count from the mean clock arrival at the port registers
-       (``at_mean_arrival``). The chip balances ``core_clk`` to them, and
-       each interface's port registers stay within 30 ps of their mean.
-     - ``signoff`` sdc and clocks checks in ``func`` at SS and FF; the
-       clocks check holds the port registers within 30 ps of their mean.
+       (``at_mean_arrival``). The chip balances ``core_clk`` to them. The
+       port registers of a clock stay within 5% of its period of their mean
+       (47.1 ps on ``core_clk``), and the time left inside the block is
+       derived with that spread.
+     - ``signoff`` sdc check, and its clocks check at SS, TT and FF, which
+       holds every register on a port path within 5% of its clock's period
+       of the mean. The release 1.4 runs measured 34.8 ps on ``duc`` and
+       31.4 ps on ``duc_t6`` (``core_clk``, ``func`` at SS).
    * - R3
      - Lane 2 is reset for 2 us while lanes 0, 1 and 3 overflow and drop
        about 375 words. Lockstep then resumes and joins lane 2's new words

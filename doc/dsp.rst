@@ -575,6 +575,109 @@ case of the proof, which is why L = 18 also runs clean at D = 32. The proof,
 not the simulation, sets the limit. With a 16-sample FIFO the same model
 underruns thousands of times in 20,000 cycles, which the self-test checks.
 
+Transit to the resampler
+------------------------
+
+Each pass emits its input 12 samples late (``w[11]``), so a stored sample
+x[m] leaves the last pass unchanged as filtered sample P(m + d), where P is
+the channel's interpolation factor and d its delay in stored samples. The
+passes work on blocks of 8 inputs, and each block of the last pass waits for
+one row of the channel buffer, the row that completes a first-pass block.
+For x[m] that row holds the K-th later sample, x[8 floor((m + d) / 8) + 7].
+
+.. list-table::
+   :header-rows: 1
+
+   * - rate
+     - passes
+     - P
+     - d
+     - K
+     - never reach the resampler after L stored samples
+   * - 30.72 Msps
+     - 3
+     - 8
+     - 21 (12 + 6 + 3)
+     - 21 to 28
+     - 21 + L mod 8
+   * - 61.44 Msps
+     - 2
+     - 4
+     - 18 (12 + 6)
+     - 18 to 25
+     - 18 + L mod 8
+   * - 122.88 Msps
+     - 1
+     - 2
+     - 12
+     - 12 to 19
+     - 12 + L mod 8
+
+A block of the last pass also waits for room in its Farrow FIFO, and that
+wait grows with the buffer level, so a sample's time from its own store has
+no bound. A block that waits for room is written within 62 cycles of the
+read that frees it (2 cycles to register the room, then 5B and 20 cycles
+from the bound above), long before the resampler needs it. What the host
+controls is the store of the completing row. We define the transit T of a
+block as the time from that store, or from the channel reaching its start
+level if that is later, to the block's last FIFO write, over blocks that did
+not wait for room.
+
+The proof above bounds the final pass only, and the earlier passes rank
+below every final pass, so T was measured on the RTL.
+``tests/probes/hb_transit_tb.sv`` runs the four channel buffers, the engine
+and the resampler of ``duc`` with a link model and a host that sends each
+word when it is due, in packets of 1 to 62 payload words, with jitter,
+staggered starts and start levels from 0 to 512. It checks that every
+pass-through copy equals its stored sample and is written after its
+completing row. The 403 runs of ``tests/cases/hb_transit_sweep.args``
+(runs/sample_transit.rst) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - channel
+     - longest T
+     - longest wait after the read that frees room
+   * - 4 x 30.72 Msps (272 runs)
+     - 30.72 Msps
+     - 176 cycles
+     - 58 cycles
+   * - 122.88 + 3 x 30.72 Msps (115 runs)
+     - 30.72 Msps
+     - 157 cycles
+     - 55 cycles
+   * -
+     - 122.88 Msps
+     - 66 cycles
+     - 55 cycles
+   * - 61.44 + 3 x 30.72 Msps (16 runs)
+     - 30.72 Msps
+     - 151 cycles
+     - 52 cycles
+   * -
+     - 61.44 Msps
+     - 108 cycles
+     - 53 cycles
+
+The Farrow samples the FIFO head one cycle before it takes it, so a block
+is in time if its completing row is stored T + 2 cycles before the
+resampler reads the first sample that the block brings. Every underrun in
+these runs came after a row stored later than that, 159 cycles ahead of its
+read at most. T is the longest transit seen, not a bound.
+
+The engine load grows with N/M, since the resampler then takes more
+filtered samples per output. At 4 x 30.72 Msps it is 0.81 at N/M =
+49152/53125 and approaches 0.875 as N/M approaches 1. The final-pass bound
+holds for any N < M, because r stays below 1/4 and (D - 2B) / r stays above
+64 cycles, more than 5B + 2L = 50. The 48 runs of
+``tests/cases/hb_transit_ratio.args``, with N from 49152 to 53124 at
+M = 53125 and the host at the matching rate, had no underrun with a
+first-pass block in the buffer, and the buffer never fell below 16 samples
+while the resampler read. The earlier passes are covered by these runs, not
+by the proof.
+
 Elastic buffer depth
 --------------------
 
@@ -647,11 +750,16 @@ margin that no plausible tau erodes.
 Port budgets
 ------------
 
-Port budgets count from the mean clock arrival at each interface's port
-registers, so clock insertion delay is not part of them. The time inside the
-block is the period less the external delay and the setup uncertainty. The
-port registers of an interface stay within 30 ps of their mean, and the last
-column takes that off.
+Port budgets count from the mean clock arrival at the port registers, so
+clock insertion delay is not part of them. The time inside the block is the
+period less the external delay and the setup uncertainty. A port register
+whose clock arrives away from the mean loses that distance too. The sign-off
+clocks check holds every register on a port path within 5% of the period of
+the mean (47.1 ps on ``core_clk``, 256 ps on the lane clocks), and the last
+column takes that bar off. The release 1.4 runs measured at most 34.8 ps on
+``duc`` and 31.4 ps on ``duc_t6`` for ``core_clk`` (``func`` at SS) and at
+most 6.6 ps for a lane clock, so the blocks as built keep between 12 and 16 ps more than
+the last column on ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -661,25 +769,25 @@ column takes that off.
      - external delay
      - uncertainty
      - inside the block
-     - with 30 ps spread
+     - with the checked spread
    * - converter bus, ``dac_*`` out and ``dac_frame`` in
      - 941.2 ps
      - 612 ps
      - 28 ps
      - 301.2 ps
-     - 271.2 ps
+     - 254.1 ps
    * - read-back, ``rb_*`` in and out
      - 941.2 ps
      - 424 ps
      - 28 ps
      - 489.2 ps
-     - 459.2 ps
+     - 442.1 ps
    * - lane inputs
      - 5120 ps
      - 2000 ps
      - 150 ps
      - 2970 ps
-     - 2940 ps
+     - 2714 ps
 
 The 329 ps of the converter bus in the requirements is the period less the
 output delay, before uncertainty. Either figure holds a flop, a port buffer

@@ -186,9 +186,12 @@ Port budgets
 
 Every input and output delay in the SDC counts from the mean clock arrival
 at the block's registers. ``at_mean_arrival`` sets each delay against the
-clock pin of the register nearest that mean, at every corner, and the port
-registers of each interface stay within 30 ps of it. The budgets below are
-the time outside the block. The time left inside is derived in
+clock pin of the register nearest that mean, at every corner. The sign-off
+clocks check holds every register on a port path within 5% of its clock's
+period of the mean, which is 47.1 ps on ``core_clk`` and 256 ps on the lane
+clocks. The release 1.4 runs measured at most 34.8 ps on ``duc`` and
+31.4 ps on ``duc_t6`` (``core_clk``, ``func`` at SS), and at most 6.6 ps on
+a lane clock. The budgets below are the time outside the block. The time left inside is derived in
 *Ruddock-DUC signal processing*, section Port budgets.
 
 .. list-table::
@@ -244,19 +247,33 @@ the logic behind it is in reset. The release edges are given in
    * - ``core_rst_n``
      - Every register returns to its reset value, every channel stops and
        alignment is lost. ``rb_valid`` falls at once, without a clock edge,
-       and the response FIFO empties. The converter bus shows
-       ``dac_valid`` = 0 until the first ``dac_frame`` strobe after the
+       and the response FIFO empties. ``dac_valid``, ``dac_i`` and ``dac_q``
+       are 0 from the second rising edge of ``core_clk`` after
+       ``core_rst_n`` falls until the first ``dac_frame`` strobe after the
        release. Each lane drops its words until it has seen the reset end,
-       which takes at most 16 lane cycles after ``core_rst_n`` rises while
-       the lane clocks run.
+       which takes at most 17 lane cycles after ``core_rst_n`` rises while
+       the lane clocks run, or 16 lane cycles after the end of the lane's own
+       reset when that comes later.
    * - ``laneN_rst_n``
      - Lane N's elastic buffer empties and takes no words, also with the lane
        clock stopped. The core drops alignment, flushes all four lanes,
-       restarts every channel and acquires again once the reset has ended and
-       markers arrive. The core's registers keep their values.
+       restarts every channel and acquires again on the markers that arrive
+       after the flush. The flush discards the words that reach the other
+       lanes until the core has seen the lane come up, at most 6 core cycles
+       after its third rising clock edge after the reset. The core's
+       registers keep their values.
 
 After either reset the first packet is taken from the frame after the second
-marker, and it may carry a register read or write.
+marker that arrives after the flush, and it may carry a register read or
+write.
+
+The chip must release ``core_rst_n`` after the four lane resets. A lane that
+comes up during a flush is not popped by it, so lane resets that end 13 or
+more lane cycles apart can fill it and hold the block out of alignment until
+the next core reset. Released last, the core reset brings the lanes up
+together. Two lanes reset in operation with resets that end that far apart
+hang it in the same way. Registers are reached only over the aligned link,
+so the host then sees no read response until a core reset.
 
 Scan
 ----
@@ -904,6 +921,9 @@ runs):
    * - IR drop, worst rail (estimate)
      - 2.32%
      - 2.46%
+   * - port registers from their mean, ``core_clk`` at SS and FF
+     - 34.8 ps, 23.2 ps
+     - 31.4 ps, 28.5 ps
    * - ``scan_en`` in ``shift``: setup at SS, hold at FF
      - +2,769.3 ps, +39.9 ps
      - +2,751.4 ps, +45.0 ps

@@ -116,8 +116,8 @@ The block starts unaligned and acquires in three steps:
    marker on all four lanes; the other 63 are passed to the packet parser,
    whatever their value. A value equal to the marker in a packet is data.
 
-The block drops alignment, discards the contents of all four elastic buffers
-and returns to hunt when any of these happens:
+The block drops alignment, flushes the lanes and returns to hunt when any of
+these happens:
 
 - a lane is in reset (``laneN_rst_n`` low), or its reset has not yet been seen
   to end in the core domain,
@@ -126,15 +126,50 @@ and returns to hunt when any of these happens:
 - an expected marker is missing on any lane while aligned,
 - the core is reset.
 
-Each loss of alignment from the aligned state increments
-``ALIGN_LOSS_COUNT``; a return from verify to hunt does not. Link words that
-arrive while the block is not aligned are dropped. Lane words popped during
-a flush and lane words discarded in hunt are counted in ``DROPPED_WORDS``;
-the 63 link words of the verify frame are not. A lane
-word that arrives while that lane's elastic buffer is full (16 words) is
-lost; this appears as a missing marker at the next frame.
+A lane that is reset, or whose clock stops, discards the words it holds
+without a count.
 
-A lane tolerates up to 8 words of skew against the other lanes.
+A flush pops every lane that has been up throughout it, one word per cycle,
+while a drop condition holds and then until those lanes are empty. A lane that
+was down during the flush emptied its own buffer, so the flush leaves it alone
+and its words reach the hunt. After a lane reset the condition ends at most 6
+core cycles after the lane's third rising clock edge, and the lane's words
+from that edge on are kept. After a stopped lane clock runs again the
+condition ends at most 6 core cycles after its first rising edge. That lane's
+words from its third edge on are kept, and the first two can be lost. A flush
+started by an overflow or a missing marker ends at most 24 core cycles after
+its cause is seen. A lane word is seen from the core 4 to 5 core cycles after
+it is sampled.
+
+A lane that comes up during a flush is not popped, so when it reaches
+14 words while another lane is still down, the flush never ends. Lanes that
+come up 13 or more lane cycles apart can therefore hold the block out of
+alignment until ``core_rst_n`` is asserted (see Resets).
+
+A word that fails a marker check is not popped at once. After a failed
+verify, the hunt discards it on every lane where it is not the marker and
+keeps it where it is. After a loss from the aligned state, the flush
+discards it.
+
+In hunt, a lane whose head holds the marker value waits there for the other
+lanes. A marker value that is not a frame marker (packet data seen during a
+hunt) therefore holds its lane. If the frame marker reaches the other lanes
+within 12 words, the hunt takes the false marker with them and the verify
+fails. Otherwise the lane reaches 14 words and is flushed. In both cases a
+frame marker that arrives up to 17 words after the false one can be lost, and
+the block then acquires on a later frame.
+
+Each loss of alignment from the aligned state increments
+``ALIGN_LOSS_COUNT``. A return from verify to hunt does not. Link words that
+arrive while the block is not aligned are dropped. ``DROPPED_WORDS`` counts
+every lane word that a flush pops, the words that the core already holds
+toward an incomplete link word included, and every lane word that the hunt
+discards. The 63 link words of the verify frame are not counted. A lane word
+that arrives while that lane's elastic buffer is full (16 words) is lost.
+This appears as a missing marker at the next frame.
+
+A link word may reach one lane up to 8 lane cycles after it reaches another,
+in addition to the phase difference of their clocks.
 
 Packets
 ~~~~~~~
@@ -188,15 +223,19 @@ moves when ``rb_valid`` and ``rb_ready`` are both high at a rising edge of
 ``core_clk``. ``rb_valid`` stays high and ``rb_data`` stays unchanged until
 the beat moves. Responses leave in the order in which the reads were parsed.
 
-The response FIFO holds 8 responses. A read that finds it full is dropped:
+The response FIFO holds 8 responses. A response counts against the 8 until
+its second beat is on ``rb_data``. A read that finds the FIFO full is dropped:
 ``RB_DROP_COUNT`` increments and ``STICKY.RB_DROP`` is set. Writes never wait
 for reads. The host keeps at most eight reads outstanding, and detects a lost
 read by a missing tag: responses carry tags in the order of the reads, so a
 response whose tag is later than the one expected retires every tag between.
 
-The value of a read is sampled in the cycle in which the read is executed.
-A write and a later read of the same register in the next link word return
-the written value. Reads have no side effects.
+A packet executes at most 13 core cycles after the last lane word of its
+link word is sampled, in link-word order. A write takes effect at that edge,
+and a read returns the register values that stand after it. With the FIFO
+empty and ``rb_ready`` high, the read's first beat is on ``rb_data``
+3 cycles after the read executes. A write and a later read of the same register in
+the next link word return the written value. Reads have no side effects.
 
 The port accepts no beat while the core is in reset: ``rb_valid`` falls as
 soon as ``core_rst_n`` falls, without waiting for a clock edge, and stays 0
@@ -236,7 +275,7 @@ counts and is cleared in the same cycle counts from 0.
    * - ``0x0009``
      - ``DROPPED_WORDS``
      - counter
-     - lane words dropped in hunt and flush (all lanes)
+     - lane words discarded by the hunt or popped by a flush (all lanes)
    * - ``0x000A``
      - ``RB_DROP_COUNT``
      - counter
@@ -276,7 +315,7 @@ counts and is cleared in the same cycle counts from 0.
    * - ``+7``
      - ``CH_LEVEL``
      - RO
-     - bits 10:0, samples in the channel buffer
+     - bits 10:0, samples in the channel buffer, a multiple of 4
    * - ``+8``
      - ``CH_UNDERRUN_COUNT``
      - counter
@@ -319,20 +358,42 @@ no restart is in progress. Each of these events restarts the channel:
 - the channel's resampler input runs empty while it is producing (underrun,
   counted in ``CH_UNDERRUN_COUNT`` and ``STICKY``).
 
-A restart holds the channel out of running for 16 core cycles. While a
-channel is not running its buffer, filter histories, resampler input and
-phase are cleared, payload words for it are dropped, and its output slots
+A restart holds the channel out of running for 16 core cycles. For a register
+write the hold counts from the write's execution (see Register read-back).
+While a channel is not running its buffer, filter histories, resampler input
+and phase are cleared, payload words for it are dropped, and its output slots
 carry ``dac_valid`` = 0 with zero data.
 
 Once running, a channel stores payload words and starts processing when its
-buffer holds at least ``CH_START`` samples. The resampler starts producing
-once it has buffered enough filtered samples; from then on every output slot
-of the channel carries ``dac_valid`` = 1 until the next restart. The channel
-then produces exactly the output sequence that the processing below gives for
-the samples stored since the restart, from cleared state. A channel is
-producing from its first live output slot to its next restart.
+buffer holds at least ``CH_START`` samples. A write to ``CH_START`` while the
+channel is running takes effect only until the channel starts processing. The
+resampler starts producing once it has buffered enough filtered samples; from
+then on every output slot of the channel carries ``dac_valid`` = 1 until the
+next restart. The channel then produces exactly the output sequence that the
+processing below gives for the samples stored since the restart, from cleared
+state. A channel is producing from its first live output slot to its next
+restart.
 
-A payload word that finds the channel buffer full (1024 samples) is dropped,
+An underrun restart discards every sample that the channel still holds.
+Each half-band pass emits its input 12 samples late and works on blocks of
+8, so a stored sample x[m] reaches the resampler input only once sample
+``8 * floor((m + d) / 8) + 7`` is stored, where d is 21, 18 or 12 at 30.72,
+61.44 or 122.88 Msps. When the input stops after L samples stored since the
+restart, the last ``d + L mod 8`` of them never reach the resampler, and
+samples stored shortly before an underrun can still be on their way through
+the engine. At full load a sample took at most 176 core cycles from that
+later store, or from the start level if that came later, to the resampler
+input, unless the resampler input was full (*Ruddock-DUC signal
+processing*, section Transit to the resampler). This is the longest time
+seen in simulation, not a proven bound. No channel underran there while
+every sample x[n] with ``n mod 8 = 7`` was stored at least 178 core cycles
+before the resampler read the copy of x[n - d - 7], so an underrun under
+that condition points to a fault. A host that sends at exactly the channel's
+rate needs a start level that covers the transit. Such channels underran
+repeatedly at a start level of 0 and never at 64.
+
+The channel buffer stores and frees whole payload words, so ``CH_LEVEL`` is
+a multiple of 4. A payload word that finds 1024 samples stored is dropped,
 counted in ``CH_OVERFLOW_COUNT`` and sets ``STICKY``. A dropped word is
 missing from the processed sequence; the channel is not restarted.
 
@@ -387,11 +448,12 @@ from the generated package. TAPS is 4 in ``duc`` and 6 in the derivative
 block ``duc_t6``, whose ports, registers and cycle timing are those
 of ``duc`` apart from the ``ID`` value (*Ruddock-DUC signal processing*,
 section Six-tap level duc_t6).
-The software sets ``s`` and ``R`` from M so that
-``M >> s`` lies in [32768, 65535] and ``R = min(131071, floor(2^32 / (M >>
-s)))``. The software keeps N < M, so the resampler takes at most one sample
-per output. P is held in 32 bits. N = 49152 and
-M = 53125 convert 245.76 to 265.625 Msps exactly.
+The software sets ``s`` and ``R`` from M so that ``M >> s`` lies in [32768,
+65535] and ``R = min(131071, floor(2^32 / (M >> s)))``. The software keeps N <
+M, so the resampler takes at most one sample per output. The engine keeps up
+with any such ratio on all four channels at once (*Ruddock-DUC signal
+processing*, section Transit to the resampler). P is held in 32 bits. N =
+49152 and M = 53125 convert 245.76 to 265.625 Msps exactly.
 
 Output stage
 ~~~~~~~~~~~~
@@ -433,15 +495,16 @@ logic behind it is in reset.
      - effect
    * - ``core_rst_n``
      - Registers return to their reset values, all channels stop, alignment is
-       lost, the response FIFO empties, and the converter bus shows
-       ``dac_valid`` = 0 until the next strobe. Lane words arriving during a
-       core reset are dropped at the lanes.
+       lost and the response FIFO empties. ``dac_valid``, ``dac_i`` and
+       ``dac_q`` are 0 from the second rising edge of ``core_clk`` after
+       ``core_rst_n`` falls until the next strobe. Lane words arriving during
+       a core reset are dropped at the lanes.
    * - ``laneN_rst_n``
      - Lane N's elastic buffer empties and takes no words. The words it held
        are lost without a count. This holds with the lane clock stopped too. The core drops
        alignment, flushes all four lanes, restarts every channel and
-       re-acquires once the lane's reset has ended and markers arrive. The
-       core's registers keep their values.
+       re-acquires on the markers that arrive after the flush (see
+       Alignment). The core's registers keep their values.
 
 A reset ends inside the block a fixed number of clock edges after its port
 rises. Lane N's reset ends at the second rising edge of ``laneN_clk`` after
@@ -455,9 +518,16 @@ phase.
 After a core reset each lane drops words until it has seen the reset end.
 The core holds its reset flag to each lane until that lane's clock has run
 for 63 core cycles, so with the lane clocks running a lane takes words again
-at most 16 lane cycles after ``core_rst_n`` rises. Words dropped at a lane in
-this way are not counted.
+at most 17 lane cycles after ``core_rst_n`` rises. When the lane's own reset
+ends later, the lane takes words again 16 lane cycles after the end of that
+reset. Words dropped at a lane in this way are not counted.
+
+Lane resets that end 13 or more lane cycles apart, at power-up or in
+operation, can hang the flush (see Alignment). With ``core_rst_n`` released
+after the four lane resets, the lanes come up together, so the chip must
+release the core reset last. A core reset also ends a hung flush.
 
 Alignment needs the hunt marker and one verify frame, so the first packet
 after a reset is taken from the frame after the second marker, and a register
-read or write may be sent in that packet.
+read or write may be sent in that packet. The markers count from those that
+reach the lanes after the flush has ended (see Alignment).

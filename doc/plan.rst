@@ -211,10 +211,14 @@ lane_align
    );
 
 Hunt, verify and aligned follow the interface note. Flush pops every lane
-that holds a word, one word per cycle, until all four are empty, then returns
-to hunt. A lane that is not up is neither popped nor hunted. A lane that was
-down during the flush emptied its own buffer, so the flush leaves its new
-words, which may begin with the hunt marker, to the hunt.
+that has been up throughout it, one word per cycle, while a drop condition
+holds and then until those lanes are empty, and returns to hunt. The drop
+conditions are registered, so a flush outlasts its cause by a cycle. A lane
+that is not up is neither popped nor hunted. A lane that was down during the
+flush emptied its own buffer, so the flush leaves its new words, which may
+begin with the hunt marker, to the hunt. Such a lane that reaches the
+overflow level while another lane is still down holds the flush until a
+core reset.
 
 frame_parser
 ~~~~~~~~~~~~

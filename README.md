@@ -388,6 +388,15 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 
 ## Known weaknesses
 
+- The aligner's flush can hang. A lane that comes up during a flush is not
+  popped by it, and when it reaches 14 words while another lane is still
+  down, the overflow holds the flush until a core reset. Lane resets that
+  end 13 or more lane cycles apart, at power-up or in operation, can cause
+  it (runs/link_probe.rst). The interface note asks the chip to release
+  `core_rst_n` after the four lane resets, which brings the lanes up
+  together at power-up, but two lanes reset in operation can still hang the
+  block until the host misses its read responses and resets the core. The
+  RTL is unchanged in release 1.5, and no bench run resets lanes apart.
 - Two mutants survive on each level (29 of 30 caught, 19 of 20 in
   control). Lane 3's core-reset synchronizer reset value moves the first
   word that the lane takes after a core reset by one lane cycle, inside the
@@ -499,7 +508,7 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 | `views/` | the LEF abstract and the Liberty models of `func` and `shift` at SS and FF of each level, written by `make update-views` |
 | `doc/` | the plan, the interface, DSP derivations, design review, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
-| `tests/` | unit testbenches, cases and the bench script |
+| `tests/` | unit testbenches, cases and the bench script; `tests/probes/` holds the probe testbenches that measure the figures of runs/link_probe.rst and runs/sample_transit.rst, which no check runs |
 
 ## Tools
 
@@ -524,6 +533,8 @@ Each command takes `LEVEL=duc_t6` for the derivative.
 | `make update-views` | copies the LEF and Liberty of the hand-off into `views/`, which the rebuilt check holds to every new build |
 | `make image` | the picture of the routed block by unit, `doc/layout.png` (`doc/layout_duc_t6.png` for `duc_t6`) |
 | `bash tests/bench.sh` | the bench runs in Verilator, as `signoff` runs them |
+| `tests/probes/run_link_probe.sh TEST SEEDS` | one case of the link and read-back timing probe, over SEEDS draws of the clock phases |
+| `tests/probes/sweep_hb_transit.sh tests/cases/hb_transit_sweep.args` | the sample transit runs, with their summary |
 | `python3 model/gen_coeffs.py --taps 4` | rewrites the coefficient package of `duc` (`--taps 6 --out rtl/duc_t6_coeffs_pkg.sv` for `duc_t6`) |
 
 `build/` holds everything that is built. A stage reruns only when the content
