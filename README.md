@@ -143,6 +143,35 @@ clock tree order, the four-state X check, the lane-to-buffer latency, the
 model self-test and the reading of the hand-off views. Each of them has a
 planted fault that signoff judges, ten for each level (runs/faults.rst).
 
+## Release 1.5
+
+Release 1.5 changes documents only. The RTL, the bench, the flow, the
+layouts and the views are those of release 1.4 (commit 6a4b350), so both
+levels build the same databases.
+
+What changed for the chip team (doc/interface.rst, doc/integration.rst):
+
+- The flush of the lane aligner can hang. A lane that comes up during a
+  flush is not popped, and when it reaches 14 words while another lane is
+  still down, only a core reset ends the flush. Lane resets that end 13 or
+  more lane cycles apart can cause it (runs/link_probe.rst). The chip must
+  release `core_rst_n` after the four lane resets.
+- Alignment, flush, reset and read-back timing is given in core and lane
+  cycles as measured on the RTL over many clock phases
+  (runs/link_probe.rst). Two figures were corrected: a lane takes words
+  again at most 17 lane cycles after `core_rst_n` rises (16 before), and a
+  false marker can cost the frame marker up to 17 words after it.
+- Underrun: the samples that never reach the resampler when the input stops
+  are `d + L mod 8` with d = 21, 18 or 12 at 30.72, 61.44 or 122.88 Msps,
+  and a stored sample took at most 176 core cycles at full load to reach
+  the resampler after the store that completes its block (simulation, not
+  a bound, runs/sample_transit.rst). The engine keeps up for any N < M.
+- Port budgets: the sign-off clocks check holds the port registers to 5%
+  of the period of their mean (47.1 ps on `core_clk`). The release 1.4 runs
+  measured 34.8 ps on `duc` and 31.4 ps on `duc_t6`, over the 30 ps that
+  the documents gave before, and the time left inside the block is now
+  derived from the 47.1 ps bar.
+
 ## Release 1.4
 
 Release 1.4 is commit 6a4b350. It mends the converter bus at core reset
