@@ -260,8 +260,8 @@ the logic behind it is in reset. The release edges are given in
        restarts every channel and acquires again on the markers that arrive
        after the flush. The flush discards the words that reach the other
        lanes until the core has seen the lane come up, at most 6 core cycles
-       after its third rising clock edge after the reset. The core's
-       registers keep their values.
+       after its third rising clock edge after the reset, and then until
+       those lanes are empty. The core's registers keep their values.
 
 After either reset the first packet is taken from the frame after the second
 marker that arrives after the flush, and it may carry a register read or
@@ -928,3 +928,11 @@ runs):
      - +2,769.3 ps, +39.9 ps
      - +2,751.4 ps, +45.0 ps
 
+Release 1.5
+-----------
+
+Release 1.5 changes the documents only. The blocks, views and figures are
+those of release 1.4. Its one new rule for the chip is in Resets above:
+``core_rst_n`` must be released after the four lane resets, because a
+flush of the lane aligner can hang when lanes come up 13 or more lane
+cycles apart, and only a core reset ends it (runs/link_probe.rst).

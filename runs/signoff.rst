@@ -764,3 +764,27 @@ applicable: antenna, levels, record`` and the same for ``duc_t6``, in
 ``runs/signoff.csv``: ``duc`` changed in cell area, power, synthesized
 cells and wire length, and ``duc_t6`` also in hold (+4.986 to +11.145 ps)
 and setup.
+
+Release 1.5 runs
+----------------
+
+Release 1.5 changes documents only, and adds the probe testbenches of
+runs/link_probe.rst and runs/sample_transit.rst, which no stage reads. Each
+level ran in its release 1.4 clone, moved to be669f8, with ``make
+LEVEL=... signoff SIGNOFF_ARGS="--release -j 7"``. No stage's inputs had
+changed, so make ran signoff and the own checks alone, side by side, in
+2,804 s (``duc``) and 2,995 s (``duc_t6``).
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 521 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc: 32 passed; not applicable: antenna, levels
+   PASS  faults       10 of 10 items passed, 552 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc_t6: 32 passed; not applicable: antenna, levels
+
+Every figure of both ``report.json`` files equals that of the release 1.4
+run, except the time of the RTL simulation. Every own check passed on both
+builds.

@@ -43,32 +43,47 @@ nearest named cells through the signal nets, so the clock trees stay grey.
 
 ## Status
 
-**SIGNOFF PASS for both levels, release 1.4 (commit 6a4b350).** Release
-1.4 mends the converter bus at core reset entry: `dac_i` and `dac_q` now
-take the reset at the same edge as `dac_valid`, and the new bench run
-`test=core_reset_bus` fails on the released output stage and passes on the
-new one (runs/reset_round.rst). Each level's released layout is patched by
-an ECO round (`build/duc_eco/`, `build/duc_t6_eco/`). At 6a4b350 `make
-LEVEL=... signoff SIGNOFF_ARGS="--release -j 7"` gave `SIGNOFF PASS duc:
-32 passed; not applicable: antenna, levels` and `SIGNOFF PASS duc_t6: 32
-passed; not applicable: antenna, levels`, with lock, rebuilt (5 of 5),
-faults (10 of 10 caught), record (19 of 19), `frozen` (7 of 7) and `equiv`
-(6 of 6) judged on both, and every own check passed on the same builds
-(runs/signoff.rst, section Release 1.4 runs). Each ran in a clone of its
-own beside the locked limits, whose start stages were built from an empty
-`build/` at 625125b; the clone then moved to 6a4b350, which changes no
-start stage's output (the start synthesis ran again and gave the same
-netlist), and one make ran the round, the views, signoff and the own
-checks. The makes at 6a4b350 took 4,501 s (`duc`) and 5,059 s (`duc_t6`),
-side by side, and peaked at 21.2 and 22.3 GB. `make ci` passed at 6a4b350
-in 18 min 16 s (runs/ci_time.rst).
+**SIGNOFF PASS for both levels, release 1.5 (commit be669f8).** Release 1.5
+changes documents only: the interface note and the integration notes now
+give alignment, flush, reset, read-back and channel timing as measured on
+the RTL (runs/link_probe.rst, runs/sample_transit.rst), and the port
+budgets from the sign-off bar of the port-register spread. They also list a
+fault found by those runs: the lane aligner's flush can hang when lanes come
+up 13 or more lane cycles apart, until a core reset (Known weaknesses). The
+design is that of release 1.4. At be669f8 `make LEVEL=... signoff
+SIGNOFF_ARGS="--release -j 7"`, in the release 1.4 clones, ran signoff and
+the own checks alone and gave `SIGNOFF PASS duc: 32 passed; not applicable:
+antenna, levels` and `SIGNOFF PASS duc_t6: 32 passed; not applicable:
+antenna, levels`, with every figure equal to release 1.4's and every own
+check passed (runs/signoff.rst, section Release 1.5 runs). `make ci` passed
+at be669f8 in 18 min 51 s (runs/ci_time.rst).
+
+Release 1.4 (commit 6a4b350) mends the converter bus at core reset entry:
+`dac_i` and `dac_q` now take the reset at the same edge as `dac_valid`,
+and the bench run `test=core_reset_bus` fails on the released output stage
+and passes on the new one (runs/reset_round.rst). Each level's released
+layout is patched by an ECO round (`build/duc_eco/`, `build/duc_t6_eco/`).
+At 6a4b350 `make LEVEL=... signoff SIGNOFF_ARGS="--release -j 7"` gave
+SIGNOFF PASS on both levels, 32 passed, with lock, rebuilt (5 of 5), faults
+(10 of 10 caught), record (19 of 19), `frozen` (7 of 7) and `equiv` (6 of
+6) judged on both, and every own check passed (runs/signoff.rst, section
+Release 1.4 runs). Each ran in a clone of its own beside the locked limits,
+whose start stages were built from an empty `build/` at 625125b; the clone
+then moved to 6a4b350, which changes no start stage's output (the start
+synthesis ran again and gave the same netlist), and one make ran the round,
+the views, signoff and the own checks. The makes at 6a4b350 took 4,501 s
+(`duc`) and 5,059 s (`duc_t6`), side by side, and peaked at 21.2 and
+22.3 GB. The figures in the tables below come from those runs.
 
 Figures that rest on the SRAM macros' typical-only views (every path that
 touches a macro, and the power and drop) are estimates.
 
 What is open is listed in `signoff/pending`, one row per miss with its
 figure. `duc` has one row, `model_tone_snr`, the model's tone-SNR bar at
-TAPS = 4, a bar of the project's own. `duc_t6` has no row.
+TAPS = 4, a bar of the project's own. `duc_t6` has no row. The flush hang
+of the lane aligner is open on both levels. No check or bench run measures
+it, so it stands under Known weaknesses with its figures until the aligner
+is repaired.
 
 ### Targets of `duc`
 
