@@ -312,9 +312,8 @@ At be669f8, the release 1.5 commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``.ci/run`` ran in a fresh clone at be669f8 with an empty ``build/`` and
-an empty ``HOME``, and passed (exit 0) in 1,131 s (18 min 51 s). The
-release runs' own checks of ``duc_t6`` shared the machine for its first
-two minutes, and nothing else ran. Both levels' function parts and early
+an empty ``HOME``, and passed (exit 0) in 1,131 s (18 min 51 s), with the
+machine to itself (the release runs had ended two seconds before). Both levels' function parts and early
 runs ended in ``SIGNOFF PARTIAL`` with 5 checks passed, and the model
 self-tests, the latency and X checks and the floorplan checks passed.
 

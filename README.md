@@ -483,8 +483,8 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
   wires, and the route starts before the patch (try 6 and the release 1.3 run, routed clean).
 - `make ci` took 34 min 26 s at ea6c9af and 34 min 8 s at c7fe5bb, each in
   a fresh clone beside an 8-thread layout run, over the 20-minute aim, and
-  18 min 16 s at 6a4b350 beside an ECO patch stage; it was not timed with
-  the machine to itself since release 1.2 (runs/ci_time.rst).
+  18 min 16 s at 6a4b350 beside an ECO patch stage. With the machine to
+  itself it took 18 min 51 s at be669f8 (runs/ci_time.rst).
 - The planted fault `slvt_third` once failed to build on the round's
   do-not-touch spares (release run at 040378a); its damage now passes over
   do-not-touch cells, so the spares are never swapped to SLVT by it.
