@@ -187,6 +187,10 @@ What changed for the chip team (doc/interface.rst, doc/integration.rst):
   the documents gave before, and the time left inside the block is now
   derived from the 47.1 ps bar.
 
+Listed misses at the release: `duc`: `model_tone_snr`, as at releases 1.0
+to 1.4. `duc_t6`: none. The flush hang stands open under Known weaknesses
+on both levels.
+
 ## Release 1.4
 
 Release 1.4 is commit 6a4b350. It mends the converter bus at core reset
