@@ -17,7 +17,7 @@
     "rtl/hb_engine.sv",
     "rtl/hb_mac.sv",
     "rtl/hb_sched.sv",
-    "rtl/lane_align.sv",
+    "rtl/lane_align_start.sv",
     "rtl/lane_rx.sv",
     "rtl/out_stage_start.sv",
     "rtl/rb_fifo.sv",

@@ -71,13 +71,16 @@ module lane_align (
   // A lane that goes down empties its own buffer, so every word that it holds
   // after coming back arrived after the loss. The flush leaves such a lane
   // alone, and its first word, which can be the hunt marker, reaches the hunt.
+  // A fresh lane that is up and reaches the overflow level, because the flush
+  // still waits on a lane that is down, loses its mark: from then on the
+  // flush pops it like any other lane, so it drains and the flush can end.
   always_ff @(posedge clk) begin
     if (rst) begin
       fresh_q <= 4'h0;
     end else if (state_next != FLUSH) begin
       fresh_q <= 4'h0;
     end else begin
-      fresh_q <= fresh_q | ~lane_up;
+      fresh_q <= (fresh_q | ~lane_up) & ~(lane_overflow & lane_up);
     end
   end
 
