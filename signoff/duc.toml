@@ -5,9 +5,9 @@ design = "design.json"
 # set for blocks of a few thousand.
 patience = 4
 
-# The ECO round of release 1.4 writes the patched block into a folder of
-# its own, and its synthesis of the new RTL is the netlist that the patched
-# block must equal.
+# The ECO round writes the patched block into a folder of its own, and
+# its synthesis of the new RTL is the netlist that the patched block must
+# equal.
 [files]
 synth = "build/duc_eco/1_synth.v"
 odb = "build/duc_eco/6_final.odb"
@@ -15,12 +15,14 @@ gds = "build/duc_eco/6_final.gds"
 
 # ECO ROUND
 # The layout of release 1.2 is held: no start cell moves, and the ports,
-# pins, outline and clock tree stay as they were.
+# pins, outline and clock tree stay as they were. The names under except are
+# those of the round's patch record, listed by flow/frozen_except.py.
 [frozen]
 start = "build/duc_eco/start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "place6352", "place6353", "_112700_", "_112702_", "_112705_",
+  "place6352", "place6353", "_100279_", "_100284_", "_100285_",
+  "_100286_", "_100287_", "_112700_", "_112702_", "_112705_",
   "_112707_", "_112709_", "_112715_", "_112717_", "_112718_",
   "_112719_", "_112720_", "_112721_", "_112722_", "_112723_",
   "_112724_", "_112725_", "_112726_", "_112727_", "_112728_",
@@ -59,8 +61,9 @@ except = [
   "_112904_", "_112905_", "_112906_", "_147529_", "_147530_",
   "_147531_", "_147532_", "_147533_", "_147534_", "_147535_",
   "_147536_", "_147537_", "_147538_", "_147539_", "_147540_",
+  "_148150_",
 ]
-reason = "the 195 gates named are the old cones of dac_i and dac_q, swept once the patch drove their D pins with the data reset of release 1.4"
+reason = "the 201 gates named are the old cones of dac_i and dac_q (the data reset of release 1.4) and of u_align.fresh_q (_100279_ to _100287_ and _148150_, the flush mend of release 1.6), swept once the patch drove their D pins"
 
 # MODES
 [[mode]]

@@ -15,57 +15,59 @@ gds = "build/duc_t6_eco/6_final.gds"
 
 # ECO ROUND
 # The layout of release 1.2 is held: no start cell moves, and the ports,
-# pins, outline and clock tree stay as they were.
+# pins, outline and clock tree stay as they were. The names under except are
+# those of the round's patch record, listed by flow/frozen_except.py.
 [frozen]
 start = "build/duc_t6_eco/start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "spare_*",
-  "_105767_", "_105768_", "_105769_", "_105770_", "_105771_",
-  "_105772_", "_105773_", "_105774_", "_105775_", "_105776_",
-  "_105777_", "_105778_", "_105779_", "_105780_", "_105781_",
-  "_105782_", "_105783_", "_105784_", "_105785_", "_105786_",
-  "_116657_", "_116659_", "_116662_", "_116664_", "_116666_",
-  "_116672_", "_116674_", "_116675_", "_116676_", "_116677_",
-  "_116678_", "_116679_", "_116680_", "_116681_", "_116683_",
-  "_116684_", "_116685_", "_116686_", "_116687_", "_116688_",
-  "_116689_", "_116690_", "_116692_", "_116693_", "_116694_",
-  "_116695_", "_116696_", "_116697_", "_116698_", "_116699_",
-  "_116700_", "_116701_", "_116702_", "_116703_", "_116704_",
-  "_116705_", "_116706_", "_116707_", "_116708_", "_116709_",
-  "_116711_", "_116712_", "_116713_", "_116714_", "_116715_",
-  "_116716_", "_116717_", "_116718_", "_116719_", "_116721_",
-  "_116722_", "_116723_", "_116724_", "_116725_", "_116726_",
-  "_116727_", "_116728_", "_116730_", "_116731_", "_116732_",
-  "_116733_", "_116734_", "_116735_", "_116736_", "_116737_",
-  "_116739_", "_116741_", "_116742_", "_116743_", "_116744_",
-  "_116745_", "_116746_", "_116747_", "_116748_", "_116750_",
-  "_116751_", "_116752_", "_116753_", "_116754_", "_116755_",
-  "_116756_", "_116757_", "_116759_", "_116760_", "_116761_",
-  "_116762_", "_116763_", "_116764_", "_116765_", "_116766_",
-  "_116767_", "_116768_", "_116769_", "_116770_", "_116771_",
-  "_116772_", "_116773_", "_116774_", "_116775_", "_116776_",
-  "_116778_", "_116779_", "_116780_", "_116781_", "_116782_",
-  "_116783_", "_116784_", "_116785_", "_116786_", "_116788_",
-  "_116789_", "_116790_", "_116791_", "_116792_", "_116793_",
-  "_116794_", "_116795_", "_116797_", "_116798_", "_116799_",
-  "_116800_", "_116801_", "_116802_", "_116803_", "_116804_",
-  "_116806_", "_116808_", "_116809_", "_116810_", "_116811_",
-  "_116812_", "_116813_", "_116814_", "_116815_", "_116817_",
-  "_116818_", "_116819_", "_116820_", "_116821_", "_116822_",
-  "_116823_", "_116824_", "_116825_", "_116826_", "_116827_",
-  "_116828_", "_116829_", "_116830_", "_116831_", "_116832_",
-  "_116833_", "_116834_", "_116835_", "_116836_", "_116837_",
-  "_116838_", "_116839_", "_116840_", "_116841_", "_116842_",
-  "_116843_", "_116844_", "_116845_", "_116846_", "_116847_",
-  "_116848_", "_116849_", "_116850_", "_116851_", "_116852_",
-  "_116853_", "_116854_", "_116855_", "_116856_", "_116857_",
-  "_116858_", "_116859_", "_116860_", "_116861_", "_116862_",
-  "_116863_", "_155032_", "_155033_", "_155034_", "_155035_",
-  "_155036_", "_155037_", "_155048_", "_155049_", "_155050_",
-  "_155051_", "_155052_", "_155053_",
+  "_103471_", "_103472_", "_103474_", "_103476_", "_105767_",
+  "_105768_", "_105769_", "_105770_", "_105771_", "_105772_",
+  "_105773_", "_105774_", "_105775_", "_105776_", "_105777_",
+  "_105778_", "_105779_", "_105780_", "_105781_", "_105782_",
+  "_105783_", "_105784_", "_105785_", "_105786_", "_116657_",
+  "_116659_", "_116662_", "_116664_", "_116666_", "_116672_",
+  "_116674_", "_116675_", "_116676_", "_116677_", "_116678_",
+  "_116679_", "_116680_", "_116681_", "_116683_", "_116684_",
+  "_116685_", "_116686_", "_116687_", "_116688_", "_116689_",
+  "_116690_", "_116692_", "_116693_", "_116694_", "_116695_",
+  "_116696_", "_116697_", "_116698_", "_116699_", "_116700_",
+  "_116701_", "_116702_", "_116703_", "_116704_", "_116705_",
+  "_116706_", "_116707_", "_116708_", "_116709_", "_116711_",
+  "_116712_", "_116713_", "_116714_", "_116715_", "_116716_",
+  "_116717_", "_116718_", "_116719_", "_116721_", "_116722_",
+  "_116723_", "_116724_", "_116725_", "_116726_", "_116727_",
+  "_116728_", "_116730_", "_116731_", "_116732_", "_116733_",
+  "_116734_", "_116735_", "_116736_", "_116737_", "_116739_",
+  "_116741_", "_116742_", "_116743_", "_116744_", "_116745_",
+  "_116746_", "_116747_", "_116748_", "_116750_", "_116751_",
+  "_116752_", "_116753_", "_116754_", "_116755_", "_116756_",
+  "_116757_", "_116759_", "_116760_", "_116761_", "_116762_",
+  "_116763_", "_116764_", "_116765_", "_116766_", "_116767_",
+  "_116768_", "_116769_", "_116770_", "_116771_", "_116772_",
+  "_116773_", "_116774_", "_116775_", "_116776_", "_116778_",
+  "_116779_", "_116780_", "_116781_", "_116782_", "_116783_",
+  "_116784_", "_116785_", "_116786_", "_116788_", "_116789_",
+  "_116790_", "_116791_", "_116792_", "_116793_", "_116794_",
+  "_116795_", "_116797_", "_116798_", "_116799_", "_116800_",
+  "_116801_", "_116802_", "_116803_", "_116804_", "_116806_",
+  "_116808_", "_116809_", "_116810_", "_116811_", "_116812_",
+  "_116813_", "_116814_", "_116815_", "_116817_", "_116818_",
+  "_116819_", "_116820_", "_116821_", "_116822_", "_116823_",
+  "_116824_", "_116825_", "_116826_", "_116827_", "_116828_",
+  "_116829_", "_116830_", "_116831_", "_116832_", "_116833_",
+  "_116834_", "_116835_", "_116836_", "_116837_", "_116838_",
+  "_116839_", "_116840_", "_116841_", "_116842_", "_116843_",
+  "_116844_", "_116845_", "_116846_", "_116847_", "_116848_",
+  "_116849_", "_116850_", "_116851_", "_116852_", "_116853_",
+  "_116854_", "_116855_", "_116856_", "_116857_", "_116858_",
+  "_116859_", "_116860_", "_116861_", "_116862_", "_116863_",
+  "_155032_", "_155033_", "_155034_", "_155035_", "_155036_",
+  "_155037_", "_155048_", "_155049_", "_155050_", "_155051_",
+  "_155052_", "_155053_", "_156391_",
 ]
-reason = "spare cells, 80 flip-flops among them, are added for later metal-only changes; the 213 gates named are the old cones of u_regs.push_data_q[13] (_105767_ to _105786_, the ID value) and of dac_i and dac_q (the data reset of release 1.4), swept once the patch drove their D pins"
+reason = "spare cells, 80 flip-flops among them, are added for later metal-only changes; the 218 gates named are the old cones of u_regs.push_data_q[13] (_105767_ to _105786_, the ID value), of dac_i and dac_q (the data reset of release 1.4) and of u_align.fresh_q (_103471_ to _103476_ and _156391_, the flush mend of release 1.6), swept once the patch drove their D pins"
 
 # Flat timing at a top has cost a block 4 to 6 ps of hold, so the block
 # keeps 6 ps at every corner.
