@@ -532,6 +532,7 @@ module duc_tb;
   logic [127:0] link_ring [RING];
   int           generated = -1;
   int           quiet_until = NEVER;
+  int           marker_from = 0;                // frame markers before this link word go out as idle words
   int           packet_left = 0;
   int           packet_channel = 0;
   bit           packet_junk = 1'b0;
@@ -793,6 +794,8 @@ module duc_tb;
 
     if (position == 0) begin
       link_word = {4{MARKER}};
+      if (index < marker_from)
+        make_idle();
       frame_dead = 1'b0;
       if (packet_left != 0)
         fail("bench packet crosses a marker");
@@ -1707,6 +1710,136 @@ module duc_tb;
     lane_lost_index[lane] = -1;
   endtask
 
+  // LANES BACK APART
+  // Two lanes go down together amid traffic and come back 20 to 60 lane cycles
+  // apart, so the lane that comes back first fills up while the other is still
+  // down. The link carries no marker from then until 24 lane cycles after the
+  // later lane is up, which is its reset end or the first edge of its restarted
+  // clock. The plan runs backwards from hunt marker 64F to the assertion.
+  localparam int MARKER_LEAD = 24;               // lane cycles from the later lane up to the hunt marker
+  localparam int EXECUTE_CYCLES = 13;            // last lane word sampled to packet execution
+  localparam int FIRST_BEAT_CYCLES = 3;          // read execution to first beat, FIFO empty
+
+  // Link words 1 to 4 of frame F+1 carry a CH_GAIN write and three reads. The
+  // channels are not producing yet, so the new gain applies from their first
+  // output and the bench model checks it there.
+  task automatic access_after_apart(int frame, int channel);
+    logic [31:0] gain;
+    int          tags [3];
+    int          first_index;
+    int          limit;
+    real         deadline;
+    real         sampled;
+    bit          missing;
+    gain = 32'($urandom_range(8192, 24575));
+    queue_write(channel_reg(channel, CH_GAIN), gain);
+    tags[0] = queue_read(channel_reg(channel, CH_GAIN), CHECK_MIRROR, 0, 0);
+    tags[1] = queue_read(REG_STATUS, CHECK_EXACT, 32'h0000_00F1, 32'h0000_00FF);
+    tags[2] = queue_read(REG_ALIGN_LOSS, CHECK_EXACT, align_loss_count[31:0], 32'hFFFF_FFFF);
+    first_index = 64 * (frame + 1) + 1;
+    quiet_until = first_index;
+    wait_index(quiet_until);
+    for (int c = 0; c < 4; c++) begin
+      if (state[c] == STATE_DRAIN) begin
+        if (last_live[c])
+          fail($sformatf("channel %0d still produces after the loss of alignment", c));
+        state[c] = STATE_OFF;
+      end
+      if (mirror_ctrl[c][0])
+        start_sequence(c);
+    end
+    wait_commands_sent();
+    if (last_command_index != first_index + 3)
+      fail($sformatf("bench sent the write and reads in link words %0d to %0d, not %0d to %0d", last_command_index - 3,
+                     last_command_index, first_index, first_index + 3));
+
+    // Each read may wait behind the responses ahead of it, two beats each.
+    // The limit doubles the interface figures.
+    limit = 2 * (EXECUTE_CYCLES + FIRST_BEAT_CYCLES + 2 * 3);
+    deadline = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      sampled = sample_time(k, lane_cycle_of(k, last_command_index));
+      if (sampled > deadline)
+        deadline = sampled;
+    end
+    deadline += real'(limit) * core_period_ns;
+    do begin
+      @(negedge core_clk);
+      missing = 1'b0;
+      for (int t = 0; t < 3; t++)
+        if (!read_done[tags[t]])
+          missing = 1'b1;
+    end while (missing && $realtime < deadline);
+
+    if (missing) begin
+      for (int t = 0; t < 3; t++)
+        if (!read_done[tags[t]])
+          fail($sformatf("no response to read tag %0d in link word %0d within %0d core cycles of its last lane word, so the block did not take frame %0d after hunt marker %0d",
+                         tags[t], first_index + 1 + t, limit, frame + 1, 64 * frame));
+      finish_run();
+    end
+  endtask
+
+  task automatic lanes_apart_event(int first, int later, bit stop_later, int apart, int channel);
+    int  hold;
+    int  skip;
+    int  frame;
+    int  up_word;
+    int  candidate;
+    int  first_release;
+    real assert_time;
+    real gap;
+    real lead;
+    string how;
+    hold = int'($urandom_range(20, 200));
+    wait_link_settled();
+
+    // plan from the hunt marker back
+    skip = (lane_phase_ns[later] < lane_phase_ns[first]) ? 1 : 0;
+    frame = generated / 64;
+    do begin
+      frame++;
+      up_word = NEVER;
+      for (int k = 0; k < 4; k++) begin
+        candidate = lane_cycle_of(k, 64 * frame) - MARKER_LEAD
+                  + int'($floor((lane_phase_ns[k] - lane_phase_ns[later]) / LANE_PERIOD_NS));
+        if (candidate < up_word)
+          up_word = candidate;
+      end
+      first_release = up_word - 1 - apart - skip;
+      assert_time = sample_time(first, first_release) - LANE_PERIOD_NS / 2.0 - real'(hold) * core_period_ns;
+    end while (assert_time < $realtime + LANE_PERIOD_NS);
+
+    // both lanes down at once
+    #(assert_time - $realtime);
+    begin_link_loss();
+    marker_from = 64 * frame;
+    lane_reset_out[first] = 1'b0;
+    lane_reset_to[first] = first_release;
+    if (stop_later) begin
+      lane_stop_from[later] = lane_cycle[later];
+      lane_stop_to[later] = up_word;
+    end else begin
+      lane_reset_out[later] = 1'b0;
+      lane_reset_to[later] = up_word - 1;
+    end
+    @(negedge core_clk);
+    set_drain_deadline(cycle + 300);
+
+    gap = (sample_time(later, up_word) - sample_time(first, first_release + 1)) / LANE_PERIOD_NS;
+    lead = real'(NEVER);
+    for (int k = 0; k < 4; k++)
+      if (sample_time(k, lane_cycle_of(k, 64 * frame)) - sample_time(later, up_word) < lead * LANE_PERIOD_NS)
+        lead = (sample_time(k, lane_cycle_of(k, 64 * frame)) - sample_time(later, up_word)) / LANE_PERIOD_NS;
+    how = stop_later ? "clock stopped" : "reset";
+    $display("lanes apart: lane %0d reset for %0d core cycles, lane %0d %s, up %0.2f lane cycles later, hunt marker %0d %0.2f lane cycles after that",
+             first, hold, later, how, gap, 64 * frame, lead);
+
+    while (lane_cycle[later] <= up_word + 1)
+      @(negedge core_clk);
+    access_after_apart(frame, channel);
+  endtask
+
   function automatic void on_core_reset();
     phase_set = 1'b0;
     quiet_until = NEVER;
@@ -2207,6 +2340,50 @@ module duc_tb;
     wait_cycles(500);
   endtask
 
+  // The first lane and the later one change from event to event, and the
+  // events cover both ends of the spread.
+  task automatic test_lanes_back_apart();
+    configure_nominal(0, 2);
+    configure_nominal(1, 1);
+    configure_nominal(2, 2);
+    configure_nominal(3, 1);
+    start_enabled(4'hF);
+    wait_producing(4'hF, 8000);
+    lanes_apart_event(0, 1, 1'b0, 20, 0);
+    wait_producing(4'hF, 8000);
+    wait_cycles(200);
+    lanes_apart_event(3, 2, 1'b0, 59, 1);
+    wait_producing(4'hF, 8000);
+    wait_cycles(200);
+    lanes_apart_event(1, 3, 1'b0, int'($urandom_range(20, 59)), 2);
+    wait_producing(4'hF, 8000);
+    wait_cycles(200);
+    lanes_apart_event(2, 0, 1'b0, int'($urandom_range(20, 59)), 3);
+    wait_producing(4'hF, 8000);
+    wait_cycles(300);
+  endtask
+
+  task automatic test_lane_back_stopped();
+    configure_nominal(0, 1);
+    configure_nominal(1, 2);
+    configure_nominal(2, 1);
+    configure_nominal(3, 2);
+    start_enabled(4'hF);
+    wait_producing(4'hF, 8000);
+    lanes_apart_event(0, 1, 1'b1, 59, 3);
+    wait_producing(4'hF, 8000);
+    wait_cycles(200);
+    lanes_apart_event(2, 3, 1'b1, 20, 2);
+    wait_producing(4'hF, 8000);
+    wait_cycles(200);
+    lanes_apart_event(3, 0, 1'b1, int'($urandom_range(20, 59)), 1);
+    wait_producing(4'hF, 8000);
+    wait_cycles(200);
+    lanes_apart_event(1, 2, 1'b1, int'($urandom_range(20, 59)), 0);
+    wait_producing(4'hF, 8000);
+    wait_cycles(300);
+  endtask
+
   task automatic test_lane_faults();
     int first_tag;
     configure_nominal(0, 0);
@@ -2544,6 +2721,10 @@ module duc_tb;
       test_lane_reset();
     else if (test_name == "lane_stop_reset")
       test_lane_stop_reset();
+    else if (test_name == "lanes_back_apart")
+      test_lanes_back_apart();
+    else if (test_name == "lane_back_stopped")
+      test_lane_back_stopped();
     else if (test_name == "lane_faults")
       test_lane_faults();
     else if (test_name == "registers")
