@@ -296,6 +296,9 @@ module link_probe_tb;
   int aligned_index = -1;
   int flush_end = -1;
   longint pops_counted = 0;
+  int lane_flush_pops [4] = '{0, 0, 0, 0};
+  int fresh_clear_edge [4] = '{-1, -1, -1, -1};
+  logic [3:0] fresh_prev = 4'h0;
   int verify_fail_edge = -1;
   bit measure_seen = 1'b1;
   int debug_from = -1;
@@ -390,6 +393,13 @@ module link_probe_tb;
     // counted pops, mirrored from what the align unit pops
     if (state == FLUSH || (state == HUNT && !(p_hunt_take && !p_drop)))
       pops_counted += $countones(p_pop);
+    if (state == FLUSH)
+      for (int k = 0; k < 4; k++)
+        lane_flush_pops[k] += int'(p_pop[k]);
+    for (int k = 0; k < 4; k++)
+      if (fresh_prev[k] && !p_fresh[k] && state == FLUSH)
+        fresh_clear_edge[k] = e - 1;
+    fresh_prev = p_fresh;
 
     if (debug_from >= 0 && e >= debug_from && e < debug_from + debug_len)
       $display("DBG e=%0d st=%0d drop=%0d up=%b hv=%b pop=%b fresh=%b head=%0d,%0d,%0d,%0d lvl=%0d,%0d,%0d,%0d load=%b disc=%b alive=%b hold=%b l3=%0d",
@@ -468,7 +478,7 @@ module link_probe_tb;
         link_sample_time[j] = $realtime;
     end
 
-    if (test == "reset" || test == "stop" || test == "stopfull") begin
+    if (test == "reset" || test == "stop" || test == "stopfull" || test == "tworeset" || test == "twostop") begin
       if (k == test_lane && restart_edges > 0 && restart_edges <= 3) begin
         mark_time[restart_edges] = $realtime;
         mark_edge[restart_edges] = lane_edges[k];
@@ -682,7 +692,8 @@ module link_probe_tb;
       "rbfifo": test_rb_fifo();
       "latency": test_latency();
       "stagger": test_stagger();
-      "tworeset": test_two_reset();
+      "tworeset": test_two_down(1'b0);
+      "twostop": test_two_down(1'b1);
       "recover": test_recover();
       default: $display("unknown test %s", test);
     endcase
@@ -801,22 +812,51 @@ module link_probe_tb;
     $display("RESULT recover lane1_release=%0d hung=%0d aligned=%0d edge=%0d", arg_a, hung, p_aligned, core_edges);
   endtask
 
-  // TWO LANE RESETS WHILE ALIGNED
-  // lanes 1 and 2 enter reset together, lane 2 leaves after 4 lane cycles, lane 1 after a
-  task automatic test_two_reset();
+  // TWO LANES DOWN WHILE ALIGNED
+  // Lanes 1 and 2 go down together, lane 2 by a reset of 4 lane cycles and
+  // lane 1 by a reset (tworeset) or a stopped clock (twostop) of a lane
+  // cycles. The flush end and the pops are counted from lane 1's first
+  // kept word, its third edge after a reset and its first after a stop.
+  task automatic test_two_down(bit stop);
     int n0;
+    int kept_edge;
+    int flush_end_after;
+    int first_end_after;
+    int flushes_before;
+    logic [31:0] count_start;
     power_up();
     wait_aligned();
     wait_core(200 + $urandom_range(0, 40));
     n0 = lane_cycle[1] + 1;
-    reset_from[1] = n0;
-    reset_to[1] = n0 + arg_a;
+    if (stop) begin
+      stop_from[1] = n0;
+      stop_to[1] = n0 + arg_a;
+    end else begin
+      reset_from[1] = n0;
+      reset_to[1] = n0 + arg_a;
+    end
     reset_from[2] = lane_cycle[2] + 1;
     reset_to[2] = lane_cycle[2] + 5;
+    count_start = p_dropped_count;
+    pops_counted = 0;
+    for (int k = 0; k < 4; k++) begin
+      lane_flush_pops[k] = 0;
+      fresh_clear_edge[k] = -1;
+    end
     while (p_aligned) @(negedge core_clk);
+    while (lane_cycle[1] < n0 + arg_a + (stop ? 0 : 1)) @(negedge core_clk);
+    restart_edges = 1;
+    while (restart_edges <= 3) @(negedge core_clk);
+    kept_edge = core_edge_at(mark_time[stop ? 1 : 3]);
+    flushes_before = flush_count;
+    while (p_state == FLUSH && core_edges < 20000) @(negedge core_clk);
+    first_end_after = core_edges - 1 - kept_edge;
     while (!p_aligned && core_edges < 20000) @(negedge core_clk);
-    $display("RESULT tworeset lane1_len=%0d realigned=%0d edge=%0d state=%0d fresh=%b level=%0d,%0d,%0d,%0d",
-             arg_a, p_aligned, core_edges, p_state, p_fresh, p_level[4:0], p_level[9:5], p_level[14:10], p_level[19:15]);
+    flush_end_after = (flush_end >= 0) ? flush_end - kept_edge : -99999;
+    $display("RESULT %s lane1_len=%0d realigned=%0d edge=%0d state=%0d fresh=%b level=%0d,%0d,%0d,%0d lane1_up_after_kept=%0d first_flush_end_after_kept=%0d later_flushes=%0d last_flush_end_after_kept=%0d flush_pops=%0d,%0d,%0d,%0d lane2_mark_cleared_before_kept=%0d dropped=%0d counted=%0d",
+             test, arg_a, p_aligned, core_edges, p_state, p_fresh, p_level[4:0], p_level[9:5], p_level[14:10], p_level[19:15],
+             lane_up_rise[1] - kept_edge, first_end_after, flush_count - flushes_before, flush_end_after, lane_flush_pops[0], lane_flush_pops[1], lane_flush_pops[2], lane_flush_pops[3],
+             (fresh_clear_edge[2] >= 0) ? kept_edge - fresh_clear_edge[2] : -99999, p_dropped_count - count_start, pops_counted);
   endtask
 
   // FALSE MARKER IN HUNT
