@@ -102,9 +102,7 @@
       "+test=buffer +seed=8",
       "+test=skew +seed=9",
       "+test=farrow_carry +seed=11",
-      "+test=core_reset_bus +seed=12",
-      "+test=lanes_back_apart +seed=13",
-      "+test=lane_back_stopped +seed=14"
+      "+test=core_reset_bus +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

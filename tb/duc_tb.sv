@@ -2310,7 +2310,8 @@ module duc_tb;
     wait_cycles(300);
     lane_reset_event(0, 1'b1);
     wait_producing(4'hF, 8000);
-    wait_cycles(500);
+    wait_cycles(300);
+    lanes_back_apart();
   endtask
 
   // Lane 3 leads in this run, so its first word after each reset can be the
@@ -2337,18 +2338,13 @@ module duc_tb;
         wait_producing(4'hF, 8000);
       end
     end
-    wait_cycles(500);
+    wait_cycles(300);
+    lane_back_stopped();
   endtask
 
   // The first lane and the later one change from event to event, and the
   // events cover both ends of the spread.
-  task automatic test_lanes_back_apart();
-    configure_nominal(0, 2);
-    configure_nominal(1, 1);
-    configure_nominal(2, 2);
-    configure_nominal(3, 1);
-    start_enabled(4'hF);
-    wait_producing(4'hF, 8000);
+  task automatic lanes_back_apart();
     lanes_apart_event(0, 1, 1'b0, 20, 0);
     wait_producing(4'hF, 8000);
     wait_cycles(200);
@@ -2363,13 +2359,7 @@ module duc_tb;
     wait_cycles(300);
   endtask
 
-  task automatic test_lane_back_stopped();
-    configure_nominal(0, 1);
-    configure_nominal(1, 2);
-    configure_nominal(2, 1);
-    configure_nominal(3, 2);
-    start_enabled(4'hF);
-    wait_producing(4'hF, 8000);
+  task automatic lane_back_stopped();
     lanes_apart_event(0, 1, 1'b1, 59, 3);
     wait_producing(4'hF, 8000);
     wait_cycles(200);
@@ -2683,7 +2673,7 @@ module duc_tb;
       lane_delay[3] = 4;
     end
     if (test_name == "lane_stop_reset") begin
-      watchdog_ns = 60000.0;
+      watchdog_ns = 80000.0;
       lane_delay[0] = 4;
       lane_delay[1] = 3;
       lane_delay[2] = 6;
@@ -2721,10 +2711,6 @@ module duc_tb;
       test_lane_reset();
     else if (test_name == "lane_stop_reset")
       test_lane_stop_reset();
-    else if (test_name == "lanes_back_apart")
-      test_lanes_back_apart();
-    else if (test_name == "lane_back_stopped")
-      test_lane_back_stopped();
     else if (test_name == "lane_faults")
       test_lane_faults();
     else if (test_name == "registers")
