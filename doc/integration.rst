@@ -267,13 +267,11 @@ After either reset the first packet is taken from the frame after the second
 marker that arrives after the flush, and it may carry a register read or
 write.
 
-The chip must release ``core_rst_n`` after the four lane resets. A lane that
-comes up during a flush is not popped by it, so lane resets that end 13 or
-more lane cycles apart can fill it and hold the block out of alignment until
-the next core reset. Released last, the core reset brings the lanes up
-together. Two lanes reset in operation with resets that end that far apart
-hang it in the same way. Registers are reached only over the aligned link,
-so the host then sees no read response until a core reset.
+The five resets can be released in any order. Lanes whose CDRs lock again
+one by one, at times far apart, need no core reset: a lane that comes up
+while another is still down keeps its words for the hunt until it holds 14,
+and the flush then pops it with the others, so the flush ends at most 24
+core cycles after the last lane is seen up.
 
 Scan
 ----
@@ -932,7 +930,47 @@ Release 1.5
 -----------
 
 Release 1.5 changes the documents only. The blocks, views and figures are
-those of release 1.4. Its one new rule for the chip is in Resets above:
-``core_rst_n`` must be released after the four lane resets, because a
-flush of the lane aligner can hang when lanes come up 13 or more lane
-cycles apart, and only a core reset ends it (runs/link_probe.rst).
+those of release 1.4. It asked the chip to release ``core_rst_n`` after the
+four lane resets, because a flush of the lane aligner could hang when lanes
+came up 13 or more lane cycles apart (runs/link_probe.rst). Release 1.6
+mends the aligner and withdraws that rule.
+
+Release 1.6
+-----------
+
+Release 1.6 changes both blocks by their ECO rounds again, from the same
+starts, with the aligner's flush mended beside the converter bus data reset
+of release 1.4 (runs/flush_round.rst). The views under ``views/`` were
+written from the release clones' rounds.
+
+Lanes that come back apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane that comes up during a flush keeps its words for the hunt until it
+holds 14. From then on the flush pops it like the lanes that stayed up, so
+the flush ends once the last lane is up, and no core reset is needed after
+lane resets or stopped lane clocks in any order (see Resets). The words
+popped in this way are counted in ``DROPPED_WORDS``.
+
+Timing models
+~~~~~~~~~~~~~
+
+The LEF abstracts are byte-equal to release 1.5's. The rounds routed the
+nets around the patch again, so the output arcs of the converter bus and
+the read-back port moved, as ``scripts/compare_models.py`` shows against
+the models of release 1.5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - ``duc``: tables moved by 0.5 ps or more
+     - ``duc_t6``
+   * - ``func`` at SS
+     - 130 of 961, ``dac_i`` +0.5 to +4.6 ps, ``rb_data`` up to +1.9 ps
+     - 89 of 961, ``dac_i`` -2.4 to +1.5 ps, ``lane1_data`` setup up to +1.2 ps
+   * - ``func`` at FF
+     - 34 of 961, ``dac_i`` +0.5 to +2.4 ps
+     - 12 of 961, ``dac_i`` -1.1 to +0.7 ps
+
+The ``shift`` models moved alike.

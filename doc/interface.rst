@@ -132,7 +132,11 @@ without a count.
 A flush pops every lane that has been up throughout it, one word per cycle,
 while a drop condition holds and then until those lanes are empty. A lane that
 was down during the flush emptied its own buffer, so the flush leaves it alone
-and its words reach the hunt. After a lane reset the condition ends at most 6
+and its words reach the hunt. If such a lane reaches 14 words before the flush
+ends, because another lane is still down, the flush pops it from then on like
+the other lanes, and its words up to the end of the flush are lost. The flush
+therefore ends at most 24 core cycles after the last lane is seen up, whatever
+the order and distance in time at which the lanes come back. After a lane reset the condition ends at most 6
 core cycles after the lane's third rising clock edge, and the lane's words
 from that edge on are kept. After a stopped lane clock runs again the
 condition ends at most 6 core cycles after its first rising edge. That lane's
@@ -141,10 +145,10 @@ started by an overflow or a missing marker ends at most 24 core cycles after
 its cause is seen. A lane word is seen from the core 4 to 5 core cycles after
 it is sampled.
 
-A lane that comes up during a flush is not popped, so when it reaches
-14 words while another lane is still down, the flush never ends. Lanes that
-come up 13 or more lane cycles apart can therefore hold the block out of
-alignment until ``core_rst_n`` is asserted (see Resets).
+When two lanes come back a few lane cycles apart, a frame marker can reach
+the later lane after the flush has popped its copies on the other lanes. The
+later lane keeps it, and it then acts as a false marker in the hunt (see
+below), so the block acquires one frame later.
 
 A word that fails a marker check is not popped at once. After a failed
 verify, the hunt discards it on every lane where it is not the marker and
@@ -164,7 +168,9 @@ Each loss of alignment from the aligned state increments
 arrive while the block is not aligned are dropped. ``DROPPED_WORDS`` counts
 every lane word that a flush pops, the words that the core already holds
 toward an incomplete link word included, and every lane word that the hunt
-discards. The 63 link words of the verify frame are not counted. A lane word
+discards. The words of a lane that the flush pops after it reached 14 words
+are counted, and the words that a lane loses to its own reset or stopped
+clock are not. The 63 link words of the verify frame are not counted. A lane word
 that arrives while that lane's elastic buffer is full (16 words) is lost.
 This appears as a missing marker at the next frame.
 
@@ -522,10 +528,7 @@ at most 17 lane cycles after ``core_rst_n`` rises. When the lane's own reset
 ends later, the lane takes words again 16 lane cycles after the end of that
 reset. Words dropped at a lane in this way are not counted.
 
-Lane resets that end 13 or more lane cycles apart, at power-up or in
-operation, can hang the flush (see Alignment). With ``core_rst_n`` released
-after the four lane resets, the lanes come up together, so the chip must
-release the core reset last. A core reset also ends a hung flush.
+The five resets can be released in any order and at any distance in time.
 
 Alignment needs the hunt marker and one verify frame, so the first packet
 after a reset is taken from the frame after the second marker, and a register

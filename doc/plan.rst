@@ -216,9 +216,10 @@ holds and then until those lanes are empty, and returns to hunt. The drop
 conditions are registered, so a flush outlasts its cause by a cycle. A lane
 that is not up is neither popped nor hunted. A lane that was down during the
 flush emptied its own buffer, so the flush leaves its new words, which may
-begin with the hunt marker, to the hunt. Such a lane that reaches the
-overflow level while another lane is still down holds the flush until a
-core reset.
+begin with the hunt marker, to the hunt. Such a lane is marked fresh, and the
+mark is cleared when the lane is up and reaches the overflow level, which
+happens when another lane is still down. The flush then pops it as well, so
+the flush always ends once every lane is up.
 
 frame_parser
 ~~~~~~~~~~~~

@@ -158,7 +158,8 @@ cycles after its clock is seen, which adds about two lane cycles of margin
 over the case in operation. The interface note and the integration notes
 now give the rule (release ``core_rst_n`` after the lane resets) and list
 the hang. The RTL is unchanged, and the fault stands among the known
-weaknesses until the aligner is repaired.
+weaknesses until the aligner is repaired. Release 1.6 mends it
+(runs/flush_round.rst).
 
 Not checked
 -----------

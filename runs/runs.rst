@@ -338,5 +338,7 @@ stitched again after the tree and the ``scan_en`` tree), ``tone_snr.rst``
 (the model's tone SNR), ``handoff.rst`` (the hand-off views and SDC),
 ``signoff.rst`` (the whole signoff runs, the release runs among them), ``duc_t6_layout.rst`` (the layout of ``duc_t6``), ``eco_round.rst``
 (the ECO round of ``duc_t6``), ``reset_round.rst`` (the data reset rounds of
-both levels), ``ci_time.rst`` (the time of ``make ci``). The whole runs give signoff's
+both levels), ``link_probe.rst`` and ``sample_transit.rst`` (the link and
+channel timing measured on the RTL), ``flush_round.rst`` (the aligner mend
+rounds of both levels), ``ci_time.rst`` (the time of ``make ci``). The whole runs give signoff's
 worst slack over modes and corners.

@@ -14,8 +14,8 @@ The project builds two levels from the same RTL:
 
 | level | Farrow taps | what it is |
 |---|---|---|
-| `duc` | 4 | the released design of releases 1.0 and 1.1, unchanged in releases 1.2 and 1.3; release 1.4 patches its released layout by an ECO round: the converter bus data take the core reset with `dac_valid` |
-| `duc_t6` | 6 | the six-tap derivative, new in release 1.2: the same ports, registers, clocks, modes, budgets and latency, with resampler images at least 70 dB down, on an outline of its own; release 1.3 patches its released layout by an ECO round: an `ID` of its own, hold margin, spare cells; release 1.4 runs that round again from release 1.2's layout with the data reset of `duc` added |
+| `duc` | 4 | the released design of releases 1.0 and 1.1, unchanged in releases 1.2 and 1.3; release 1.4 patches its released layout by an ECO round: the converter bus data take the core reset with `dac_valid`; release 1.6 runs that round again with the aligner's flush mended |
+| `duc_t6` | 6 | the six-tap derivative, new in release 1.2: the same ports, registers, clocks, modes, budgets and latency, with resampler images at least 70 dB down, on an outline of its own; release 1.3 patches its released layout by an ECO round: an `ID` of its own, hold margin, spare cells; release 1.4 runs that round again from release 1.2's layout with the data reset of `duc` added, and release 1.6 with the aligner's flush mended as well |
 
 Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
 `build/duc_t6/`, with `designs/duc_t6.json`, `flow/duc_t6.tcl` and
@@ -23,17 +23,16 @@ Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
 
 ![placed cells of duc by unit](doc/layout.png)
 
-`duc`: the patched database of its release 1.4 ECO round, drawn by `make
-image` from the development build, byte for byte the picture of the release
-1.4 run's database (runs/reset_round.rst). The round added 258 cells of the
-output stage to the layout of the fifth whole run (runs/signoff.rst).
+`duc`: the patched database of its release 1.6 ECO round, drawn by `make
+image` in the release clone at 7a7f691 (runs/flush_round.rst). The round
+added 299 cells of the output stage and the lane aligner to the layout of
+the fifth whole run (runs/signoff.rst).
 
 ![placed cells of duc_t6 by unit](doc/layout_duc_t6.png)
 
-`duc_t6`: the patched database of its release 1.4 ECO round, drawn by
-`make LEVEL=duc_t6 image` from the development build, byte for byte the
-picture of the release 1.4 run's database, with the 920 spare cells in
-black (runs/reset_round.rst).
+`duc_t6`: the patched database of its release 1.6 ECO round, drawn by
+`make LEVEL=duc_t6 image` in the release clone at 7a7f691, with the 920
+spare cells in black (runs/flush_round.rst).
 
 Placed cells are coloured by unit, the 12 SRAM macros are outlined, and the
 pins are ticks on their edges: lanes and read-back on the west, the
@@ -42,6 +41,19 @@ unit's name in the flat netlist, and every other cell takes the unit of its
 nearest named cells through the signal nets, so the clock trees stay grey.
 
 ## Status
+
+Release 1.6 mends the flush of the lane aligner on both levels. A lane that
+comes up during a flush and reaches 14 words while another lane is still
+down is now popped by the flush, so lanes that come back far apart, after
+resets or stopped clocks, acquire again without a core reset. The bench
+runs `test=lane_reset` and `test=lane_stop_reset` now end with two lanes
+taken down amid traffic and brought back 20 to 60 lane cycles apart, four
+times each, and fail on the released aligner and pass on the mended one
+(runs/flush_round.rst). Each
+level's released layout is patched again by its ECO round, now with both
+the data reset of release 1.4 and the aligner mend. Until the release runs
+of release 1.6 are recorded here, the figures below are those of release
+1.4, and the last release signed off is release 1.5.
 
 **SIGNOFF PASS for both levels, release 1.5 (commit be669f8).** Release 1.5
 changes documents only: the interface note and the integration notes now
@@ -80,10 +92,7 @@ touches a macro, and the power and drop) are estimates.
 
 What is open is listed in `signoff/pending`, one row per miss with its
 figure. `duc` has one row, `model_tone_snr`, the model's tone-SNR bar at
-TAPS = 4, a bar of the project's own. `duc_t6` has no row. The flush hang
-of the lane aligner is open on both levels. No check or bench run measures
-it, so it stands under Known weaknesses with its figures until the aligner
-is repaired.
+TAPS = 4, a bar of the project's own. `duc_t6` has no row.
 
 ### Targets of `duc`
 
@@ -158,6 +167,42 @@ clock tree order, the four-state X check, the lane-to-buffer latency, the
 model self-test and the reading of the hand-off views. Each of them has a
 planted fault that signoff judges, ten for each level (runs/faults.rst).
 
+## Release 1.6
+
+Release 1.6 mends the flush of the lane aligner on both levels and patches
+each level's released layout by its ECO round again (runs/flush_round.rst).
+
+What changed for the chip team (doc/interface.rst, doc/integration.rst):
+
+- The five resets can be released in any order. Release 1.5 asked for
+  `core_rst_n` after the four lane resets, and that rule is withdrawn.
+- A lane that comes up during a flush keeps its words for the hunt. If it
+  reaches 14 words before the flush ends, because another lane is still
+  down, the flush pops it from then on, and those words are lost and
+  counted in `DROPPED_WORDS`. The flush ends at most 24 core cycles after
+  the last lane is seen up, and the block acquires on the first frame
+  whose markers arrive after it. Lanes that come back a few lane cycles
+  apart can cost one more frame, when the later lane keeps a marker whose
+  copies the flush popped.
+- Both LEF abstracts are byte-equal to release 1.5's. The Liberty models
+  were written again from the patched blocks, and their values moved by
+  at most 4.6 ps (`duc`, at SS) and 2.4 ps (`duc_t6`), most of it on the
+  converter bus outputs, whose nets the round routed again.
+
+What the rounds did to the layouts: every start cell stayed in place with
+its master. `duc` gained 299 patch cells and lost 201 swept gates, with 515
+nets routed again. `duc_t6` gained 395 patch cells, 278 hold buffers and
+920 spares and lost 218 swept gates, with 1,388 nets routed again. Both
+routes ended with no violation in one try.
+
+Every released layout stays buildable. `make final` and `make LEVEL=duc_t6
+final` build the starts of the rounds into `build/duc/` and `build/duc_t6/`
+from `designs/*_start.json`, which now list the released aligner,
+`rtl/lane_align_start.sv`. Release 1.4's and 1.5's patched layouts are
+built at commit be669f8 (`make round`, `make LEVEL=duc_t6 round`). The
+rounds of release 1.6 use the same scripts, so no script of an earlier
+round is left unused.
+
 ## Release 1.5
 
 Release 1.5 changes documents only. The RTL, the bench, the flow, the
@@ -188,7 +233,7 @@ What changed for the chip team (doc/interface.rst, doc/integration.rst):
   derived from the 47.1 ps bar.
 
 Listed misses at the release: `duc`: `model_tone_snr`, as at releases 1.0
-to 1.4. `duc_t6`: none. The flush hang stands open under Known weaknesses
+to 1.4. `duc_t6`: none. The flush hang stood open under Known weaknesses
 on both levels.
 
 ## Release 1.4
@@ -422,6 +467,15 @@ report or a failing test:
   release 1.2's function of `duc_t6` stays buildable through
   `designs/duc_t6_start.json`.
 
+- the aligner's flush mend (commit 4131f78, release 1.6): the link
+  probe hung the flush when lane resets ended 13 or more lane cycles
+  apart (runs/link_probe.rst), and the bench runs `test=lane_reset` and
+  `test=lane_stop_reset`, with their new events, fail on the released aligner
+  (runs/flush_round.rst). `rtl/lane_align.sv` clears a lane's fresh mark
+  when the lane is up and at the overflow level. The released functions
+  stay buildable through `designs/duc_start.json` and
+  `designs/duc_t6_start.json`, which list `rtl/lane_align_start.sv`.
+
 - the converter bus data reset (commit 6a4b350, release 1.4): the bench
   run `test=core_reset_bus`, which checks every empty slot around four core
   resets amid traffic, fails on the released output stage of both levels,
@@ -436,15 +490,13 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 
 ## Known weaknesses
 
-- The aligner's flush can hang. A lane that comes up during a flush is not
-  popped by it, and when it reaches 14 words while another lane is still
-  down, the overflow holds the flush until a core reset. Lane resets that
-  end 13 or more lane cycles apart, at power-up or in operation, can cause
-  it (runs/link_probe.rst). The interface note asks the chip to release
-  `core_rst_n` after the four lane resets, which brings the lanes up
-  together at power-up, but two lanes reset in operation can still hang the
-  block until the host misses its read responses and resets the core. The
-  RTL is unchanged in release 1.5, and no bench run resets lanes apart.
+- The lanes-apart events of `test=lane_reset` and `test=lane_stop_reset`
+  check the mended flush at the ports, with the markers 24 lane cycles
+  after the later lane is up. They do not check `DROPPED_WORDS`, the
+  24-cycle bound of the flush or the case where the later lane keeps a
+  marker that the flush popped on the other lanes. Those were measured
+  with the link probe only, which no check runs (runs/flush_round.rst).
+  No bench run stops two lane clocks apart.
 - Two mutants survive on each level (29 of 30 caught, 19 of 20 in
   control). Lane 3's core-reset synchronizer reset value moves the first
   word that the lane takes after a core reset by one lane cycle, inside the
@@ -503,8 +555,10 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
   block unequal to the new synthesis, which only signoff's `equiv` check
   would then show; both rounds of release 1.4 passed it.
 - `rtl/out_stage_start.sv` repeats `rtl/out_stage.sv` but for the data
-  reset, so that the start stages rebuild the released layouts; a change to
-  the output stage must go into `rtl/out_stage.sv` alone.
+  reset, and `rtl/lane_align_start.sv` repeats `rtl/lane_align.sv` but for
+  the flush mend, so that the start stages rebuild the released layouts; a
+  change to either unit must go into `rtl/out_stage.sv` or
+  `rtl/lane_align.sv` alone.
 - After `core_rst_n` falls, `rb_data` holds its last beat for two edges
   while `rb_valid` is already 0. The read-back rule allows it, and no check
   asks for zero data there.
