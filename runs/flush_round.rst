@@ -186,6 +186,44 @@ section Release 1.6).
 at 7a7f691 on both rounds passed 20 of 20 checks, ``frozen`` (7 of 7) and
 ``equiv`` (6 of 6) among them.
 
+Planted faults on the new rounds
+--------------------------------
+
+The first whole release runs at 77c5c20 failed the faults check on two
+faults of each level: ``clock_leaf_slowed`` and ``gray_bit_delayed`` were
+caught, but their ``says`` strings held the figures of the release 1.4
+rounds. The same damage scripts, run on the databases of these rounds with
+the own checks, printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - level
+     - release 1.4 rounds
+     - these rounds
+   * - ``clock_leaf_slowed``
+     - ``duc``
+     - skew 159.9 ps
+     - skew 160.4 ps
+   * - ``gray_bit_delayed``
+     - ``duc``
+     - delay 1085.7 ps
+     - delay 1085.8 ps
+   * - ``clock_leaf_slowed``
+     - ``duc_t6``
+     - skew 167.8 ps
+     - skew 168.2 ps
+   * - ``gray_bit_delayed``
+     - ``duc_t6``
+     - delay 1088.5 ps
+     - delay 1088.4 ps
+
+The ``says`` strings in ``signoff/duc.toml`` and ``signoff/duc_t6.toml``
+now hold these figures. The patch moves cells and wires near the damaged
+leaf and the Gray bit's route, which is a likely cause of the small moves;
+it was not traced.
+
 Not checked
 -----------
 

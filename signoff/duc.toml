@@ -268,7 +268,7 @@ needs = ["build/duc_eco/6_final.odb"]
 name = "clock_leaf_slowed"
 build = "DB=build/duc_eco/6_final.odb OUTPUT=build/duc_eco/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_clock.tcl && mv build/duc_eco/6_final_damaged.odb build/duc_eco/6_final.odb"
 command = "make check-clocks"
-says = "FAIL core_clk at ss: skew 159.9 ps over 80 ps"
+says = "FAIL core_clk at ss: skew 160.4 ps over 80 ps"
 release = true
 needs = ["build/duc_eco/6_final.odb", "build/duc_eco/6_final_SS.spef", "build/duc_eco/6_final_FF.spef"]
 
@@ -276,7 +276,7 @@ needs = ["build/duc_eco/6_final.odb", "build/duc_eco/6_final_SS.spef", "build/du
 name = "gray_bit_delayed"
 build = "DB=build/duc_eco/6_final.odb OUTPUT=build/duc_eco/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_gray.tcl && mv build/duc_eco/6_final_damaged.odb build/duc_eco/6_final.odb"
 command = "make check-gray"
-says = "FAIL lane1.rd_gray: delay 1085.7 ps at ss, over 700 ps"
+says = "FAIL lane1.rd_gray: delay 1085.8 ps at ss, over 700 ps"
 release = true
 needs = ["build/duc_eco/6_final.odb", "build/duc_eco/6_final_SS.spef", "build/duc_eco/6_final_FF.spef"]
 

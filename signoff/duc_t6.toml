@@ -278,7 +278,7 @@ needs = ["build/duc_t6_eco/6_final.odb"]
 name = "clock_leaf_slowed"
 build = "DB=build/duc_t6_eco/6_final.odb OUTPUT=build/duc_t6_eco/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_clock.tcl && mv build/duc_t6_eco/6_final_damaged.odb build/duc_t6_eco/6_final.odb"
 command = "make LEVEL=duc_t6 check-clocks"
-says = "FAIL core_clk at ss: skew 167.8 ps over 80 ps"
+says = "FAIL core_clk at ss: skew 168.2 ps over 80 ps"
 release = true
 needs = ["build/duc_t6_eco/6_final.odb", "build/duc_t6_eco/6_final_SS.spef", "build/duc_t6_eco/6_final_FF.spef"]
 
@@ -286,7 +286,7 @@ needs = ["build/duc_t6_eco/6_final.odb", "build/duc_t6_eco/6_final_SS.spef", "bu
 name = "gray_bit_delayed"
 build = "DB=build/duc_t6_eco/6_final.odb OUTPUT=build/duc_t6_eco/6_final_damaged.odb openroad -exit -no_init tests/cases/damage_gray.tcl && mv build/duc_t6_eco/6_final_damaged.odb build/duc_t6_eco/6_final.odb"
 command = "make LEVEL=duc_t6 check-gray"
-says = "FAIL lane1.rd_gray: delay 1088.5 ps at ss, over 700 ps"
+says = "FAIL lane1.rd_gray: delay 1088.4 ps at ss, over 700 ps"
 release = true
 needs = ["build/duc_t6_eco/6_final.odb", "build/duc_t6_eco/6_final_SS.spef", "build/duc_t6_eco/6_final_FF.spef"]
 

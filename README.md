@@ -562,9 +562,12 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 - After `core_rst_n` falls, `rb_data` holds its last beat for two edges
   while `rb_valid` is already 0. The read-back rule allows it, and no check
   asks for zero data there.
-- The planted clock fault reads 159.9 ps of skew on `duc` and 167.8 ps on
-  `duc_t6` after the release 1.4 rounds, 0.7 and 0.9 ps more than before;
-  the cause was not traced.
+- The planted clock and Gray faults read figures that move with each ECO
+  round: after the release 1.6 rounds 160.4 ps of skew on `duc` and 168.2 ps
+  on `duc_t6`, and 1,085.8 ps and 1,088.4 ps of Gray delay, against 159.9,
+  167.8, 1,085.7 and 1,088.5 ps after the release 1.4 rounds
+  (runs/flush_round.rst). The planted damage is the same; the cause of the
+  small moves was not traced.
 - The guard bit drops the least significant bit of every input sample.
 - The IR drop model feeds each bump at one point, and the power of the SRAM
   macros is what their Liberty views and the specification's per-macro
