@@ -941,7 +941,9 @@ Release 1.6
 Release 1.6 changes both blocks by their ECO rounds again, from the same
 starts, with the aligner's flush mended beside the converter bus data reset
 of release 1.4 (runs/flush_round.rst). The views under ``views/`` were
-written from the release clones' rounds.
+written from the release clones' rounds, and the release runs at 1d99f21
+built them again from an empty build folder byte for byte (and signoff's
+rebuilt check passed, 5 of 5 on each level).
 
 Lanes that come back apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

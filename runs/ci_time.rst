@@ -317,6 +317,22 @@ machine to itself (the release runs had ended two seconds before). Both levels' 
 runs ended in ``SIGNOFF PARTIAL`` with 5 checks passed, and the model
 self-tests, the latency and X checks and the floorplan checks passed.
 
+At 1d99f21, the release 1.6 commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` ran in a fresh clone at 1d99f21 with an empty ``build/`` and
+an empty ``HOME``, and passed (exit 0) in 1,339 s (22 min 19 s), peaking
+at 2.3 GB, while both release runs built their start stages (synthesis,
+then placement, at 8 threads each) beside it. Both levels' function parts,
+with the lanes-apart events at the end of the bench runs ``test=lane_reset``
+and ``test=lane_stop_reset`` (bench 19 of 19 items), and both early runs
+ended in ``SIGNOFF PARTIAL`` with 5 checks passed, and the model self-tests
+(``0 failed, 3 listed misses`` on ``duc``, ``0 failed, 0 listed misses`` on
+``duc_t6``), the latency and X checks, the floorplan checks and the
+``check_place`` runs passed. The time is longer than release 1.5's
+1,131 s because of the shared machine; the figure with no other load was
+not measured at this commit.
+
 Not checked
 ~~~~~~~~~~~
 

@@ -224,6 +224,19 @@ now hold these figures. The patch moves cells and wires near the damaged
 leaf and the Gray bit's route, which is a likely cause of the small moves;
 it was not traced.
 
+Release runs
+------------
+
+At 1d99f21, from an empty ``build/`` on a new machine, ``make LEVEL=...
+signoff SIGNOFF_ARGS="--release -j 7"`` rebuilt the starts and these
+rounds with the figures of the table above, and gave ``SIGNOFF PASS duc:
+32 passed; not applicable: antenna, levels`` and the same for ``duc_t6``,
+with faults 10 of 10 caught and every own check passed (runs/signoff.rst,
+section Release 1.6 runs). The bench runs ``test=lane_reset`` and
+``test=lane_stop_reset`` passed there in RTL and in the gate-level
+simulations of the round's synthesized netlist and of the final patched
+netlist (gatesim 24 of 24).
+
 Not checked
 -----------
 

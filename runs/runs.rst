@@ -328,6 +328,46 @@ routing). The commit is that of the run's inputs.
      - 0
      - 95,569
      - 15,512 um2
+   * - ``duc``, first release run for release 1.6 (ECO round)
+     - 77c5c20
+     - signoff with ``--release``: SIGNOFF FAIL on faults (8 of 10)
+     - +28.4 ps
+     - 0
+     - +7.2 ps at FF
+     - 0
+     - 0
+     - 90,104
+     - 14,780 um2
+   * - ``duc_t6``, first release run for release 1.6 (ECO round)
+     - 77c5c20
+     - signoff with ``--release``: SIGNOFF FAIL on faults (8 of 10)
+     - +27.1 ps
+     - 0
+     - +11.1 ps at FF
+     - 0
+     - 0
+     - 95,609
+     - 15,515 um2
+   * - ``duc``, release run for release 1.6 (ECO round)
+     - 1d99f21
+     - signoff with ``--release``: SIGNOFF PASS
+     - +28.4 ps
+     - 0
+     - +7.2 ps at FF
+     - 0
+     - 0
+     - 90,104
+     - 14,780 um2
+   * - ``duc_t6``, release run for release 1.6 (ECO round)
+     - 1d99f21
+     - signoff with ``--release``: SIGNOFF PASS
+     - +27.1 ps
+     - 0
+     - +11.1 ps at FF
+     - 0
+     - 0
+     - 95,609
+     - 15,515 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),

@@ -788,3 +788,154 @@ changed, so make ran signoff and the own checks alone, side by side, in
 Every figure of both ``report.json`` files equals that of the release 1.4
 run, except the time of the RTL simulation. Every own check passed on both
 builds.
+
+Release 1.6 runs
+----------------
+
+Release 1.6 patches the aligner's flush mend into both levels by their ECO
+rounds, beside the data reset of release 1.4 (runs/flush_round.rst). Each
+level ran in a clone of its own, beside the locked limits, with ``make
+LEVEL=... signoff SIGNOFF_ARGS="--release -j 7"`` from an empty
+``build/``, so one make built the start stages, the round, the views,
+signoff and the own checks.
+
+First runs, at 77c5c20
+~~~~~~~~~~~~~~~~~~~~~~
+
+A first try started at 6d9154f, one commit short of the release, because
+an uncommitted picture in the clone stopped the checkout; it was stopped
+before signoff. The runs at 77c5c20 ended in ``SIGNOFF FAIL`` on both
+levels, 31 checks passed and ``faults`` 8 of 10: the planted clock and Gray
+faults were caught, but the strings they must print held the figures of
+the release 1.4 rounds (runs/flush_round.rst, section Planted faults on the
+new rounds). Commit 1d99f21 sets them to the figures of the new rounds.
+
+Release runs, at 1d99f21
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine of the first runs was replaced, so both clones built again
+from an empty ``build/``, side by side at 8 threads, with ``make ci``
+beside them for the first 22 minutes.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  equiv        6 of 6 items passed, 224 s
+   PASS  frozen       7 of 7 items passed, 372 s
+   PASS  gatesim      24 of 24 items passed, 1255 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 492 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc: 32 passed; not applicable: antenna, levels
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 233 s
+   PASS  frozen       7 of 7 items passed, 355 s
+   PASS  gatesim      24 of 24 items passed, 907 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 605 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc_t6: 32 passed; not applicable: antenna, levels
+
+Every other check passed on both levels (``bench`` 19 of 19 with the
+lanes-apart events, ``rtl`` 6 of 6, ``slack`` 42 of 42, ``clocks`` 34 of
+34, ``drc`` 3 of 3 with the deck on 85 of 425 windows, ``mutants`` with the
+same two survivors as before).
+
+.. list-table:: Figures from each ``report.json``
+   :header-rows: 1
+
+   * - figure
+     - ``duc``
+     - ``duc_t6``
+   * - synthesized cells (signoff's count)
+     - 86,674
+     - 91,426
+   * - placed cells, cell area, utilization
+     - 90,104, 14,780 um2, 56.2%
+     - 95,609, 15,515 um2, 56.4%
+   * - wire
+     - 609,695 um
+     - 650,831 um
+   * - setup, ``func`` at SS
+     - +28.380 ps
+     - +27.128 ps
+   * - hold at FF, at SS (both modes)
+     - +7.230 ps, +17.126 ps
+     - +11.143 ps, +17.461 ps
+   * - ``shift`` setup at SS
+     - +356.542 ps
+     - +331.918 ps
+   * - power at SS, in the macros (estimates)
+     - 69.578 mW, 23.782 mW
+     - 72.756 mW, 23.777 mW
+   * - IR drop VDD, VSS (estimates)
+     - 2.32% (14.6 mV), 1.86% (11.7 mV)
+     - 2.34% (14.8 mV), 2.10% (13.2 mV)
+   * - DRC markers in the 17 unjudged rules
+     - 124,621
+     - 127,305
+   * - port register spread (``port_skew_ns``)
+     - 0.038
+     - 0.044
+   * - ``frozen``: added, removed, resized, moved, nets with changed wires
+     - 299, 201, 0, 0, 732
+     - 1,593, 218, 0, 0, 1,825
+   * - coverage, lines and branches
+     - 99.5%, 98.8%
+     - 99.5%, 98.8%
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The start stages gave the same databases as before: the start netlists
+have the SHA-256 of runs/flush_round.rst, and ``duc_t6``'s ``5_route.odb``
+and ``6_final.odb`` that of the table in runs/eco_round.rst. ``duc``'s
+start ``6_final.odb`` is ``3fc9aeaa5210fe6b``, and the rounds' final
+databases are ``30c9acbe78c1c837`` (``duc``) and ``cc3feb919e1bb960``
+(``duc_t6``). The hand-off LEF and the four Liberty models of each level equal those
+under ``views/`` byte for byte. ``make image`` and ``make LEVEL=duc_t6 image`` on the release
+builds drew pictures byte-equal to the committed ones, which were drawn
+from the rounds of 7a7f691. ``scripts/scan_en_report.tcl`` on the release
+builds: ``scan_en`` setup +2,769.0 ps at SS and +2,994.2 ps at FF, hold
++80.3 ps at SS and +39.8 ps at FF on ``duc``; +2,751.3, +2,982.9, +83.8 and
++45.0 ps on ``duc_t6``.
+
+Every own check passed on both builds: clock insertion and skew (core
+60.1 ps skew and 322.4 ps insertion at SS on ``duc``, 75.7 ps and 334.8 ps
+on ``duc_t6``), the Gray buses (at most 55.6 and 57.2 ps spread, 145.4 and
+146.1 ps delay at SS), the SLVT share (2.1% and 2.0%), the scan shift with
+the clock tree order, the latency, the X check, the floorplan targets, the
+reading of the views and the model self-test (``0 failed, 3 listed
+misses`` on ``duc``, the three rates of ``model_tone_snr``; ``0 failed, 0
+listed misses`` on ``duc_t6``). ``scripts/hold_buffers.tcl`` counted 3,166
+hold buffers among 90,104 cells on ``duc`` and 3,398 among 95,609 on
+``duc_t6``, as in release 1.4.
+
+.. list-table:: Stage times at 8 threads, seconds (peak memory)
+   :header-rows: 1
+
+   * - stage
+     - ``duc``
+     - ``duc_t6``
+   * - start synthesis, placement, clock trees (both modes)
+     - 119, 801, 390
+     - 126, 905, 390
+   * - start global route, detailed route
+     - 265, 1,890 (19.2 GB)
+     - 287, 1,992 (19.8 GB)
+   * - start ECO, final
+     - 1,901 (20.6 GB), 212
+     - 1,964 (21.4 GB), 249
+   * - round synthesis, comparison, patch stage
+     - 133, 312, 1,207 (21.3 GB)
+     - 152, 363, 1,297 (22.3 GB)
+   * - round final, GDS, hand-off and views
+     - 175, 12, 514
+     - 201, 16, 575
+
+The makes took 11,186 s (3 h 6 min, ``duc``) and 12,052 s (3 h 21 min,
+``duc_t6``) from an empty ``build/`` to the end of the own checks, and
+peaked at 21.3 and 22.3 GB.

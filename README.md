@@ -24,7 +24,8 @@ Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
 ![placed cells of duc by unit](doc/layout.png)
 
 `duc`: the patched database of its release 1.6 ECO round, drawn by `make
-image` in the release clone at 7a7f691 (runs/flush_round.rst). The round
+image` in the release clone at 7a7f691 (runs/flush_round.rst); the release
+run's database at 1d99f21 draws the same picture byte for byte. The round
 added 299 cells of the output stage and the lane aligner to the layout of
 the fifth whole run (runs/signoff.rst).
 
@@ -32,7 +33,8 @@ the fifth whole run (runs/signoff.rst).
 
 `duc_t6`: the patched database of its release 1.6 ECO round, drawn by
 `make LEVEL=duc_t6 image` in the release clone at 7a7f691, with the 920
-spare cells in black (runs/flush_round.rst).
+spare cells in black (runs/flush_round.rst); the release run at 1d99f21
+draws the same picture.
 
 Placed cells are coloured by unit, the 12 SRAM macros are outlined, and the
 pins are ticks on their edges: lanes and read-back on the west, the
@@ -49,20 +51,34 @@ resets or stopped clocks, acquire again without a core reset. The bench
 runs `test=lane_reset` and `test=lane_stop_reset` now end with two lanes
 taken down amid traffic and brought back 20 to 60 lane cycles apart, four
 times each, and fail on the released aligner and pass on the mended one
-(runs/flush_round.rst). Each
-level's released layout is patched again by its ECO round, now with both
-the data reset of release 1.4 and the aligner mend. Until the release runs
-of release 1.6 are recorded here, the figures below are those of release
-1.4, and the last release signed off is release 1.5.
+(runs/flush_round.rst). Each level's released layout is patched again by
+its ECO round, now with both the data reset of release 1.4 and the aligner
+mend.
 
-**SIGNOFF PASS for both levels, release 1.5 (commit be669f8).** Release 1.5
-changes documents only: the interface note and the integration notes now
-give alignment, flush, reset, read-back and channel timing as measured on
+**SIGNOFF PASS for both levels, release 1.6 (commit 1d99f21).** At 1d99f21
+`make LEVEL=... signoff SIGNOFF_ARGS="--release -j 7"`, each level in a
+clone of its own with an empty `build/`, built the start stages, the ECO
+round, the views, signoff and the own checks in one make, and gave
+`SIGNOFF PASS duc: 32 passed; not applicable: antenna, levels` and
+`SIGNOFF PASS duc_t6: 32 passed; not applicable: antenna, levels`, with
+lock (2 of 2), rebuilt (5 of 5), faults (10 of 10 caught), record (19 of
+19), `frozen` (7 of 7), `equiv` (6 of 6), bench (19 of 19) and gatesim (24
+of 24) judged on both, and every own check passed (runs/signoff.rst,
+section Release 1.6 runs). The makes took 11,186 s (`duc`) and 12,052 s
+(`duc_t6`), side by side, and peaked at 21.3 and 22.3 GB. The first
+release runs, at 77c5c20, failed the faults check (8 of 10), because two
+planted faults of each level print figures that the new rounds moved;
+1d99f21 sets them. `make ci` passed at 1d99f21 in 22 min 19 s beside the
+release runs (runs/ci_time.rst). The figures in the tables below come
+from the release 1.6 runs unless a row names another source.
+
+Release 1.5 (commit be669f8) changes documents only: the interface note
+and the integration notes now give alignment, flush, reset, read-back and channel timing as measured on
 the RTL (runs/link_probe.rst, runs/sample_transit.rst), and the port
 budgets from the sign-off bar of the port-register spread. They also list a
 fault found by those runs: the lane aligner's flush can hang when lanes come
-up 13 or more lane cycles apart, until a core reset (Known weaknesses). The
-design is that of release 1.4. At be669f8 `make LEVEL=... signoff
+up 13 or more lane cycles apart, until a core reset, which release 1.6
+mends. The design is that of release 1.4. At be669f8 `make LEVEL=... signoff
 SIGNOFF_ARGS="--release -j 7"`, in the release 1.4 clones, ran signoff and
 the own checks alone and gave `SIGNOFF PASS duc: 32 passed; not applicable:
 antenna, levels` and `SIGNOFF PASS duc_t6: 32 passed; not applicable:
@@ -85,7 +101,7 @@ then moved to 6a4b350, which changes no start stage's output (the start
 synthesis ran again and gave the same netlist), and one make ran the round,
 the views, signoff and the own checks. The makes at 6a4b350 took 4,501 s
 (`duc`) and 5,059 s (`duc_t6`), side by side, and peaked at 21.2 and
-22.3 GB. The figures in the tables below come from those runs.
+22.3 GB.
 
 Figures that rest on the SRAM macros' typical-only views (every path that
 touches a macro, and the power and drop) are estimates.
@@ -96,68 +112,68 @@ TAPS = 4, a bar of the project's own. `duc_t6` has no row.
 
 ### Targets of `duc`
 
-Figures are from the release 1.4 run at 6a4b350 on the ECO round's patched
-block (runs/signoff.rst, section Release 1.4 runs), unless the table names
+Figures are from the release 1.6 run at 1d99f21 on the ECO round's patched
+block (runs/signoff.rst, section Release 1.6 runs), unless the table names
 another source. Its start is the database of the fifth whole run, which the
 later release runs built byte for byte.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941.176 ps | setup slack +28.5 ps, worst mode and corner | release 1.4 run |
-| hold | met at every corner | +7.2 ps at FF in `func` and `shift`, +17.1 ps at SS | release 1.4 run |
-| scan shift, 250 MHz | met, `scan_en` with 400 ps outside the block | setup +356.6 ps at SS, hold +7.2 ps at FF; through `scan_en` +2,769.3 ps setup at SS, +39.9 ps hold at FF | release 1.4 run, `scan_en` by `scripts/scan_en_report.tcl` on its build |
-| routing | no violations, signals on M2 to M7 | 0 router violations, signals on M2 to M7; the round routed 431 nets again (628 nets with changed wires in `frozen`) | release 1.4 run |
-| DRC and LVS | no class of error beyond a stock block's | pass (deck on 85 of 425 windows), pass | release 1.4 run |
-| static IR drop | 3% per rail at SS | 2.32% VDD (14.6 mV), 1.86% VSS (11.7 mV), estimate | release 1.4 run |
-| power at SS | | 69.6 mW over the workload's steady window, of which 23.8 mW in the SRAM macros, estimate | release 1.4 run |
-| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 60.1 ps skew and 322.2 ps insertion at SS; lanes at most 9.0 ps skew and 159.2 ps insertion | `scripts/clock_report.tcl`, release 1.4 run |
-| port registers | signoff's clocks check, within 5% of the period of their mean | passed (clocks 34 of 34), signoff's figure `port_skew_ns` 0.038 | release 1.4 run |
-| Gray bus spread and delay | 120 ps, 700 ps | at most 55.6 ps spread and 145.4 ps delay at SS, all eight buses (doc/integration.rst) | `scripts/gray_report.tcl`, release 1.1 run |
+| core clock, SS 0.63 V 100 C | 941.176 ps | setup slack +28.4 ps, worst mode and corner | release 1.6 run |
+| hold | met at every corner | +7.2 ps at FF in `func` and `shift`, +17.1 ps at SS | release 1.6 run |
+| scan shift, 250 MHz | met, `scan_en` with 400 ps outside the block | setup +356.5 ps at SS, hold +7.2 ps at FF; through `scan_en` +2,769.0 ps setup at SS, +39.8 ps hold at FF | release 1.6 run, `scan_en` by `scripts/scan_en_report.tcl` on its build |
+| routing | no violations, signals on M2 to M7 | 0 router violations, signals on M2 to M7; the round routed 515 nets again (732 nets with changed wires in `frozen`) | release 1.6 run |
+| DRC and LVS | no class of error beyond a stock block's | pass (deck on 85 of 425 windows), pass | release 1.6 run |
+| static IR drop | 3% per rail at SS | 2.32% VDD (14.6 mV), 1.86% VSS (11.7 mV), estimate | release 1.6 run |
+| power at SS | | 69.6 mW over the workload's steady window, of which 23.8 mW in the SRAM macros, estimate | release 1.6 run |
+| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 60.1 ps skew and 322.4 ps insertion at SS; lanes at most 9.0 ps skew and 159.2 ps insertion | `scripts/clock_report.tcl`, release 1.6 run |
+| port registers | signoff's clocks check, within 5% of the period of their mean | passed (clocks 34 of 34), signoff's figure `port_skew_ns` 0.038 | release 1.6 run |
+| Gray bus spread and delay | 120 ps, 700 ps | at most 55.6 ps spread and 145.4 ps delay at SS, all eight buses (doc/integration.rst) | `scripts/gray_report.tcl`, release 1.6 run |
 | throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` |
 | lane to buffer latency | at most 10 core cycles | 3 | `scripts/check_latency.sh` |
-| size | about 48,000 placed cells (estimate), TAPS 4 to 8; the limits' 96,000 | 86,432 synthesized (signoff's count), 90,069 after the round at TAPS = 4, of which 258 patch cells and 3,166 hold buffers | release 1.4 run |
-| utilization at start | 54% | 54.0% at floorplan, 56.2% after the round | release 1.4 run |
-| die outline | 1.5:1, long side west to east, at most 39,065 um2 | 241.542 x 161.730 um, 39,065 um2 | release 1.4 run |
-| SLVT share | at most 25% of cells | 2.1% | `scripts/check_vt.tcl`, release 1.4 run |
-| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | release 1.4 run, and CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release 1.4 run, and CI |
-| `frozen` | ports, pins, pin order, outline, placement and clock tree of the start kept | 7 of 7: 258 cells added, 195 removed, 0 resized, 0 moved, all under `except` | release 1.4 run |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built into `build/duc_eco/handoff/`; LEF byte-equal to release 1.3's, the four Liberty models equal to `views/`, read by `make check-views` in both modes at both corners | release 1.4 run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19, `frozen` 7 of 7, `equiv` 6 of 6 (190 s), bench 19 of 19 and gatesim 24 of 24 with `test=core_reset_bus` | release 1.4 run |
+| size | about 48,000 placed cells (estimate), TAPS 4 to 8; the limits' 96,000 | 86,674 synthesized (signoff's count), 90,104 after the round at TAPS = 4, of which 299 patch cells and 3,166 hold buffers | release 1.6 run |
+| utilization at start | 54% | 54.0% at floorplan, 56.2% after the round | release 1.6 run |
+| die outline | 1.5:1, long side west to east, at most 39,065 um2 | 241.542 x 161.730 um, 39,065 um2 | release 1.6 run |
+| SLVT share | at most 25% of cells | 2.1% | `scripts/check_vt.tcl`, release 1.6 run |
+| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | release 1.6 run, and CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release 1.6 run, and CI |
+| `frozen` | ports, pins, pin order, outline, placement and clock tree of the start kept | 7 of 7: 299 cells added, 201 removed, 0 resized, 0 moved, all under `except` | release 1.6 run |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built into `build/duc_eco/handoff/`; LEF byte-equal to release 1.3's, the four Liberty models equal to `views/`, read by `make check-views` in both modes at both corners | release 1.6 run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19, `frozen` 7 of 7, `equiv` 6 of 6 (224 s), bench 19 of 19 and gatesim 24 of 24 with the lanes-apart events in `test=lane_reset` and `test=lane_stop_reset` | release 1.6 run |
 
 ### Targets of `duc_t6`
 
-Figures are from the release 1.4 run at 6a4b350 (runs/signoff.rst,
-section Release 1.4 runs) on the ECO round's patched block, unless the
+Figures are from the release 1.6 run at 1d99f21 (runs/signoff.rst,
+section Release 1.6 runs) on the ECO round's patched block, unless the
 table names another source. The targets are those of `duc`, with the
 round's own goals: hold at FF at least +6 ps in both modes
 (`signoff/duc_t6.toml`) and the locked die area of at most 40,246 um2.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941.176 ps | setup slack +28.1 ps, worst mode and corner (release 1.3: +28.2 ps) | release 1.4 run |
-| hold | met at every corner; the round's goal +6 ps at FF | +11.1 ps at FF in `func` and `shift`, +17.7 ps at SS (release 1.2: +5.0 ps) | release 1.4 run |
-| scan shift, 250 MHz | met, `scan_en` with 400 ps outside the block | setup +332.0 ps at SS, hold +11.1 ps at FF; through `scan_en` +2,751.4 ps setup at SS, +45.0 ps hold at FF (`scripts/scan_en_report.tcl` on the same build) | release 1.4 run |
-| routing | no violations, signals on M2 to M7 | 0 router violations, signals on M2 to M7; the round routed only 1,299 nets again (1,721 nets with changed wires in `frozen`) | release 1.4 run |
-| DRC and LVS | no class of error beyond a stock block's | pass (deck on 85 of 425 windows), pass | release 1.4 run |
-| static IR drop | 3% per rail at SS | 2.46% VDD (15.5 mV, at the core clock's root buffer), 2.10% VSS (13.2 mV), estimate (release 1.3: 2.30%) | release 1.4 run |
-| power at SS | beside release 1.2's 72.7 mW | 72.7 mW over the workload's steady window, of which 23.8 mW in the SRAM macros, estimate | release 1.4 run |
-| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 75.7 ps skew and 334.8 ps insertion at SS; lanes at most 9.5 ps skew and 159.0 ps insertion | `scripts/clock_report.tcl`, release 1.4 run |
-| port registers | signoff's clocks check, within 5% of the period of their mean | passed (clocks 34 of 34) | release 1.4 run |
-| Gray bus spread and delay | 120 ps, 700 ps | passed, `scripts/gray_report.tcl` (doc/integration.rst) | release 1.4 run |
+| core clock, SS 0.63 V 100 C | 941.176 ps | setup slack +27.1 ps, worst mode and corner (release 1.4: +28.1 ps) | release 1.6 run |
+| hold | met at every corner; the round's goal +6 ps at FF | +11.1 ps at FF in `func` and `shift`, +17.5 ps at SS (release 1.2: +5.0 ps) | release 1.6 run |
+| scan shift, 250 MHz | met, `scan_en` with 400 ps outside the block | setup +331.9 ps at SS, hold +11.1 ps at FF; through `scan_en` +2,751.3 ps setup at SS, +45.0 ps hold at FF (`scripts/scan_en_report.tcl` on the same build) | release 1.6 run |
+| routing | no violations, signals on M2 to M7 | 0 router violations, signals on M2 to M7; the round routed only 1,388 nets again (1,825 nets with changed wires in `frozen`) | release 1.6 run |
+| DRC and LVS | no class of error beyond a stock block's | pass (deck on 85 of 425 windows), pass | release 1.6 run |
+| static IR drop | 3% per rail at SS | 2.34% VDD (14.8 mV, at the core clock's root buffer), 2.10% VSS (13.2 mV), estimate (release 1.4: 2.46%) | release 1.6 run |
+| power at SS | beside release 1.2's 72.7 mW | 72.8 mW over the workload's steady window, of which 23.8 mW in the SRAM macros, estimate | release 1.6 run |
+| clock skew and insertion | 80 ps; 350 ps core, 300 ps lanes | core 75.7 ps skew and 334.8 ps insertion at SS; lanes at most 9.5 ps skew and 159.0 ps insertion | `scripts/clock_report.tcl`, release 1.6 run |
+| port registers | signoff's clocks check, within 5% of the period of their mean | passed (clocks 34 of 34), signoff's figure `port_skew_ns` 0.044 | release 1.6 run |
+| Gray bus spread and delay | 120 ps, 700 ps | at most 57.2 ps spread and 146.1 ps delay at SS, all eight buses (doc/integration.rst) | `scripts/gray_report.tcl`, release 1.6 run |
 | tone SNR, model | at least 60 dB at each rate, eight tones | 70.4, 70.6 and 65.6 dB at 30.72, 61.44 and 122.88 Msps; resampler images at most -80.2, -76.2 and -70.2 dBc | `make LEVEL=duc_t6 check-model` (runs/tone_snr.rst) |
-| throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` on `duc_t6`, release 1.4 run |
+| throughput | 1000 samples per 1000 cycles | 1000 | bench run `test=workload` on `duc_t6`, release 1.6 run |
 | lane to buffer latency | at most 10 core cycles | 3 | `scripts/check_latency.sh` on `duc_t6` |
-| `ID` | the level's own value | `32'h4455_6301`, tap count 6 in bits 15:12; bench run `test=registers` | release 1.4 run |
-| size | the measured size of `duc`, TAPS 6 for the derivative; the limits' 96,000 | 91,454 synthesized (signoff's count), 95,569 after the round, of which 920 spares, 350 patch cells and 278 new hold buffers | release 1.4 run |
-| utilization at start | 54% | 54.0% at floorplan, 56.4% after the round | release 1.4 run |
-| die outline | 1.5:1, long side west to east, 54% at start; locked goal at most 40,246 um2 | 245.160 x 164.160 um, 40,245 um2, core 243.000 x 162.000 um, as in release 1.2 | release 1.4 run |
-| `frozen` | ports, pins, pin order, outline, placement and clock tree of the start kept | 7 of 7: 1,548 cells added, 213 removed, 0 resized, 0 moved, all under `except` | release 1.4 run |
-| SLVT share | at most 25% of cells | 2.0% | `scripts/check_vt.tcl`, release 1.4 run |
-| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | release 1.4 run, and CI |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release 1.4 run, and CI |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report, spare cells | built into `build/duc_t6_eco/handoff/`; LEF byte-equal to release 1.2's, the four Liberty models equal to `views/` and held by signoff's rebuilt check, read by `make LEVEL=duc_t6 check-views` in both modes at both corners | release 1.4 run |
-| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19, `frozen` 7 of 7, `equiv` 6 of 6 (234 s), bench 19 of 19 and gatesim 24 of 24 with `test=core_reset_bus` | release 1.4 run |
+| `ID` | the level's own value | `32'h4455_6301`, tap count 6 in bits 15:12; bench run `test=registers` | release 1.6 run |
+| size | the measured size of `duc`, TAPS 6 for the derivative; the limits' 96,000 | 91,426 synthesized (signoff's count), 95,609 after the round, of which 920 spares, 395 patch cells and 278 new hold buffers | release 1.6 run |
+| utilization at start | 54% | 54.0% at floorplan, 56.4% after the round | release 1.6 run |
+| die outline | 1.5:1, long side west to east, 54% at start; locked goal at most 40,246 um2 | 245.160 x 164.160 um, 40,245 um2, core 243.000 x 162.000 um, as in release 1.2 | release 1.6 run |
+| `frozen` | ports, pins, pin order, outline, placement and clock tree of the start kept | 7 of 7: 1,593 cells added, 218 removed, 0 resized, 0 moved, all under `except` | release 1.6 run |
+| SLVT share | at most 25% of cells | 2.0% | `scripts/check_vt.tcl`, release 1.6 run |
+| coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | release 1.6 run, and CI |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release 1.6 run, and CI |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report, spare cells | built into `build/duc_t6_eco/handoff/`; LEF byte-equal to release 1.2's, the four Liberty models equal to `views/` and held by signoff's rebuilt check, read by `make LEVEL=duc_t6 check-views` in both modes at both corners | release 1.6 run |
+| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19, `frozen` 7 of 7, `equiv` 6 of 6 (233 s), bench 19 of 19 and gatesim 24 of 24 with the lanes-apart events in `test=lane_reset` and `test=lane_stop_reset` | release 1.6 run |
 
 The project's own checks passed on the same builds of both levels: clock
 insertion and skew, the Gray buses, the SLVT share, the floorplan and scan
@@ -169,8 +185,9 @@ planted fault that signoff judges, ten for each level (runs/faults.rst).
 
 ## Release 1.6
 
-Release 1.6 mends the flush of the lane aligner on both levels and patches
-each level's released layout by its ECO round again (runs/flush_round.rst).
+Release 1.6 is commit 1d99f21. It mends the flush of the lane aligner on
+both levels and patches each level's released layout by its ECO round again
+(runs/flush_round.rst). Its release runs are described under Status.
 
 What changed for the chip team (doc/interface.rst, doc/integration.rst):
 
@@ -202,6 +219,9 @@ from `designs/*_start.json`, which now list the released aligner,
 built at commit be669f8 (`make round`, `make LEVEL=duc_t6 round`). The
 rounds of release 1.6 use the same scripts, so no script of an earlier
 round is left unused.
+
+Listed misses at the release: `duc`: `model_tone_snr`, as at releases 1.0
+to 1.5. `duc_t6`: none.
 
 ## Release 1.5
 
@@ -522,7 +542,7 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 - Release 1.2's `duc_t6` held at FF by +5.0 ps. Hold inside a block has
   been seen 4 to 6 ps worse in flat timing at a top than in the block
   alone. The ECO round repairs to 12 ps and signoff read +11.1 ps at FF in
-  both modes in the release 1.3 and 1.4 runs; a top that costs more than 5 ps of
+  both modes in the release 1.3, 1.4 and 1.6 runs; a top that costs more than 5 ps of
   hold still needs its own repair.
 - The ECO round repairs `shift` with its constraints read over those of
   `func`, whose exceptions stay, so `shift` may get less repair than it
@@ -540,20 +560,22 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 - `make ci` took 34 min 26 s at ea6c9af and 34 min 8 s at c7fe5bb, each in
   a fresh clone beside an 8-thread layout run, over the 20-minute aim, and
   18 min 16 s at 6a4b350 beside an ECO patch stage. With the machine to
-  itself it took 18 min 51 s at be669f8 (runs/ci_time.rst).
+  itself it took 18 min 51 s at be669f8, and 22 min 19 s at 1d99f21 beside
+  the start stages of both release runs (runs/ci_time.rst).
 - The planted fault `slvt_third` once failed to build on the round's
   do-not-touch spares (release run at 040378a); its damage now passes over
   do-not-touch cells, so the spares are never swapped to SLVT by it.
-- The release 1.4 runs built their start stages at 625125b and moved to
-  6a4b350 in the same clones before the rounds; no make from an empty
-  `build/` at 6a4b350 alone was run. `duc_t6`'s start files carry release
-  1.2's SHA-256. `duc`'s start netlist equals that of 625125b byte for byte,
-  and its later start files were not compared with an earlier release's.
+- The release 1.6 runs built everything from an empty `build/` at 1d99f21.
+  `duc_t6`'s start netlist, routed and final databases carry release 1.2's
+  SHA-256, and `duc`'s start netlist equals that of releases 1.3 to 1.5;
+  `duc`'s later start files were not compared with an earlier release's.
+  The release 1.4 runs had built their start stages at 625125b and moved to
+  6a4b350 before the rounds.
 - The ECO round's comparison proves next states equal with
   `equiv_simple -seq 1` and patches every register forward of an unproven
   signal. A cone that it wrongly judged unchanged would leave the patched
   block unequal to the new synthesis, which only signoff's `equiv` check
-  would then show; both rounds of release 1.4 passed it.
+  would then show; the rounds of releases 1.4 and 1.6 passed it.
 - `rtl/out_stage_start.sv` repeats `rtl/out_stage.sv` but for the data
   reset, and `rtl/lane_align_start.sv` repeats `rtl/lane_align.sv` but for
   the flush mend, so that the start stages rebuild the released layouts; a
@@ -573,7 +595,7 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
   macros is what their Liberty views and the specification's per-macro
   figures give. Both the drop and the power are estimates.
 - The signoff drc check runs the deck on 85 windows of the die, a different
-  draw in each run; in the release 1.2 runs 85 of 425 windows on each level, with 124,606 (`duc`) and 127,406 (`duc_t6`) markers, 127,197 in `duc_t6`'s release 1.3 run, and 124,612 and 127,358 in the release 1.4 runs, in the 17 rules that stock blocks break too, which signoff does not judge.
+  draw in each run; in the release 1.2 runs 85 of 425 windows on each level, with 124,606 (`duc`) and 127,406 (`duc_t6`) markers, 127,197 in `duc_t6`'s release 1.3 run, 124,612 and 127,358 in the release 1.4 runs, and 124,621 and 127,305 in the release 1.6 runs, in the 17 rules that stock blocks break too, which signoff does not judge.
 - Each own check has one planted fault. The older damage cases of the
   floorplan, outline, placement and scan checks in `tests/cases/` are not
   listed as faults and were not run for releases 1.1 and 1.2.
@@ -656,6 +678,8 @@ of its inputs changes.
   count from release 1.4's function. `duc_t6` synthesizes to 90,958 cells
   in Yosys's count (90,946 in signoff's) from release 1.2's function, to
   91,199 (91,187 in signoff's) from release 1.3's, with its own `ID`, and
-  to 91,466 (91,454 in signoff's) from release 1.4's.
+  to 91,466 (91,454 in signoff's) from release 1.4's. From release 1.6's
+  function `duc` synthesizes to 86,686 cells in Yosys's count (86,674 in
+  signoff's) and `duc_t6` to 91,438 (91,426 in signoff's).
 - The SRAM macros have a typical view only. Figures that rest on them are
   estimates, and the constraints derate them by 10%.
