@@ -939,3 +939,11 @@ hold buffers among 90,104 cells on ``duc`` and 3,398 among 95,609 on
 The makes took 11,186 s (3 h 6 min, ``duc``) and 12,052 s (3 h 21 min,
 ``duc_t6``) from an empty ``build/`` to the end of the own checks, and
 peaked at 21.3 and 22.3 GB.
+
+``signoff run signoff/LEVEL.toml --record -j 7`` then ran on both release
+builds side by side and gave ``SIGNOFF PASS duc: 31 passed; not
+applicable: antenna, levels, record`` and the same for ``duc_t6``, in
+1,732 s and 1,865 s. Their rows replace those of release 1.4 in
+``runs/signoff.csv`` after the release commit, which held release 1.4's
+rows within the record check's bars: both levels changed in cell area,
+hold, power, setup, synthesized cells and wire length.
