@@ -60,7 +60,9 @@ item marked "not written yet" does not exist yet.
      - Bench runs ``test=lane_reset`` (each lane alone, in mid-traffic),
        ``test=lane_stop_reset`` (a lane reset that asserts and releases
        while the lane clock is stopped) and ``test=lane_faults`` (a stopped
-       lane clock and a held lane that lets the others overflow), each
+       lane clock and a held lane that lets the others overflow, and a
+       stop of 5 lane cycles that loses no word, which must cost exactly
+       one loss of alignment), each
        followed by re-acquisition, an exact ``DROPPED_WORDS`` count where a
        lane is reset, and correct output.
    * - R4

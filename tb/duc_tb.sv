@@ -204,6 +204,8 @@ module duc_tb;
   int          lane_block_to [4];
   int          lane_lost_index [4];
   int          lane_fake_marker [4];           // lane cycle that carries a marker value outside the link
+  int          lane_pause_from [4];            // lane cycles in which the PCS holds its words
+  int          lane_pause_to [4];
 
   assign lane0_rst_n = lane_reset_out[0];
   assign lane1_rst_n = lane_reset_out[1];
@@ -235,6 +237,8 @@ module duc_tb;
       lane_block_to[k] = NEVER;
       lane_lost_index[k] = -1;
       lane_fake_marker[k] = NEVER;
+      lane_pause_from[k] = NEVER;
+      lane_pause_to[k] = NEVER;
     end
   end
 
@@ -280,10 +284,15 @@ module duc_tb;
       lane_reset_out[lane] = 1'b1;
     lane_clock_on[lane] = !(n >= lane_stop_from[lane] && n < lane_stop_to[lane]);
 
+    // A pause holds the lane's words: every later word comes as many lane
+    // cycles later, and the cycles of the pause present none.
+    if (n == lane_pause_from[lane])
+      lane_delay[lane] = lane_delay[lane] + lane_pause_to[lane] - lane_pause_from[lane];
+
     // word
     valid = 1'b0;
     data = $urandom;
-    if (n >= lane_delay[lane]) begin
+    if (n >= lane_delay[lane] && !(n >= lane_pause_from[lane] && n < lane_pause_to[lane])) begin
       slot = (n - lane_delay[lane]) % 33;
       window = (n - lane_delay[lane]) / 33;
       gap = gap_position(lane, window);
@@ -1692,6 +1701,44 @@ module duc_tb;
     resume_after_loss(frame, REG_STATUS, CHECK_EXACT, 32'h0000_00F1, 32'h0000_00FF);
   endtask
 
+  // SHORT LANE STOP
+  // The lane's clock stops for PAUSE_CYCLES lane cycles and its PCS holds its
+  // words meanwhile, so the lane only falls that many lane cycles behind the
+  // others and loses no word. Its clock has then not toggled for about 30 core
+  // cycles, so the stop alone must drop alignment, once (16 core cycles, see
+  // the interface note, section Alignment). The stop ends early in a frame,
+  // so the next marker F is seen after the flush and is the hunt marker.
+  localparam int PAUSE_CYCLES = 5;
+
+  task automatic lane_pause_event(int lane);
+    int first_tag;
+    int stopped;
+    int frame;
+    first_tag = queue_read(REG_ALIGN_LOSS, CHECK_NONE, 0, 0);
+    wait_reads(4000);
+    wait_link_settled();
+    begin_link_loss();
+    while (lane_index[lane] % 64 < 12 || lane_index[lane] % 64 > 30)
+      @(negedge core_clk);
+    stopped = lane_cycle[lane] + 1;
+    frame = lane_index[lane] / 64 + 1;
+    lane_pause_from[lane] = stopped;
+    lane_pause_to[lane] = stopped + PAUSE_CYCLES;
+    lane_stop_from[lane] = stopped;
+    lane_stop_to[lane] = stopped + PAUSE_CYCLES;
+    while (lane_cycle[lane] <= stopped + PAUSE_CYCLES)
+      @(negedge core_clk);
+    $display("short stop: lane %0d clock stopped at lane cycle %0d for %0d lane cycles, words held, hunt marker %0d",
+             lane, stopped, PAUSE_CYCLES, 64 * frame);
+    for (int k = 0; k < 4; k++)
+      if (lane_cycle_of(k, 64 * frame) < stopped + PAUSE_CYCLES + 12)
+        fail($sformatf("bench plan: marker %0d reaches lane %0d before the flush can end", frame, k));
+    set_drain_deadline(cycle + 300);
+    resume_after_loss(frame, REG_ALIGN_LOSS, CHECK_EXACT, read_value[first_tag] + 1, 32'hFFFF_FFFF);
+    lane_pause_from[lane] = NEVER;
+    lane_pause_to[lane] = NEVER;
+  endtask
+
   // The lost word shifts one lane by a word, which the marker check catches at
   // the next frame. Frame F+2 is then the hunt marker.
   task automatic lost_word_event(int lane);
@@ -2376,6 +2423,7 @@ module duc_tb;
 
   task automatic test_lane_faults();
     int first_tag;
+    int lane;
     configure_nominal(0, 0);
     configure_nominal(1, 1);
     configure_nominal(2, 2);
@@ -2404,6 +2452,16 @@ module duc_tb;
     wait_reads(4000);
     lost_word_event(2);
     void'(queue_read(REG_ALIGN_LOSS, CHECK_EXACT, read_value[first_tag] + 1, 32'hFFFF_FFFF));
+    wait_producing(4'hF, 8000);
+    wait_cycles(500);
+
+    // a short stop of the lane clock that loses no word; the stopped lane
+    // ends later than the others by the stop, so it is the earliest lane
+    lane = 0;
+    for (int k = 1; k < 4; k++)
+      if (lane_delay[k] < lane_delay[lane])
+        lane = k;
+    lane_pause_event(lane);
     wait_producing(4'hF, 8000);
     wait_cycles(500);
   endtask
