@@ -44,6 +44,17 @@ nearest named cells through the signal nets, so the clock trees stay grey.
 
 ## Status
 
+Release 1.7 adds a test of the lane clock watch and changes no RTL,
+constraint or flow file, so both levels' layouts are those of release 1.6.
+The bench run `test=lane_faults` now ends with a stop of one lane clock for
+5 lane cycles in which the lane's PCS holds its words, so that only the
+clock watch can drop alignment, and it expects one loss of alignment. A
+one-line fault of `rtl/lane_rx.sv` that keeps the watch's idle counter at
+0 passed every test before and now fails that run on both levels
+(runs/clock_watch.rst). The release 1.7 runs have not run yet; until
+they are recorded here, the sign-off figures below are those of release
+1.6.
+
 Release 1.6 mends the flush of the lane aligner on both levels. A lane that
 comes up during a flush and reaches 14 words while another lane is still
 down is now popped by the flush, so lanes that come back far apart, after
@@ -182,6 +193,18 @@ scan shift through all 16 chains of the final netlist compared with their
 clock tree order, the four-state X check, the lane-to-buffer latency, the
 model self-test and the reading of the hand-off views. Each of them has a
 planted fault that signoff judges, ten for each level (runs/faults.rst).
+
+## Release 1.7
+
+Release 1.7 adds the short lane clock stop to the bench run
+`test=lane_faults` (runs/clock_watch.rst). The RTL, the constraints, the
+flow, the layouts and the views are those of release 1.6 (commit 1d99f21),
+so both levels build the same databases. Nothing changed for the chip
+team: the block's behaviour is the one that the interface note gives for
+a lane clock that has not toggled for 16 core cycles.
+
+Listed misses at the release: `duc`: `model_tone_snr`, as at releases 1.0
+to 1.6. `duc_t6`: none.
 
 ## Release 1.6
 
@@ -517,6 +540,11 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
   marker that the flush popped on the other lanes. Those were measured
   with the link probe only, which no check runs (runs/flush_round.rst).
   No bench run stops two lane clocks apart.
+- The short stop of `test=lane_faults` checks that a lane clock stopped
+  for 5 lane cycles drops alignment once. No run checks that a shorter
+  stop keeps alignment, so a clock watch with a limit below 16 core
+  cycles would pass, and the run does not check `DROPPED_WORDS` after the
+  stop (runs/clock_watch.rst).
 - Two mutants survive on each level (29 of 30 caught, 19 of 20 in
   control). Lane 3's core-reset synchronizer reset value moves the first
   word that the lane takes after a core reset by one lane cycle, inside the
