@@ -333,6 +333,32 @@ ended in ``SIGNOFF PARTIAL`` with 5 checks passed, and the model self-tests
 1,131 s because of the shared machine; the figure with no other load was
 not measured at this commit.
 
+At 15c0457, the release 1.7 commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` ran twice in fresh clones at 15c0457, each with an empty
+``build/`` and an empty ``HOME``, and passed (exit 0) both times. Both
+levels' function parts, with the short lane clock stop at the end of the
+bench run ``test=lane_faults`` (bench 19 of 19 items), and both early runs
+ended in ``SIGNOFF PARTIAL`` with 5 checks passed, and the model
+self-tests (``0 failed, 3 listed misses`` on ``duc``, ``0 failed, 0 listed
+misses`` on ``duc_t6``), the latency and X checks, the floorplan checks and
+the ``check_place`` runs passed.
+
+- The first run took 1,782 s (29 min 42 s) beside both release runs'
+  signoff makes. It pushed the machine out of memory, and the kernel
+  killed the signoff process of ``duc_t6``, which ran again
+  (runs/signoff.rst, section Release 1.7 runs).
+- The second ran after the release runs had ended and took 1,284 s
+  (21 min 24 s), over the aim of 20 minutes. Only ``make LEVEL=duc_t6
+  image`` (one core, about a minute) ran beside its start. Synthesis took
+  141 s (``duc``) and 153 s (``duc_t6``), placement 782 s and 875 s, against
+  585 s and 656 s at 97bcca9, and the early run of ``duc_t6`` ended last,
+  21 min 23 s after the start. The function checks ended 3 min 40 s and
+  8 min 19 s after the start (mutants 219 s and 277 s). This machine is
+  not the one of the earlier timings; why its placements ran slower was
+  not examined.
+
 Not checked
 ~~~~~~~~~~~
 

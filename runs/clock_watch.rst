@@ -79,6 +79,18 @@ at the short stop; the first lines of ``duc``'s log:
 ``test=lane_faults`` on ``duc`` passed 20 of 20 on the RTL and failed 20
 of 20 with the fault, each at its short stop with the same message.
 
+Release runs
+------------
+
+At the release commit 15c0457 both levels gave ``SIGNOFF PASS`` with
+``--release``, 32 passed each, ``bench`` 19 of 19 and ``gatesim`` 24 of 24
+with the short stop on the RTL and on the final netlist, and every figure
+equal to release 1.6's (runs/signoff.rst, section Release 1.7 runs).
+Signoff's ``mutants`` check caught 29 of 30 on each level and left the
+two survivors of release 1.6; the fault of this record is not among its
+draws, which hold two other mutants of ``rtl/lane_rx.sv`` (lines 209 and
+235), both caught.
+
 Not checked
 -----------
 
@@ -87,5 +99,6 @@ Not checked
   a shorter limit would pass.
 - The event does not check ``DROPPED_WORDS`` after the short stop, nor the
   6-core-cycle bound from the restart to the end of the drop condition.
-- The fault was run on the RTL only; the gate-level runs of the new event
-  are those of signoff's gatesim check in the release runs.
+- The fault was run on the RTL only. The new event ran on the final
+  netlists only without it, in signoff's gatesim check of the release
+  runs.

@@ -368,6 +368,26 @@ routing). The commit is that of the run's inputs.
      - 0
      - 95,609
      - 15,515 um2
+   * - ``duc``, release run for release 1.7 (the layout of release 1.6)
+     - 15c0457
+     - signoff with ``--release``: SIGNOFF PASS
+     - +28.4 ps
+     - 0
+     - +7.2 ps at FF
+     - 0
+     - 0
+     - 90,104
+     - 14,780 um2
+   * - ``duc_t6``, release run for release 1.7 (the layout of release 1.6)
+     - 15c0457
+     - signoff with ``--release``: SIGNOFF PASS
+     - +27.1 ps
+     - 0
+     - +11.1 ps at FF
+     - 0
+     - 0
+     - 95,609
+     - 15,515 um2
 
 Slack after the clock tree is with propagated clocks, and hold is at FF from
 there on. Records: ``first_synthesis.rst`` (the choice of TAPS),
@@ -380,5 +400,6 @@ stitched again after the tree and the ``scan_en`` tree), ``tone_snr.rst``
 (the ECO round of ``duc_t6``), ``reset_round.rst`` (the data reset rounds of
 both levels), ``link_probe.rst`` and ``sample_transit.rst`` (the link and
 channel timing measured on the RTL), ``flush_round.rst`` (the aligner mend
-rounds of both levels), ``ci_time.rst`` (the time of ``make ci``). The whole runs give signoff's
+rounds of both levels), ``clock_watch.rst`` (the bench test of the lane
+clock watch), ``ci_time.rst`` (the time of ``make ci``). The whole runs give signoff's
 worst slack over modes and corners.

@@ -947,3 +947,73 @@ applicable: antenna, levels, record`` and the same for ``duc_t6``, in
 ``runs/signoff.csv`` after the release commit, which held release 1.4's
 rows within the record check's bars: both levels changed in cell area,
 hold, power, setup, synthesized cells and wire length.
+
+Release 1.7 runs
+----------------
+
+Release 1.7 adds the short lane clock stop to the bench run
+``test=lane_faults`` and changes no input of a flow stage
+(runs/clock_watch.rst). Each level ran in a clone of its own from an empty
+``build/`` on a new machine, in two makes: first the stages, views and
+hand-off (``make LEVEL=... build/LEVEL_eco/6_final.gds views handoff``) at
+272413c, side by side at 8 threads, then, with the clone moved to the
+release commit 15c0457, ``make LEVEL=... signoff SIGNOFF_ARGS="--release
+-j 7"``, which ran signoff and the own checks alone, since the move
+changed only the bench, the README, the design review and a new record.
+
+The stage makes took 7,373 s (``duc``) and 7,952 s (``duc_t6``) and peaked
+at 21.2 and 22.4 GB. They rebuilt the databases of release 1.6 byte for
+byte: the start netlists ``fcfcd96707ecf9d7`` and ``09a365e2883bff57``,
+``duc``'s start ``6_final.odb`` ``3fc9aeaa5210fe6b``, and the rounds'
+final databases ``30c9acbe78c1c837`` (``duc``) and ``cc3feb919e1bb960``
+(``duc_t6``), all SHA-256 prefixes.
+
+The first signoff make of ``duc_t6`` was killed by the kernel's
+out-of-memory killer after its gatesim check had passed (1,312 s), while
+``duc``'s signoff make and ``make ci`` shared the machine: the two signoff
+processes held about 10 GB each. Its own checks ran on and passed, but
+the make failed. It ran again with only the end of ``duc``'s own checks
+beside it.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  bench        19 of 19 items passed, 159 s
+   PASS  equiv        6 of 6 items passed, 385 s
+   PASS  frozen       7 of 7 items passed, 481 s
+   PASS  gatesim      24 of 24 items passed, 1305 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 595 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc: 32 passed; not applicable: antenna, levels
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  bench        19 of 19 items passed, 135 s
+   PASS  equiv        6 of 6 items passed, 203 s
+   PASS  frozen       7 of 7 items passed, 320 s
+   PASS  gatesim      24 of 24 items passed, 1062 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       10 of 10 items passed, 565 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS duc_t6: 32 passed; not applicable: antenna, levels
+
+The signoff makes took 3,437 s (``duc``) and 3,296 s (``duc_t6``, the
+second run) and peaked at 13.7 and 14.0 GB. Every other check passed on
+both levels, ``bench`` 19 of 19 and ``gatesim`` 24 of 24 with the short
+stop, and every figure of both ``report.json`` files that the table of the
+release 1.6 runs gives came out the same: setup +28.380 and +27.128 ps,
+hold at FF +7.230 and +11.143 ps, power 69.578 and 72.756 mW (estimates),
+synthesized cells 86,674 and 91,426, IR drop 2.32% and 2.34% on VDD, port
+register spread 0.038 and 0.044 ns, 124,621 and 127,305 unjudged DRC
+markers, coverage 99.5% of lines and 98.8% of branches, and ``mutants`` 29
+of 30 and 19 of 20 in control with the same two survivors. Every own check
+passed on both levels, and the figures read from them equal release 1.6's
+(core clock skew 60.1 and 75.7 ps at SS; 3,166 and 3,398 hold buffers;
+model self-test ``0 failed, 3 listed misses`` on ``duc`` and ``0 failed, 0
+listed misses`` on ``duc_t6``). The hand-off LEF and the four Liberty
+models of each level equal those under ``views/`` byte for byte, and ``make
+image`` and ``make LEVEL=duc_t6 image`` drew pictures byte-equal to the
+committed ones. No ``--record`` run was made: the layouts are release
+1.6's, and the record check passed against its rows.

@@ -25,7 +25,8 @@ Every make target takes the level: `make LEVEL=duc_t6 signoff` builds into
 
 `duc`: the patched database of its release 1.6 ECO round, drawn by `make
 image` in the release clone at 7a7f691 (runs/flush_round.rst); the release
-run's database at 1d99f21 draws the same picture byte for byte. The round
+runs' databases at 1d99f21 (release 1.6) and 15c0457 (release 1.7) draw the
+same picture byte for byte. The round
 added 299 cells of the output stage and the lane aligner to the layout of
 the fifth whole run (runs/signoff.rst).
 
@@ -33,8 +34,8 @@ the fifth whole run (runs/signoff.rst).
 
 `duc_t6`: the patched database of its release 1.6 ECO round, drawn by
 `make LEVEL=duc_t6 image` in the release clone at 7a7f691, with the 920
-spare cells in black (runs/flush_round.rst); the release run at 1d99f21
-draws the same picture.
+spare cells in black (runs/flush_round.rst); the release runs at 1d99f21
+and 15c0457 draw the same picture.
 
 Placed cells are coloured by unit, the 12 SRAM macros are outlined, and the
 pins are ticks on their edges: lanes and read-back on the west, the
@@ -51,9 +52,23 @@ The bench run `test=lane_faults` now ends with a stop of one lane clock for
 clock watch can drop alignment, and it expects one loss of alignment. A
 one-line fault of `rtl/lane_rx.sv` that keeps the watch's idle counter at
 0 passed every test before and now fails that run on both levels
-(runs/clock_watch.rst). The release 1.7 runs have not run yet; until
-they are recorded here, the sign-off figures below are those of release
-1.6.
+(runs/clock_watch.rst).
+
+**SIGNOFF PASS for both levels, release 1.7 (commit 15c0457).** Each level
+ran in a clone of its own from an empty `build/`: the stages, views and
+hand-off at 272413c, whose flow inputs equal 15c0457's, rebuilt release
+1.6's databases byte for byte, and at 15c0457 `make LEVEL=... signoff
+SIGNOFF_ARGS="--release -j 7"` ran signoff and the own checks and gave
+`SIGNOFF PASS duc: 32 passed; not applicable: antenna, levels` and
+`SIGNOFF PASS duc_t6: 32 passed; not applicable: antenna, levels`, with
+bench 19 of 19 and gatesim 24 of 24 with the short stop, every figure that
+the record of release 1.6 gives unchanged, and every own check passed (runs/signoff.rst, section
+Release 1.7 runs). The first signoff make of `duc_t6` was killed by the
+kernel when the machine ran out of memory with `make ci` beside it, and
+ran again. `make ci` passed at 15c0457 in 21 min 24 s with the machine to
+itself, over its 20-minute aim (runs/ci_time.rst). The figures in the
+tables below come from the release 1.6 runs, which the release 1.7 runs
+repeated, unless a row names another source.
 
 Release 1.6 mends the flush of the lane aligner on both levels. A lane that
 comes up during a flush and reaches 14 words while another lane is still
@@ -125,7 +140,7 @@ TAPS = 4, a bar of the project's own. `duc_t6` has no row.
 
 Figures are from the release 1.6 run at 1d99f21 on the ECO round's patched
 block (runs/signoff.rst, section Release 1.6 runs), unless the table names
-another source. Its start is the database of the fifth whole run, which the
+another source; the release 1.7 run at 15c0457 gave the same figures. Its start is the database of the fifth whole run, which the
 later release runs built byte for byte.
 
 | target | specification | measured | run |
@@ -150,12 +165,13 @@ later release runs built byte for byte.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release 1.6 run, and CI |
 | `frozen` | ports, pins, pin order, outline, placement and clock tree of the start kept | 7 of 7: 299 cells added, 201 removed, 0 resized, 0 moved, all under `except` | release 1.6 run |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report | built into `build/duc_eco/handoff/`; LEF byte-equal to release 1.3's, the four Liberty models equal to `views/`, read by `make check-views` in both modes at both corners | release 1.6 run |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19, `frozen` 7 of 7, `equiv` 6 of 6 (224 s), bench 19 of 19 and gatesim 24 of 24 with the lanes-apart events in `test=lane_reset` and `test=lane_stop_reset` | release 1.6 run |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19, `frozen` 7 of 7, `equiv` 6 of 6 (385 s), bench 19 of 19 and gatesim 24 of 24 with the lanes-apart events in `test=lane_reset` and `test=lane_stop_reset` and the short stop in `test=lane_faults` | release 1.7 run at 15c0457 |
 
 ### Targets of `duc_t6`
 
 Figures are from the release 1.6 run at 1d99f21 (runs/signoff.rst,
-section Release 1.6 runs) on the ECO round's patched block, unless the
+section Release 1.6 runs) on the ECO round's patched block, which the
+release 1.7 run at 15c0457 repeated, unless the
 table names another source. The targets are those of `duc`, with the
 round's own goals: hold at FF at least +6 ps in both modes
 (`signoff/duc_t6.toml`) and the locked die area of at most 40,246 um2.
@@ -184,7 +200,7 @@ round's own goals: hold at FF at least +6 ps in both modes
 | coverage | 90% of lines and branches | 99.5% lines, 98.8% branches | release 1.6 run, and CI |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release 1.6 run, and CI |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, Gray report, spare cells | built into `build/duc_t6_eco/handoff/`; LEF byte-equal to release 1.2's, the four Liberty models equal to `views/` and held by signoff's rebuilt check, read by `make LEVEL=duc_t6 check-views` in both modes at both corners | release 1.6 run |
-| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19, `frozen` 7 of 7, `equiv` 6 of 6 (233 s), bench 19 of 19 and gatesim 24 of 24 with the lanes-apart events in `test=lane_reset` and `test=lane_stop_reset` | release 1.6 run |
+| sign-off | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`: lock 2 of 2, rebuilt 5 of 5, faults 10 of 10 caught, record 19 of 19, `frozen` 7 of 7, `equiv` 6 of 6 (203 s), bench 19 of 19 and gatesim 24 of 24 with the lanes-apart events in `test=lane_reset` and `test=lane_stop_reset` and the short stop in `test=lane_faults` | release 1.7 run at 15c0457 |
 
 The project's own checks passed on the same builds of both levels: clock
 insertion and skew, the Gray buses, the SLVT share, the floorplan and scan
@@ -196,8 +212,9 @@ planted fault that signoff judges, ten for each level (runs/faults.rst).
 
 ## Release 1.7
 
-Release 1.7 adds the short lane clock stop to the bench run
-`test=lane_faults` (runs/clock_watch.rst). The RTL, the constraints, the
+Release 1.7 is commit 15c0457. It adds the short lane clock stop to the
+bench run `test=lane_faults` (runs/clock_watch.rst); its release runs are
+described under Status. The RTL, the constraints, the
 flow, the layouts and the views are those of release 1.6 (commit 1d99f21),
 so both levels build the same databases. Nothing changed for the chip
 team: the block's behaviour is the one that the interface note gives for
@@ -588,8 +605,10 @@ worst placed endpoint had +93.7 ps (runs/duc_t6_layout.rst).
 - `make ci` took 34 min 26 s at ea6c9af and 34 min 8 s at c7fe5bb, each in
   a fresh clone beside an 8-thread layout run, over the 20-minute aim, and
   18 min 16 s at 6a4b350 beside an ECO patch stage. With the machine to
-  itself it took 18 min 51 s at be669f8, and 22 min 19 s at 1d99f21 beside
-  the start stages of both release runs (runs/ci_time.rst).
+  itself it took 18 min 51 s at be669f8 and 21 min 24 s at 15c0457, with
+  placements slower than before on a new machine, and 22 min 19 s at
+  1d99f21 beside the start stages of both release runs (runs/ci_time.rst).
+  Its longest chain runs through placement.
 - The planted fault `slvt_third` once failed to build on the round's
   do-not-touch spares (release run at 040378a); its damage now passes over
   do-not-touch cells, so the spares are never swapped to SLVT by it.
