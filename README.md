@@ -51,8 +51,7 @@ The bench run `test=lane_faults` now ends with a stop of one lane clock for
 5 lane cycles in which the lane's PCS holds its words, so that only the
 clock watch can drop alignment, and it expects one loss of alignment. A
 one-line fault of `rtl/lane_rx.sv` that keeps the watch's idle counter at
-0 passed every test before and now fails that run on both levels
-(runs/clock_watch.rst).
+0 fails that run on both levels (runs/clock_watch.rst).
 
 **SIGNOFF PASS for both levels, release 1.7 (commit 15c0457).** Each level
 ran in a clone of its own from an empty `build/`: the stages, views and
